@@ -1,0 +1,24 @@
+// Behavioural model of the kit's 256x128 single-port SRAM, with plain (not OR-ed) writes.
+module fakeram_256x128 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input      [7:0]   addr_in,
+  input      [127:0] wd_in,
+  output reg [127:0] rd_out
+);
+
+  reg [127:0] mem [0:255];
+
+  // Output is unknown after a cycle without access, as in the kit's model
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 128'bx;
+    end
+  end
+
+endmodule
