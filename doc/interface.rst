@@ -287,6 +287,13 @@ Cancellation window (words of ``cdm_cancel``):
 ``LOOP_MAX`` counts from a run's last spectrum write in the lane to the first sample of the next run at the lane's ``smp_`` input, when that run is a cancellation pass.
 ``GATE_MAX`` counts between consecutive samples with ``smp_gate`` set at the lane's input.
 
+Clock ports
+-----------
+
+``clk`` and ``axi_clk`` are generated outside the block from one source, ``axi_clk`` by a divide-by-two, and delivered with rising edges aligned.
+The skew between the two ports must stay within 20 ps, early or late.
+The constraints add these 20 ps to the setup and hold uncertainty of every path between the two clocks, so the block tolerates that much skew.
+
 Resets
 ------
 

@@ -1,0 +1,50 @@
+include = "signoff/cdm_top.limits.toml"
+design = "designs/cdm_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/cdm_top/results/asap7/cdm_top/base/1_2_yosys.v"
+odb = "build/flow/cdm_top/results/asap7/cdm_top/base/6_final.odb"
+gds = "build/flow/cdm_top/results/asap7/cdm_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cdm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cdm_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and chained by location after placement; the RTL ties the top's own scan_out bits low"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "cdm_lane"
+lef = "build/views/cdm_lane/cdm_lane.lef"
+gds = "build/flow/cdm_lane/results/asap7/cdm_lane/base/6_final.gds"
+lib = { slow = "build/views/cdm_lane/cdm_lane_slow.lib", typical = "build/views/cdm_lane/cdm_lane_typical.lib", fast = "build/views/cdm_lane/cdm_lane_fast.lib" }
+
+[[macro]]
+name = "cdm_cancel"
+lef = "build/views/cdm_cancel/cdm_cancel.lef"
+gds = "build/flow/cdm_cancel/results/asap7/cdm_cancel/base/6_final.gds"
+lib = { slow = "build/views/cdm_cancel/cdm_cancel_slow.lib", typical = "build/views/cdm_cancel/cdm_cancel_typical.lib", fast = "build/views/cdm_cancel/cdm_cancel_fast.lib" }
