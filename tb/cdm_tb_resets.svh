@@ -1,0 +1,387 @@
+// RESET RUN
+// The probe is lane 3 CODE3, whose copy is cancellation word 15; the smoke case sets it.
+logic [11:0] probe_address = 12'h58c;
+logic [31:0] probe_value = '0;
+logic [31:0] smoke_passes = '0;
+bit          random_running = 1'b0;
+bit          random_axi_active = 1'b0;
+
+task automatic smoke_check(input bit reconfigure, input string label);
+  int errors_before;
+  errors_before = errors;
+  if (reconfigure)
+    configure_case();
+  amp_check = 1'b1;
+  amp_ready_percent = 100;
+  expect_amp(0, amp_lines);
+  clear_frame_tracking();
+  offer_cube(0, cube_lines, 0);
+  set_enable(1'b1);
+  finish_case(40000);
+  set_enable(1'b0);
+  if (errors != errors_before)
+    fail($sformatf("the smoke case failed after %s", label));
+endtask
+
+// An access driven in the first cycle after a reset ends; call it on the falling edge that releases the reset.
+task automatic first_write(input int limit, input string label);
+  axi_result_t result;
+  longint first_high;
+  first_high = reset_first_high;
+  axi_write_full(config_address(0), config_data(0), 4'hf, 0, 1'b1, result);
+  if (result.status != AXI_DONE || result.resp !== OKAY)
+    fail($sformatf("first write after %s: %s", label, axi_status_text(result)));
+  else if (result.accept > accept_deadline(first_high, limit))
+    fail($sformatf("first write after %s taken %0d cycles after the first high sample, later than %0d cycles and the next axi_clk edge",
+                   label, result.accept - first_high, limit));
+  axi_check(config_address(0), config_data(0), {"first write after ", label});
+endtask
+
+task automatic first_read(input logic [11:0] address, input logic [31:0] expected, input bit check_data,
+                          input longint first_high, input int limit, input string label,
+                          output logic [31:0] data);
+  axi_result_t result;
+  axi_read_full(address, 0, 1'b1, result);
+  data = result.data;
+  if (result.status != AXI_DONE || result.resp !== OKAY)
+    fail($sformatf("first read after %s: %s", label, axi_status_text(result)));
+  else if (result.accept > accept_deadline(first_high, limit))
+    fail($sformatf("first read after %s taken %0d cycles after the first high sample, later than %0d cycles and the next axi_clk edge",
+                   label, result.accept - first_high, limit));
+  else if (check_data && result.data !== expected)
+    fail($sformatf("first read after %s: %08x, expected %08x", label, result.data, expected));
+endtask
+
+// RANDOM START STATES
+task automatic random_axi_loop();
+  axi_result_t result;
+  logic [11:0] address;
+  logic [31:0] data;
+  logic [3:0]  strobe;
+  random_axi_active = 1'b1;
+  while (random_running) begin
+    case ($urandom_range(5))
+      0: address = CONTROL;
+      1: address = STATUS;
+      2: address = PASSES;
+      3: address = THRESHOLD0 + 12'(4 * $urandom_range(3));
+      4: address = lane_word($urandom_range(3), $urandom_range(7));
+      default: address = 12'($urandom);
+    endcase
+    data = $urandom;
+    if (address[11:4] == 8'h01)
+      data = data >> $urandom_range(31);
+    strobe = $urandom_range(7) == 0 ? 4'($urandom) : 4'hf;
+    if ($urandom_range(1) == 1)
+      axi_write_full(address, data, strobe, $urandom_range(2), 1'b0, result);
+    else
+      axi_read_full(address, $urandom_range(2), 1'b0, result);
+    if (result.status == AXI_TIMEOUT)
+      fail($sformatf("random transfer to %03x got no response", address));
+  end
+  random_axi_active = 1'b0;
+endtask
+
+task automatic random_then_reset(input int kind);
+  string label;
+  logic [31:0] data;
+  if (kind == 0)
+    label = "both resets from a random state";
+  else if (kind == 1)
+    label = "rst_n from a random state";
+  else
+    label = "axi_rst_n from a random state";
+
+  amp_check = 1'b0;
+  amp_ready_percent = 50;
+  cube_gap_percent = 20;
+  cube_random = 1'b1;
+  random_running = 1'b1;
+  fork
+    random_axi_loop();
+  join_none
+  wait_clk($urandom_range(3000, 500));
+  random_running = 1'b0;
+  while (random_axi_active)
+    @(posedge clk);
+
+  if (kind < 2) begin
+    cube_random = 1'b0;
+    cube_stop = 1'b1;
+    if (kind == 0)
+      both_resets();
+    else
+      core_reset(CORE_RESET_CYCLES);
+    first_write(CORE_RELEASE_CYCLES, label);
+    cube_stop = 1'b0;
+    amp_ready_percent = 100;
+    amp_check = 1'b1;
+    expect_amp(0, 0);
+    wait_clk(100);
+    axi_check(STATUS, 32'h0, {"STATUS after ", label});
+  end else begin
+    axi_reset(AXI_RESET_CYCLES);
+    first_read(CONTROL, 32'h0, 1'b0, reset_first_high, 2 * AXI_RELEASE_CYCLES, label, data);
+
+    // let the clk domain finish what the random traffic started
+    set_enable(1'b0);
+    cube_random = 1'b0;
+    cube_random_close = 1'b1;
+    amp_ready_percent = 100;
+    while (cube_random_close || cube_valid)
+      @(posedge clk);
+    wait_not_busy(80000);
+    axi_write(STATUS, 32'h2);
+    amp_check = 1'b1;
+    expect_amp(0, 0);
+    wait_clk(100);
+  end
+  smoke_check(1'b1, label);
+endtask
+
+// RESETS IN EACH CYCLE OF A TRANSFER
+task automatic measure_transfers(output int write_cycles, output int read_cycles);
+  axi_result_t result;
+  axi_write_full(probe_address, probe_value, 4'hf, 1, 1'b0, result);
+  write_cycles = int'((result.done - result.offer) / 2) + 1;
+  axi_read_full(probe_address, 1, 1'b0, result);
+  read_cycles = int'((result.done - result.offer) / 2) + 1;
+  note($sformatf("a write takes %0d axi_clk cycles and a read %0d, with the response held one cycle",
+                 write_cycles, read_cycles));
+endtask
+
+// rst_n's first low sample lands offset clk edges after the request is driven; offset 1 is the edge that
+// first samples it.
+task automatic trial_core(input bit write, input int offset);
+  axi_result_t result;
+  logic [31:0] expected;
+  longint first_low;
+  longint first_high;
+  bit in_reset;
+  bit late;
+  string kind;
+  string label;
+  if (write)
+    kind = "write";
+  else
+    kind = "read";
+  label = $sformatf("rst_n %0d edges into a %s", offset, kind);
+
+  fork
+    if (write)
+      axi_write_full(probe_address, ~probe_value, 4'hf, 1, 1'b0, result);
+    else
+      axi_read_full(probe_address, 1, 1'b0, result);
+    begin
+      @(posedge axi_clk);
+      repeat (offset) @(negedge clk);
+      core_reset(CORE_RESET_CYCLES);
+    end
+  join
+  first_low = reset_first_low;
+  first_high = reset_first_high;
+
+  if (result.status != AXI_DONE) begin
+    fail($sformatf("%s: %s", label, axi_status_text(result)));
+  end else begin
+    in_reset = result.accept >= first_low && result.accept < first_high;
+    late = result.accept < first_low && result.respond >= first_low + CORE_QUIET_AGE - 1;
+    if ((in_reset || late) && result.resp !== SLVERR)
+      fail($sformatf("%s: taken at edge %0d, answered at %0d with %0d, expected SLVERR (rst_n low from %0d to %0d)",
+                     label, result.accept, result.respond, result.resp, first_low, first_high - 1));
+    if (result.accept >= first_high && result.resp !== OKAY)
+      fail($sformatf("%s: taken at edge %0d after the reset, answered %0d", label, result.accept, result.resp));
+    if (!write && result.resp === OKAY) begin
+      expected = result.accept < first_low ? probe_value : 32'h0;
+      if (result.data !== expected)
+        fail($sformatf("%s: read %08x, expected %08x", label, result.data, expected));
+    end
+  end
+
+  // no write appears that was not answered OKAY after the reset
+  expected = write && result.status == AXI_DONE && result.resp === OKAY && result.accept >= first_high
+             ? ~probe_value : 32'h0;
+  axi_check(probe_address, expected, label);
+  axi_check(cancel_word(15), expected, {label, ", cancellation copy"});
+  smoke_check(1'b1, label);
+endtask
+
+// axi_rst_n's first low sample lands offset axi_clk edges after the one that first samples the request.
+// It runs while a gate is in flight, so it writes CONTROL, which is taken at any time, and reads the probe.
+task automatic trial_axi(input bit write, input int offset);
+  axi_result_t result;
+  logic [31:0] data;
+  logic [31:0] previous;
+  logic [31:0] written;
+  string kind;
+  string label;
+  if (write)
+    kind = "write";
+  else
+    kind = "read";
+  label = $sformatf("axi_rst_n %0d axi_clk edges into a %s", offset, kind);
+
+  axi_read(CONTROL, previous);
+  written = {31'h0, ~previous[0]};
+  fork
+    if (write)
+      axi_write_full(CONTROL, written, 4'hf, 1, 1'b0, result);
+    else
+      axi_read_full(probe_address, 1, 1'b0, result);
+    begin
+      @(posedge axi_clk);
+      @(negedge clk);
+      repeat (offset) begin
+        @(posedge axi_clk);
+        @(negedge clk);
+      end
+      axi_rst_n = 1'b0;
+      reset_first_low = next_axi_edge(cycle);
+      repeat (AXI_RESET_CYCLES) @(posedge axi_clk);
+      @(negedge clk);
+      axi_rst_n = 1'b1;
+      reset_first_high = next_axi_edge(cycle);
+      first_read(write ? CONTROL : probe_address, 32'h0, 1'b0, reset_first_high, 2 * AXI_RELEASE_CYCLES, label, data);
+    end
+  join
+
+  if (result.status == AXI_TIMEOUT)
+    fail($sformatf("%s: %s", label, axi_status_text(result)));
+  if (result.status == AXI_DONE && result.resp !== OKAY)
+    fail($sformatf("%s: completed before the reset with response %0d", label, result.resp));
+  if (!write) begin
+    if (result.status == AXI_DONE && result.data !== probe_value)
+      fail($sformatf("%s: read %08x, expected %08x", label, result.data, probe_value));
+    if (data !== probe_value)
+      fail($sformatf("%s: probe reads %08x after the reset, expected %08x", label, data, probe_value));
+  end else if (result.status == AXI_DONE) begin
+    if (data !== written)
+      fail($sformatf("%s: CONTROL reads %08x after a write completed before the reset, expected %08x", label, data, written));
+  end else if (result.accept < 0) begin
+    if (data !== previous)
+      fail($sformatf("%s: CONTROL reads %08x, but the write was never taken (was %08x)", label, data, previous));
+  end else if (data !== previous && data !== written)
+    fail($sformatf("%s: CONTROL reads %08x, neither the old nor the new value", label, data));
+  if (data !== previous)
+    axi_write(CONTROL, previous);
+endtask
+
+task automatic run_resets();
+  logic [31:0] data;
+  int write_cycles;
+  int read_cycles;
+  axi_result_t result;
+
+  watchdog_cycles = 800000;
+  load_case("smoke");
+  for (int i = 0; i < config_lines; i++) begin
+    if (config_address(i) == probe_address)
+      probe_value = config_data(i);
+    if (config_address(i) == PASSES)
+      smoke_passes = config_data(i);
+  end
+  if (probe_value == 0)
+    fail("the smoke case leaves lane 3 CODE3 at its reset value, so it cannot serve as the probe");
+
+  // both resets at their minimum length from the simulator's start state
+  power_up();
+  first_write(CORE_RELEASE_CYCLES, "power-up");
+  smoke_check(1'b1, "power-up");
+
+  // rst_n alone at beat 300, with beat 0 of the next gate offered from the first cycle after
+  expect_amp(0, amp_lines);
+  clear_frame_tracking();
+  offer_cube(0, cube_lines, 0);
+  set_enable(1'b1);
+  while (cube_pointer < 300)
+    @(posedge clk);
+  cube_stop = 1'b1;
+  fork
+    core_reset(CORE_RESET_CYCLES);
+    begin
+      wait_clk(4);
+      cube_wait_release = 1'b1;
+      offer_cube(0, cube_lines, 0);
+    end
+  join
+  first_write(CORE_RELEASE_CYCLES, "rst_n at beat 300");
+  axi_check(CONTROL, 32'h0, "CONTROL after rst_n");
+  axi_check(STATUS, 32'h0, "STATUS after rst_n");
+  axi_check(PASSES, 32'h0, "PASSES after rst_n");
+  axi_check(THRESHOLD0 + 12'h4, 32'hffff_ffff, "THRESHOLD1 after rst_n");
+  axi_check(probe_address, 32'h0, "lane 3 CODE3 after rst_n");
+  axi_check(lane_word(0, 4), 32'h0, "lane 0 LOOP_MAX after rst_n");
+  if (cube_pointer != 0)
+    fail("a cube beat was taken after rst_n before ENABLE was set");
+  configure_case();
+  set_enable(1'b1);
+  finish_case(40000);
+  set_enable(1'b0);
+
+  // rst_n alone while an amplitude beat waits
+  amp_hold = 1'b1;
+  expect_amp(0, amp_lines);
+  clear_frame_tracking();
+  offer_cube(0, cube_lines, 0);
+  set_enable(1'b1);
+  while (amp_valid !== 1'b1)
+    @(posedge clk);
+  wait_clk(20);
+  cube_stop = 1'b1;
+  core_reset(CORE_RESET_CYCLES);
+  cube_stop = 1'b0;
+  amp_hold = 1'b0;
+  expect_amp(0, 0);
+  first_write(CORE_RELEASE_CYCLES, "rst_n with a beat waiting");
+  wait_clk(200);
+  smoke_check(1'b1, "rst_n with a beat waiting");
+
+  // axi_rst_n alone during a read, while the clk domain runs a gate
+  expect_amp(0, amp_lines);
+  clear_frame_tracking();
+  offer_cube(0, cube_lines, 0);
+  set_enable(1'b1);
+  while (cube_pointer < 512)
+    @(posedge clk);
+  wait_clk(300);
+  fork
+    axi_read_full(STATUS, 3, 1'b0, result);
+    begin
+      @(posedge axi_clk);
+      @(posedge axi_clk);
+      axi_reset(AXI_RESET_CYCLES);
+      first_read(CONTROL, 32'h1, 1'b1, reset_first_high, 2 * AXI_RELEASE_CYCLES, "axi_rst_n during a read", data);
+    end
+  join
+  axi_check(PASSES, smoke_passes, "PASSES after axi_rst_n");
+  finish_case(40000);
+  set_enable(1'b0);
+
+  // random start states, then each reset at its minimum length
+  for (int kind = 0; kind < 3; kind++)
+    random_then_reset(kind);
+
+  // rst_n in each cycle of a write and of a read, the smoke case after each
+  measure_transfers(write_cycles, read_cycles);
+  for (int offset = 1; offset <= 2 * write_cycles; offset++)
+    trial_core(1'b1, offset);
+  for (int offset = 1; offset <= 2 * read_cycles; offset++)
+    trial_core(1'b0, offset);
+
+  // axi_rst_n in each cycle of a write and of a read, while the smoke case runs through them
+  expect_amp(0, amp_lines);
+  clear_frame_tracking();
+  offer_cube(0, cube_lines, 0);
+  set_enable(1'b1);
+  while (cube_pointer < 100)
+    @(posedge clk);
+  for (int offset = 0; offset < write_cycles; offset++)
+    trial_axi(1'b1, offset);
+  for (int offset = 0; offset < read_cycles; offset++)
+    trial_axi(1'b0, offset);
+  if (amp_next == amp_end)
+    fail("the smoke case ended before the axi_rst_n trials did");
+  finish_case(40000);
+  set_enable(1'b0);
+  smoke_check(1'b0, "the axi_rst_n trials");
+endtask
