@@ -1,0 +1,84 @@
+# CLOCKS
+# axi_clk is clk divided by two outside the block and arrives with its rising
+# edges aligned, so both clocks start at 0 and every path between them is timed.
+create_clock -name clk -period 943 -waveform {0 471.5} [get_ports clk]
+create_clock -name axi_clk -period 1886 -waveform {0 943} [get_ports axi_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Paths between the two clocks also take the skew of up to 20 ps allowed
+# between their ports.
+set_clock_uncertainty -from clk -to axi_clk -setup 48
+set_clock_uncertainty -from clk -to axi_clk -hold 28
+set_clock_uncertainty -from axi_clk -to clk -setup 48
+set_clock_uncertainty -from axi_clk -to clk -hold 28
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The residual SRAMs have only a typical view, so they get 10% where the cells
+# get 5%. The partitions' views come in every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# MODE
+# cdm_top.func.sdc holds scan_en and scan_mode low. The flow reads this file
+# alone and leaves both free, so that hold repair also covers the shift paths.
+if {[info exists ::sdc_mode] && $::sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set axi [at_mean_arrival axi_clk]
+
+# Cube stream
+set_input_delay {*}$core -max 380 [get_ports {cube_valid cube_data[*] cube_last cube_gate[*]}]
+set_input_delay {*}$core -min 0 [get_ports {cube_valid cube_data[*] cube_last cube_gate[*]}]
+set_output_delay {*}$core -max 380 [get_ports cube_ready]
+set_output_delay {*}$core -min 0 [get_ports cube_ready]
+
+# Amplitude stream
+set_output_delay {*}$core -max 425 [get_ports {amp_valid amp_data[*] amp_last amp_bin[*] amp_rank[*] amp_count[*] amp_run[*] amp_gate[*]}]
+set_output_delay {*}$core -min 0 [get_ports {amp_valid amp_data[*] amp_last amp_bin[*] amp_rank[*] amp_count[*] amp_run[*] amp_gate[*]}]
+set_input_delay {*}$core -max 425 [get_ports amp_ready]
+set_input_delay {*}$core -min 0 [get_ports amp_ready]
+
+# AXI4-Lite
+set_input_delay {*}$axi -max 940 [get_ports -filter "direction == input" s_axi_*]
+set_input_delay {*}$axi -min 0 [get_ports -filter "direction == input" s_axi_*]
+set_output_delay {*}$axi -max 940 [get_ports -filter "direction == output" s_axi_*]
+set_output_delay {*}$axi -min 0 [get_ports -filter "direction == output" s_axi_*]
+
+# Resets
+# Each reset takes the largest budget of the ports on its clock.
+set_input_delay {*}$core -max 425 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$axi -max 940 [get_ports axi_rst_n]
+set_input_delay {*}$axi -min 0 [get_ports axi_rst_n]
+
+# Test ports
+# They carry no data in this mode, and are constrained only so that no path
+# is left untimed while the flow leaves scan_en and scan_mode free. Chain 2
+# is the top's own chain on axi_clk.
+set core_scan_in [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[2]}]]
+set core_scan_out [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[2]}]]
+set_input_delay {*}$core -max 0 [concat [get_ports {scan_en scan_mode}] $core_scan_in]
+set_input_delay {*}$core -min 0 [concat [get_ports {scan_en scan_mode}] $core_scan_in]
+set_output_delay {*}$core -max 0 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$axi -max 0 [get_ports {scan_in[2]}]
+set_input_delay {*}$axi -min 0 [get_ports {scan_in[2]}]
+set_output_delay {*}$axi -max 0 [get_ports {scan_out[2]}]
+set_output_delay {*}$axi -min 0 [get_ports {scan_out[2]}]
