@@ -58,6 +58,7 @@ module cdm_lane (
   cdm_lane_config u_config (
     .clk          (clk),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .cfg_wr       (cfg_wr),
     .cfg_rd       (cfg_rd),
     .cfg_addr     (cfg_addr),

@@ -2,6 +2,7 @@
 module cdm_lane_config (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         scan_en,
   input  logic         cfg_wr,
   input  logic         cfg_rd,
   input  logic [4:0]   cfg_addr,
@@ -39,19 +40,28 @@ module cdm_lane_config (
   end
 
   // CODE WORDS
-  logic [31:0] code_word [4];
+  // Each word has its own clock gate, opened by a write to it and forced open in reset.
+  for (genvar w = 0; w < 4; w++) begin : g_code
+    logic        gated_clk;
+    logic [31:0] word;
 
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < 4; w++) begin
+    cdm_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      ((write && address == 5'(w)) || !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       if (!reset_n) begin
-        code_word[w] <= 32'd0;
-      end else if (write && address == 5'(w)) begin
-        code_word[w] <= write_data;
+        word <= 32'd0;
+      end else begin
+        word <= write_data;
       end
     end
-  end
 
-  assign code = {code_word[3], code_word[2], code_word[1], code_word[0]};
+    assign code[32*w +: 32] = word;
+  end
 
   // LOOP MONITOR
   // Counts from the cycle of a run's last spectrum write to the next sample at the input
@@ -116,10 +126,10 @@ module cdm_lane_config (
   always_ff @(posedge clk) begin
     if (read) begin
       case (address)
-        5'd0:      cfg_rdata <= code_word[0];
-        5'd1:      cfg_rdata <= code_word[1];
-        5'd2:      cfg_rdata <= code_word[2];
-        5'd3:      cfg_rdata <= code_word[3];
+        5'd0:      cfg_rdata <= code[31:0];
+        5'd1:      cfg_rdata <= code[63:32];
+        5'd2:      cfg_rdata <= code[95:64];
+        5'd3:      cfg_rdata <= code[127:96];
         LOOP_WORD: cfg_rdata <= {16'd0, loop_max};
         GATE_WORD: cfg_rdata <= {16'd0, gate_max};
         default:   cfg_rdata <= 32'd0;

@@ -58,20 +58,18 @@ module cdm_lane_diagonal_rotator #(
 
   // DIFFERENCE AND OPERANDS
   // Each operand is a signed sum of the four inputs. A subtracted input enters inverted, and
-  // the two ones this leaves out enter as the constant 2.
-  logic                 backward;
-  logic [OPERAND-1:0]   feedback_i_wide;
-  logic [OPERAND-1:0]   feedback_q_wide;
-  logic [OPERAND-1:0]   sample_i_wide;
-  logic [OPERAND-1:0]   sample_q_wide;
-  logic [OPERAND-1:0]   real_terms [5];
-  logic [OPERAND-1:0]   imag_terms [5];
-  logic [OPERAND-1:0]   real_stage1 [4];
-  logic [OPERAND-1:0]   imag_stage1 [4];
-  logic [OPERAND-1:0]   real_stage2 [3];
-  logic [OPERAND-1:0]   imag_stage2 [3];
-  logic [OPERAND-1:0]   real_stage3 [2];
-  logic [OPERAND-1:0]   imag_stage3 [2];
+  // the one it leaves out is placed in the free lowest bit of a carry vector.
+  logic               backward;
+  logic [OPERAND-1:0] feedback_i_wide;
+  logic [OPERAND-1:0] feedback_q_wide;
+  logic [OPERAND-1:0] sample_i_wide;
+  logic [OPERAND-1:0] sample_q_wide;
+  logic [OPERAND-1:0] real_terms [4];
+  logic [OPERAND-1:0] imag_terms [4];
+  logic [OPERAND-1:0] real_stage1 [2];
+  logic [OPERAND-1:0] imag_stage1 [2];
+  logic [OPERAND-1:0] real_stage2 [2];
+  logic [OPERAND-1:0] imag_stage2 [2];
 
   assign backward = position == 2'd3;
   assign feedback_i_wide = OPERAND'(feedback_i);
@@ -84,27 +82,20 @@ module cdm_lane_diagonal_rotator #(
     real_terms[1] = ~sample_q_wide;
     real_terms[2] = feedback_i_wide ^ {OPERAND{backward}};
     real_terms[3] = sample_i_wide ^ {OPERAND{~backward}};
-    real_terms[4] = OPERAND'(2);
     imag_terms[0] = feedback_q_wide ^ {OPERAND{backward}};
     imag_terms[1] = sample_q_wide ^ {OPERAND{~backward}};
     imag_terms[2] = ~feedback_i_wide;
     imag_terms[3] = sample_i_wide;
-    imag_terms[4] = OPERAND'(2);
 
     {real_stage1[1], real_stage1[0]} = compress_operand(real_terms[0], real_terms[1], real_terms[2]);
-    real_stage1[2] = real_terms[3];
-    real_stage1[3] = real_terms[4];
     {imag_stage1[1], imag_stage1[0]} = compress_operand(imag_terms[0], imag_terms[1], imag_terms[2]);
-    imag_stage1[2] = imag_terms[3];
-    imag_stage1[3] = imag_terms[4];
+    real_stage1[1][0] = 1'b1;
+    imag_stage1[1][0] = 1'b1;
 
-    {real_stage2[1], real_stage2[0]} = compress_operand(real_stage1[0], real_stage1[1], real_stage1[2]);
-    real_stage2[2] = real_stage1[3];
-    {imag_stage2[1], imag_stage2[0]} = compress_operand(imag_stage1[0], imag_stage1[1], imag_stage1[2]);
-    imag_stage2[2] = imag_stage1[3];
-
-    {real_stage3[1], real_stage3[0]} = compress_operand(real_stage2[0], real_stage2[1], real_stage2[2]);
-    {imag_stage3[1], imag_stage3[0]} = compress_operand(imag_stage2[0], imag_stage2[1], imag_stage2[2]);
+    {real_stage2[1], real_stage2[0]} = compress_operand(real_stage1[0], real_stage1[1], real_terms[3]);
+    {imag_stage2[1], imag_stage2[0]} = compress_operand(imag_stage1[0], imag_stage1[1], imag_terms[3]);
+    real_stage2[1][0] = 1'b1;
+    imag_stage2[1][0] = 1'b1;
   end
 
   logic signed [OPERAND-1:0] real_operand;
@@ -114,8 +105,8 @@ module cdm_lane_diagonal_rotator #(
   logic [1:0]                first_turn;
 
   always_ff @(posedge clk) begin
-    real_operand <= real_stage3[0] + real_stage3[1];
-    imag_operand <= imag_stage3[0] + imag_stage3[1];
+    real_operand <= real_stage2[0] + real_stage2[1];
+    imag_operand <= imag_stage2[0] + imag_stage2[1];
     if (second_half) begin
       first_i <= feedback_i - sample_i;
       first_q <= feedback_q - sample_q;

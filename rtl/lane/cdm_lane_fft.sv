@@ -44,6 +44,9 @@ module cdm_lane_fft (
     end
   end
 
+  // Runs follow each other only after the spectrum has been read, long after the flush.
+  no_sample_in_flush: assert property (@(posedge clk) disable iff (!reset_n) !(in_valid && flushing));
+
   // INPUT INDEX
   logic [6:0] feed_index;
   logic [6:0] stage_index;

@@ -22,7 +22,7 @@ module cdm_lane_fft_stage
 
   // The difference of a butterfly is rotated inside the feedback loop. Rotation and delay
   // together last exactly SPAN steps, so the rotation adds no latency to the stage.
-  localparam int ROTATOR_STEPS = 4;
+  localparam int ROTATOR_STEPS = (STAGE < 5) ? 5 : 4;  // difference register and rotator
   localparam int DELAY = SPAN - ROTATOR_STEPS;
 
   function automatic logic [23:0] radix4_digits(input logic signed [15:0] value);

@@ -1,4 +1,4 @@
-// Complex rotation of an FFT difference by a twiddle given as radix-4 digits, three cycles deep.
+// Complex rotation of an FFT difference by a twiddle given as radix-4 digits, four cycles deep.
 module cdm_lane_rotator #(
   parameter int WIDTH = 17
 ) (
@@ -133,13 +133,13 @@ module cdm_lane_rotator #(
     imag_partial <= imag_level4;
   end
 
-  // SECOND COMPRESSION AND UPPER SUM
-  // Only bits 14 and up are kept. The lower 14 bits give just a carry, which is added in the
-  // next cycle so that no carry runs across the whole width in one cycle.
-  logic [SUM-1:0]     real_level5 [3];
-  logic [SUM-1:0]     imag_level5 [3];
-  logic [SUM-1:0]     real_level6 [2];
-  logic [SUM-1:0]     imag_level6 [2];
+  // SECOND COMPRESSION
+  // Only bits 14 and up are kept. The lower 14 bits give just a carry, which joins the upper
+  // sum in the next cycle.
+  logic [SUM-1:0] real_level5 [3];
+  logic [SUM-1:0] imag_level5 [3];
+  logic [SUM-1:0] real_level6 [2];
+  logic [SUM-1:0] imag_level6 [2];
 
   always_comb begin
     {real_level5[1], real_level5[0]} = compress(real_partial[0], real_partial[1], real_partial[2]);
@@ -150,22 +150,33 @@ module cdm_lane_rotator #(
     {imag_level6[1], imag_level6[0]} = compress(imag_level5[0], imag_level5[1], imag_level5[2]);
   end
 
-  logic [WIDTH+1:0] real_upper;
-  logic [WIDTH+1:0] imag_upper;
+  logic [WIDTH+1:0] real_upper [2];
+  logic [WIDTH+1:0] imag_upper [2];
   logic             real_carry;
   logic             imag_carry;
 
   always_ff @(posedge clk) begin
-    real_upper <= real_level6[0][SUM-1:14] + real_level6[1][SUM-1:14];
-    imag_upper <= imag_level6[0][SUM-1:14] + imag_level6[1][SUM-1:14];
+    for (int k = 0; k < 2; k++) begin
+      real_upper[k] <= real_level6[k][SUM-1:14];
+      imag_upper[k] <= imag_level6[k][SUM-1:14];
+    end
     real_carry <= 1'((15'(real_level6[0][13:0]) + 15'(real_level6[1][13:0])) >> 14);
     imag_carry <= 1'((15'(imag_level6[0][13:0]) + 15'(imag_level6[1][13:0])) >> 14);
   end
 
-  // ROUNDED RESULT AND SATURATION
+  // ROUNDED RESULT
+  logic signed [WIDTH+1:0] real_shifted;
+  logic signed [WIDTH+1:0] imag_shifted;
+
   always_ff @(posedge clk) begin
-    rotated_i <= saturate(real_upper + (WIDTH+2)'(real_carry));
-    rotated_q <= saturate(imag_upper + (WIDTH+2)'(imag_carry));
+    real_shifted <= real_upper[0] + real_upper[1] + (WIDTH+2)'(real_carry);
+    imag_shifted <= imag_upper[0] + imag_upper[1] + (WIDTH+2)'(imag_carry);
+  end
+
+  // SATURATION
+  always_ff @(posedge clk) begin
+    rotated_i <= saturate(real_shifted);
+    rotated_q <= saturate(imag_shifted);
   end
 
 endmodule
