@@ -38,17 +38,17 @@ set_output_delay {*}$outside -max 4300 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -20 [get_ports {scan_out[*]}]
 
 # Reset from the top's reset pipeline
-set_input_delay {*}$outside -max 210 [get_ports rst_n]
+set_input_delay {*}$outside -max 240 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Configuration window
-set_input_delay {*}$outside -max 210 [get_ports {cfg_wr cfg_rd cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$outside -max 240 [get_ports {cfg_wr cfg_rd cfg_addr[*] cfg_wdata[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {cfg_wr cfg_rd cfg_addr[*] cfg_wdata[*]}]
-set_output_delay {*}$outside -max 170 [get_ports {cfg_rdata[*]}]
+set_output_delay {*}$outside -max 200 [get_ports {cfg_rdata[*]}]
 set_output_delay {*}$outside -min -20 [get_ports {cfg_rdata[*]}]
 
 # Target descriptor from the sequencer and the gather
-set_input_delay {*}$outside -max 210 [get_ports tgt_*]
+set_input_delay {*}$outside -max 220 [get_ports tgt_*]
 set_input_delay {*}$outside -min 0 [get_ports tgt_*]
 
 # Sample stream to the four lanes
@@ -62,9 +62,9 @@ set_input_delay {*}$outside -max 220 [get_ports {res_rdata[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {res_rdata[*]}]
 
 # Amplitude store, written by the gather and read by the output
-set_input_delay {*}$outside -max 210 [get_ports {amp_wr_* amp_rd_req amp_rd_addr[*]}]
+set_input_delay {*}$outside -max 220 [get_ports {amp_wr_* amp_rd_req amp_rd_addr[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {amp_wr_* amp_rd_req amp_rd_addr[*]}]
-set_output_delay {*}$outside -max 250 [get_ports amp_rd_valid]
+set_output_delay {*}$outside -max 260 [get_ports amp_rd_valid]
 set_output_delay {*}$outside -min -20 [get_ports amp_rd_valid]
-set_output_delay {*}$outside -max 170 [get_ports {amp_rd_data[*]}]
+set_output_delay {*}$outside -max 180 [get_ports {amp_rd_data[*]}]
 set_output_delay {*}$outside -min -20 [get_ports {amp_rd_data[*]}]
