@@ -1,0 +1,116 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+VARIANT ?= base
+PYTHON ?= /usr/bin/python3
+
+BUILD := $(CURDIR)/build/flow
+LEVELS := cdm_lane cdm_cancel $(if $(wildcard flow/cdm_top/config.mk),cdm_top)
+STAGES := synth floorplan place cts route finish
+
+# The platform overwrites DONT_USE_CELLS in its own config.mk, so the list is
+# given on the command line. DFFHQx4 and the other registers named here have
+# no SDFH twin, and the scan swap needs one for every register.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN*
+
+.PHONY: all $(LEVELS) FORCE
+all: $(addprefix place-,$(LEVELS))
+
+# ORFS CALLS
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_VARIANT=$(VARIANT) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+results = $(BUILD)/$(1)/results/asap7/$(1)/$(VARIANT)
+stamps = $(BUILD)/$(1)/stamps/$(VARIANT)
+
+# STAGE SETTINGS
+# A stage reruns when the content of its inputs changes, never for a date: the
+# checkout is laid anew for every session. Each stamp holds a hash of the
+# stage's settings as ORFS resolves them (its variables in ORFS' own table,
+# plus those below) and a hash of the content of every file that they name
+# outside the ORFS installation: RTL, SDC and hook scripts.
+stage_variables_script := import sys, yaml; \
+  table = yaml.safe_load(open(sys.argv[1])); \
+  stages = sys.argv[2:] + ["All stages"]; \
+  print(" ".join(name for name, entry in table.items() \
+    if set(entry.get("stages", [])) & set(stages) and name != "NUM_CORES"))
+
+COMMON_VARIABLES := DESIGN_NAME PLATFORM CORNER CORNERS LIB_FILES SLOW_LIB_FILES FAST_LIB_FILES \
+  TECH_LEF SC_LEF ADDITIONAL_LEFS ADDITIONAL_LIBS DONT_USE_CELLS LAYER_PARASITICS_FILE SDC_FILE
+synth_orfs_stages := synth
+floorplan_orfs_stages := floorplan
+floorplan_variables := FLOORPLAN_PROCS_TCL
+place_orfs_stages := place
+place_variables := SCAN_CHAINS SCAN_STITCH_TCL
+cts_orfs_stages := cts
+route_orfs_stages := grt route
+finish_orfs_stages := final
+
+# Writes the stamp only when its hash changes, so that make sees a new date
+# on it exactly then.
+define stamp_recipe
+	@mkdir -p $(@D)
+	@variables="$$($(PYTHON) -c '$(stage_variables_script)' $(FLOW_HOME)/scripts/variables.yaml $($(2)_orfs_stages)) \
+	  $(COMMON_VARIABLES) $($(2)_variables)"; \
+	$(call orfs,$(1)) $$(printf 'print-%s ' $$variables) > $@.settings; \
+	files=$$(tr ' \t' '\n\n' < $@.settings | grep '^/' | grep -v '^$(FLOW_HOME)' | sort -u | \
+	  while read file; do if [ -f "$$file" ]; then echo "$$file"; fi; done); \
+	{ echo "settings $$(sed 's|$(CURDIR)|.|g' $@.settings | sha256sum | cut -d' ' -f1)"; \
+	  echo "files $$(echo $$files | sed 's|$(CURDIR)|.|g' | sha256sum | cut -d' ' -f1)"; \
+	  echo "content $$(cat /dev/null $$files | sha256sum | cut -d' ' -f1)"; } > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1) $(2): inputs changed"; fi
+endef
+
+# LEVEL RULES
+define level_rules
+.PHONY: $(addsuffix -$(1),$(STAGES)) report-place-$(1) check-$(1)
+$(1): finish-$(1)
+
+$(BUILD)/$(1)/scratch.sdc:
+	@mkdir -p $$(@D)
+	printf '%s\n' 'create_clock -name clk -period 943 [get_ports clk]' \
+	  'set_clock_uncertainty -setup 28 [get_clocks clk]' \
+	  'set_clock_uncertainty -hold 8 [get_clocks clk]' \
+	  'set_timing_derate -early 0.95' 'set_timing_derate -late 1.05' > $$@
+
+$(foreach stage,$(STAGES),$(stamps)/$(stage)): $(stamps)/%: FORCE | $(BUILD)/$(1)/scratch.sdc
+	$$(call stamp_recipe,$(1),$$*)
+
+synth-$(1): $(call results,$(1))/1_synth.odb
+$(call results,$(1))/1_synth.odb: $(stamps)/synth
+	$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
+
+floorplan-$(1): $(call results,$(1))/2_floorplan.odb
+$(call results,$(1))/2_floorplan.odb: $(call results,$(1))/1_synth.odb $(stamps)/floorplan
+	$(call orfs,$(1)) do-floorplan
+
+place-$(1): $(call results,$(1))/3_place.odb
+$(call results,$(1))/3_place.odb: $(call results,$(1))/2_floorplan.odb $(stamps)/place
+	$(call orfs,$(1)) do-place
+
+cts-$(1): $(call results,$(1))/4_cts.odb
+$(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb $(stamps)/cts
+	$(call orfs,$(1)) do-cts
+
+route-$(1): $(call results,$(1))/5_route.odb
+$(call results,$(1))/5_route.odb: $(call results,$(1))/4_cts.odb $(stamps)/route
+	$(call orfs,$(1)) do-route
+
+finish-$(1): $(call results,$(1))/6_final.gds
+$(call results,$(1))/6_final.gds: $(call results,$(1))/5_route.odb $(stamps)/finish
+	$(call orfs,$(1)) do-finish do-gds
+
+# Timing, congestion and a picture of the placed level
+report-place-$(1): $(call results,$(1))/3_place.odb
+	$(call orfs,$(1)) REPORT_DIR=$(BUILD)/$(1)/reports/place \
+	  REPORT_PNG=$(CURDIR)/runs/$(1)-place.png run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl
+
+check-$(1): $(call results,$(1))/3_place.odb
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$$<
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+
+FORCE:
+
+# The top level's own rules (partition views, pin order)
+-include flow/cdm_top/top.mk

@@ -1,0 +1,20 @@
+export DESIGN_NAME = cdm_cancel
+export DESIGN_NICKNAME = cdm_cancel
+
+REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+RTL_DIR = cancel
+MACROS = fakeregfile_128x64
+
+include $(REPO)/flow/common/settings.mk
+
+# FLOORPLAN
+# Outline and core from the first synthesis, see the floorplan document.
+export DIE_AREA = 0 0 91.584 142.56
+export CORE_AREA = 1.08 1.08 90.504 141.48
+
+export FOOTPRINT_TCL = $(REPO)/flow/cdm_cancel/pins.tcl
+export MACRO_PLACEMENT_TCL = $(REPO)/flow/cdm_cancel/macros.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.64
+export SCAN_CHAINS = 2

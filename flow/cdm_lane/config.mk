@@ -1,0 +1,20 @@
+export DESIGN_NAME = cdm_lane
+export DESIGN_NICKNAME = cdm_lane
+
+REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+RTL_DIR = lane
+MACROS = fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
+
+include $(REPO)/flow/common/settings.mk
+
+# FLOORPLAN
+# Outline and core from the first synthesis, see the floorplan document.
+export DIE_AREA = 0 0 96.336 191.7
+export CORE_AREA = 1.08 1.08 95.256 190.62
+
+export FOOTPRINT_TCL = $(REPO)/flow/cdm_lane/pins.tcl
+export MACRO_PLACEMENT_TCL = $(REPO)/flow/cdm_lane/macros.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export SCAN_CHAINS = 2

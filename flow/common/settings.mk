@@ -1,0 +1,63 @@
+# Settings shared by the hardened partitions. A level's config.mk sets
+# DESIGN_NAME, REPO, MACROS, RTL_DIR and its floorplan, then includes this file.
+
+# PLATFORM
+export PLATFORM = asap7
+
+# The first flavour gives the flops, clock buffers, taps and tie cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis maps at the slow corner. The platform's default is the fast one.
+export CORNER = WC
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# MACROS
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The register files ship no layout, like the fakerams.
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+export VERILOG_FILES = $(REPO)/rtl/common/cdm_twiddle_pkg.sv \
+                       $(filter-out %/cdm_twiddle_pkg.sv,$(sort $(wildcard $(REPO)/rtl/common/*.sv))) \
+                       $(sort $(wildcard $(REPO)/rtl/$(RTL_DIR)/*.sv))
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The stock full-adder map and yosys' own ABC pass both gave slower logic at
+# this clock, so adders go through ABC with the rest.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# The period is given here because the SDC may write it through a variable.
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+export SDC_FILE = $(firstword $(wildcard $(REPO)/constraints/$(DESIGN_NAME).sdc) $(WORK_HOME)/scratch.sdc)
+
+# FLOORPLAN
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+export LAYER_PARASITICS_FILE = $(REPO)/flow/common/parasitics.tcl
+export POST_FLOORPLAN_TCL = $(REPO)/flow/common/scan_swap.tcl
+export PDN_TCL = $(REPO)/flow/common/pdn.tcl
+export FLOORPLAN_PROCS_TCL = $(REPO)/flow/common/floorplan_procs.tcl
+
+export POST_TAPCELL_TCL = $(REPO)/flow/common/tapcell_post.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/common/global_place_post.tcl
+export SCAN_STITCH_TCL = $(REPO)/flow/common/scan_stitch.tcl
+
+# Flat timing read hold inside a block 4 to 6 ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 10
