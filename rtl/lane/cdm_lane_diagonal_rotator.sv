@@ -13,33 +13,23 @@ module cdm_lane_diagonal_rotator #(
   output logic signed [WIDTH-1:0] rotated_q
 );
 
-  // C and S of W[16] and W[48] are both 11585 in magnitude, so with v = feedback - sample
-  // each result is one operand times 11585: W[16] gives (i + q, q - i), W[48] (q - i, -i - q).
-  // The stage has a span of four, so the difference is formed here rather than in a register
-  // of its own.
-  localparam int OPERAND = WIDTH + 2;
+  // C and S of W[16] and W[48] are both 11585 in magnitude, so each result is one operand
+  // times 11585: W[16] gives (q + i, q - i) and W[48] gives (q - i, -q - i). The stage has a
+  // span of four, so the difference is formed here rather than in a register of its own.
   localparam int SUM = WIDTH + 16;
-  localparam int SHIFT [6] = '{0, 6, 8, 10, 11, 13};
+  localparam logic [SUM-1:0] ROUNDING = SUM'(8192);
+  localparam logic [SUM-1:0] NEGATED_ROUNDING = SUM'(8192 + 2 * 11585);
 
-  // Rows are kept unsigned with their sign bit inverted; this constant takes that back and
-  // adds the rounding term.
-  function automatic logic [SUM-1:0] bias();
-    logic [SUM-1:0] total;
-    total = SUM'(8192);
-    for (int k = 0; k < 6; k++) begin
-      total = total - (SUM'(1) << (OPERAND - 1 + SHIFT[k]));
-    end
-    return total;
-  endfunction
-
-  localparam logic [SUM-1:0] BIAS = bias();
-
-  function automatic logic [2*OPERAND-1:0] compress_operand(
-    input logic [OPERAND-1:0] a,
-    input logic [OPERAND-1:0] b,
-    input logic [OPERAND-1:0] c
-  );
-    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  // 11585 is the sum of 2^shift(k) for k = 0 to 5
+  function automatic int shift(input int k);
+    case (k)
+      0:       return 0;
+      1:       return 6;
+      2:       return 8;
+      3:       return 10;
+      4:       return 11;
+      default: return 13;
+    endcase
   endfunction
 
   function automatic logic [2*SUM-1:0] compress(input logic [SUM-1:0] a, input logic [SUM-1:0] b, input logic [SUM-1:0] c);
@@ -57,56 +47,44 @@ module cdm_lane_diagonal_rotator #(
   endfunction
 
   // DIFFERENCE AND OPERANDS
-  // Each operand is a signed sum of the four inputs. A subtracted input enters inverted, and
-  // the one it leaves out is placed in the free lowest bit of a carry vector.
-  logic               backward;
-  logic [OPERAND-1:0] feedback_i_wide;
-  logic [OPERAND-1:0] feedback_q_wide;
-  logic [OPERAND-1:0] sample_i_wide;
-  logic [OPERAND-1:0] sample_q_wide;
-  logic [OPERAND-1:0] real_terms [4];
-  logic [OPERAND-1:0] imag_terms [4];
-  logic [OPERAND-1:0] real_stage1 [2];
-  logic [OPERAND-1:0] imag_stage1 [2];
-  logic [OPERAND-1:0] real_stage2 [2];
-  logic [OPERAND-1:0] imag_stage2 [2];
+  // With v = feedback - sample, the operands v.q + v.i and v.q - v.i are sums of the four
+  // inputs, kept in carry-save form over the full product width so that each half can be
+  // multiplied on its own. A subtracted input enters inverted, and the one it leaves out is
+  // placed in the free lowest bit of a carry vector.
+  logic [SUM-1:0] feedback_i_wide;
+  logic [SUM-1:0] feedback_q_wide;
+  logic [SUM-1:0] sample_i_wide;
+  logic [SUM-1:0] sample_q_wide;
+  logic [SUM-1:0] plus_stage1 [2];
+  logic [SUM-1:0] minus_stage1 [2];
+  logic [SUM-1:0] plus_stage2 [2];
+  logic [SUM-1:0] minus_stage2 [2];
 
-  assign backward = position == 2'd3;
-  assign feedback_i_wide = OPERAND'(feedback_i);
-  assign feedback_q_wide = OPERAND'(feedback_q);
-  assign sample_i_wide = OPERAND'(sample_i);
-  assign sample_q_wide = OPERAND'(sample_q);
+  assign feedback_i_wide = SUM'(feedback_i);
+  assign feedback_q_wide = SUM'(feedback_q);
+  assign sample_i_wide = SUM'(sample_i);
+  assign sample_q_wide = SUM'(sample_q);
 
   always_comb begin
-    real_terms[0] = feedback_q_wide;
-    real_terms[1] = ~sample_q_wide;
-    real_terms[2] = feedback_i_wide ^ {OPERAND{backward}};
-    real_terms[3] = sample_i_wide ^ {OPERAND{~backward}};
-    imag_terms[0] = feedback_q_wide ^ {OPERAND{backward}};
-    imag_terms[1] = sample_q_wide ^ {OPERAND{~backward}};
-    imag_terms[2] = ~feedback_i_wide;
-    imag_terms[3] = sample_i_wide;
-
-    {real_stage1[1], real_stage1[0]} = compress_operand(real_terms[0], real_terms[1], real_terms[2]);
-    {imag_stage1[1], imag_stage1[0]} = compress_operand(imag_terms[0], imag_terms[1], imag_terms[2]);
-    real_stage1[1][0] = 1'b1;
-    imag_stage1[1][0] = 1'b1;
-
-    {real_stage2[1], real_stage2[0]} = compress_operand(real_stage1[0], real_stage1[1], real_terms[3]);
-    {imag_stage2[1], imag_stage2[0]} = compress_operand(imag_stage1[0], imag_stage1[1], imag_terms[3]);
-    real_stage2[1][0] = 1'b1;
-    imag_stage2[1][0] = 1'b1;
+    {plus_stage1[1], plus_stage1[0]} = compress(feedback_q_wide, ~sample_q_wide, feedback_i_wide);
+    {minus_stage1[1], minus_stage1[0]} = compress(feedback_q_wide, ~sample_q_wide, ~feedback_i_wide);
+    plus_stage1[1][0] = 1'b1;
+    minus_stage1[1][0] = 1'b1;
+    {plus_stage2[1], plus_stage2[0]} = compress(plus_stage1[0], plus_stage1[1], ~sample_i_wide);
+    {minus_stage2[1], minus_stage2[0]} = compress(minus_stage1[0], minus_stage1[1], sample_i_wide);
+    plus_stage2[1][0] = 1'b1;
+    minus_stage2[1][0] = 1'b1;
   end
 
-  logic signed [OPERAND-1:0] real_operand;
-  logic signed [OPERAND-1:0] imag_operand;
-  logic signed [WIDTH-1:0]   first_i;
-  logic signed [WIDTH-1:0]   first_q;
-  logic [1:0]                first_turn;
+  logic [SUM-1:0]          plus_operand [2];
+  logic [SUM-1:0]          minus_operand [2];
+  logic signed [WIDTH-1:0] first_i;
+  logic signed [WIDTH-1:0] first_q;
+  logic [1:0]              first_turn;
 
   always_ff @(posedge clk) begin
-    real_operand <= real_stage2[0] + real_stage2[1];
-    imag_operand <= imag_stage2[0] + imag_stage2[1];
+    plus_operand <= plus_stage2;
+    minus_operand <= minus_stage2;
     if (second_half) begin
       first_i <= feedback_i - sample_i;
       first_q <= feedback_q - sample_q;
@@ -119,46 +97,62 @@ module cdm_lane_diagonal_rotator #(
   end
 
   // PRODUCTS IN CARRY-SAVE FORM
-  logic [SUM-1:0] real_rows [7];
-  logic [SUM-1:0] imag_rows [7];
-  logic [SUM-1:0] real_level1 [5];
-  logic [SUM-1:0] imag_level1 [5];
-  logic [SUM-1:0] real_level2 [4];
-  logic [SUM-1:0] imag_level2 [4];
-  logic [SUM-1:0] real_level3 [3];
-  logic [SUM-1:0] imag_level3 [3];
-  logic [SUM-1:0] real_level4 [2];
-  logic [SUM-1:0] imag_level4 [2];
+  // W[48] needs -(v.q + v.i), taken as both halves inverted plus 2; the 2 times 11585 goes
+  // into the rounding constant.
+  logic           backward;
+  logic [SUM-1:0] real_operand [2];
+  logic [SUM-1:0] imag_operand [2];
+  logic [SUM-1:0] real_rows [13];
+  logic [SUM-1:0] imag_rows [13];
+  logic [SUM-1:0] real_level1 [9];
+  logic [SUM-1:0] imag_level1 [9];
+  logic [SUM-1:0] real_level2 [6];
+  logic [SUM-1:0] imag_level2 [6];
+  logic [SUM-1:0] real_level3 [4];
+  logic [SUM-1:0] imag_level3 [4];
+  logic [SUM-1:0] real_level4 [3];
+  logic [SUM-1:0] imag_level4 [3];
+  logic [SUM-1:0] real_level5 [2];
+  logic [SUM-1:0] imag_level5 [2];
+
+  assign backward = first_turn == 2'd3;
 
   always_comb begin
-    for (int k = 0; k < 6; k++) begin
-      real_rows[k] = SUM'({~real_operand[OPERAND-1], real_operand[OPERAND-2:0]}) << SHIFT[k];
-      imag_rows[k] = SUM'({~imag_operand[OPERAND-1], imag_operand[OPERAND-2:0]}) << SHIFT[k];
+    for (int h = 0; h < 2; h++) begin
+      real_operand[h] = backward ? minus_operand[h] : plus_operand[h];
+      imag_operand[h] = backward ? ~plus_operand[h] : minus_operand[h];
+      for (int k = 0; k < 6; k++) begin
+        real_rows[6*h + k] = real_operand[h] << shift(k);
+        imag_rows[6*h + k] = imag_operand[h] << shift(k);
+      end
     end
-    real_rows[6] = BIAS;
-    imag_rows[6] = BIAS;
+    real_rows[12] = ROUNDING;
+    imag_rows[12] = backward ? NEGATED_ROUNDING : ROUNDING;
 
-    {real_level1[1], real_level1[0]} = compress(real_rows[0], real_rows[1], real_rows[2]);
-    {real_level1[3], real_level1[2]} = compress(real_rows[3], real_rows[4], real_rows[5]);
-    real_level1[4] = real_rows[6];
-    {imag_level1[1], imag_level1[0]} = compress(imag_rows[0], imag_rows[1], imag_rows[2]);
-    {imag_level1[3], imag_level1[2]} = compress(imag_rows[3], imag_rows[4], imag_rows[5]);
-    imag_level1[4] = imag_rows[6];
+    for (int k = 0; k < 4; k++) begin
+      {real_level1[2*k+1], real_level1[2*k]} = compress(real_rows[3*k], real_rows[3*k+1], real_rows[3*k+2]);
+      {imag_level1[2*k+1], imag_level1[2*k]} = compress(imag_rows[3*k], imag_rows[3*k+1], imag_rows[3*k+2]);
+    end
+    real_level1[8] = real_rows[12];
+    imag_level1[8] = imag_rows[12];
 
-    {real_level2[1], real_level2[0]} = compress(real_level1[0], real_level1[1], real_level1[2]);
-    real_level2[2] = real_level1[3];
-    real_level2[3] = real_level1[4];
-    {imag_level2[1], imag_level2[0]} = compress(imag_level1[0], imag_level1[1], imag_level1[2]);
-    imag_level2[2] = imag_level1[3];
-    imag_level2[3] = imag_level1[4];
+    for (int k = 0; k < 3; k++) begin
+      {real_level2[2*k+1], real_level2[2*k]} = compress(real_level1[3*k], real_level1[3*k+1], real_level1[3*k+2]);
+      {imag_level2[2*k+1], imag_level2[2*k]} = compress(imag_level1[3*k], imag_level1[3*k+1], imag_level1[3*k+2]);
+    end
 
-    {real_level3[1], real_level3[0]} = compress(real_level2[0], real_level2[1], real_level2[2]);
-    real_level3[2] = real_level2[3];
-    {imag_level3[1], imag_level3[0]} = compress(imag_level2[0], imag_level2[1], imag_level2[2]);
-    imag_level3[2] = imag_level2[3];
+    for (int k = 0; k < 2; k++) begin
+      {real_level3[2*k+1], real_level3[2*k]} = compress(real_level2[3*k], real_level2[3*k+1], real_level2[3*k+2]);
+      {imag_level3[2*k+1], imag_level3[2*k]} = compress(imag_level2[3*k], imag_level2[3*k+1], imag_level2[3*k+2]);
+    end
 
     {real_level4[1], real_level4[0]} = compress(real_level3[0], real_level3[1], real_level3[2]);
+    real_level4[2] = real_level3[3];
     {imag_level4[1], imag_level4[0]} = compress(imag_level3[0], imag_level3[1], imag_level3[2]);
+    imag_level4[2] = imag_level3[3];
+
+    {real_level5[1], real_level5[0]} = compress(real_level4[0], real_level4[1], real_level4[2]);
+    {imag_level5[1], imag_level5[0]} = compress(imag_level4[0], imag_level4[1], imag_level4[2]);
   end
 
   logic [SUM-1:0]          real_partial [2];
@@ -168,8 +162,8 @@ module cdm_lane_diagonal_rotator #(
   logic [1:0]              second_turn;
 
   always_ff @(posedge clk) begin
-    real_partial <= real_level4;
-    imag_partial <= imag_level4;
+    real_partial <= real_level5;
+    imag_partial <= imag_level5;
     second_i <= first_i;
     second_q <= first_q;
     second_turn <= first_turn;
