@@ -42,13 +42,12 @@ module cdm_cancel_bank #(
   end
 
   // OPERANDS
-  // Generator g takes target g in the first cycle of a sample and target g + GENERATORS in the second.
+  // Generator g takes target g in the first cycle of a sample and target g + GENERATORS in the
+  // second. Where that target does not exist, both cycles name target g.
   for (genvar g = 0; g < GENERATORS; g++) begin : g_operand
-    if (g + GENERATORS < 8) begin : g_two
-      assign operand[g] = select_cycle ? entry[select_bank][g+GENERATORS] : entry[select_bank][g];
-    end else begin : g_one
-      assign operand[g] = entry[select_bank][g];
-    end
+    localparam int SECOND = g + GENERATORS < 8 ? g + GENERATORS : g;
+
+    assign operand[g] = select_cycle ? entry[select_bank][SECOND] : entry[select_bank][g];
   end
 
 endmodule

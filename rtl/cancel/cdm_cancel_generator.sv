@@ -17,6 +17,8 @@ module cdm_cancel_generator
   localparam int WIDTH = 33;
 
   typedef logic [WIDTH-1:0] row_t;
+  typedef logic [16:0][WIDTH-1:0] product_rows_t;
+  typedef logic [2:0][WIDTH-1:0] compressed_rows_t;
 
   // CLOCK GATE
   logic generator_clk;
@@ -71,20 +73,20 @@ module cdm_cancel_generator
 
   // DESPREAD SUM
   // The sum takes 19 bits: four lanes of -32768, all negated, give +131072.
+  logic [37:0] reduced [2];
   logic [18:0] despread [2];
 
   always_comb
     for (int part = 0; part < 2; part++) begin
-      logic [37:0] reduced;
-      reduced = carry_save_19(sum_q[part], carry_q[part], 19'(signed'(last_q[part])));
-      despread[part] = reduced[18:0] + reduced[37:19];
+      reduced[part] = carry_save_19(sum_q[part], carry_q[part], 19'(signed'(last_q[part])));
+      despread[part] = reduced[part][18:0] + reduced[part][37:19];
     end
 
   // TWIDDLE
   // The table entries are recoded here into radix-4 Booth digits, each a sign and a choice of
   // one or two times the multiplicand.
-  logic [18:0] spread_real_q;
-  logic [18:0] spread_imag_q;
+  logic [18:0] despread_real_q;
+  logic [18:0] despread_imag_q;
   logic [7:0]  cos_negative_q;
   logic [7:0]  cos_one_q;
   logic [7:0]  cos_two_q;
@@ -102,8 +104,8 @@ module cdm_cancel_generator
   assign sin_window = {sine, 1'b0};
 
   always_ff @(posedge generator_clk) begin
-    spread_real_q <= despread[0];
-    spread_imag_q <= despread[1];
+    despread_real_q <= despread[0];
+    despread_imag_q <= despread[1];
     for (int j = 0; j < 8; j++) begin
       cos_negative_q[j] <= cos_window[2*j+2];
       cos_one_q[j] <= cos_window[2*j+1] ^ cos_window[2*j];
@@ -124,12 +126,13 @@ module cdm_cancel_generator
   localparam row_t        CONSTANT = row_t'(64'd8192 - SIGN_WEIGHTS);
 
   function automatic row_t partial(input logic [18:0] value, input logic one, input logic two,
-                                   input logic negative, input int weight);
+                                   input logic negative, input logic previous_negative,
+                                   input int weight);
     logic [19:0] magnitude;
     logic [19:0] product;
     magnitude = one ? {value[18], value} : (two ? {value, 1'b0} : '0);
     product = magnitude ^ {20{negative}};
-    return row_t'({~product[19], product[18:0]}) << weight;
+    return (row_t'({~product[19], product[18:0]}) << weight) | (row_t'(previous_negative) << weight >> 2);
   endfunction
 
   function automatic logic [2*WIDTH-1:0] carry_save(input row_t a, input row_t b, input row_t c);
@@ -140,41 +143,44 @@ module cdm_cancel_generator
     return {carry, sum};
   endfunction
 
-  // Rows 0 to 7 multiply the real part of the despread sum, rows 8 to 15 the imaginary part.
-  function automatic void product_rows(input logic [18:0] first, input logic [7:0] first_one,
-                                       input logic [7:0] first_two, input logic [7:0] first_negative,
-                                       input logic [18:0] second, input logic [7:0] second_one,
-                                       input logic [7:0] second_two, input logic [7:0] second_negative,
-                                       output row_t rows [17]);
+  // Rows 0 to 7 hold the first product, rows 8 to 15 the second and row 16 the constant.
+  function automatic product_rows_t product_rows(input logic [18:0] first, input logic [7:0] first_one,
+                                                 input logic [7:0] first_two,
+                                                 input logic [7:0] first_negative,
+                                                 input logic [18:0] second, input logic [7:0] second_one,
+                                                 input logic [7:0] second_two,
+                                                 input logic [7:0] second_negative);
+    product_rows_t rows;
+    logic [7:0]    first_previous;
+    logic [7:0]    second_previous;
+    first_previous = {first_negative[6:0], 1'b0};
+    second_previous = {second_negative[6:0], 1'b0};
     for (int j = 0; j < 8; j++) begin
-      rows[j] = partial(first, first_one[j], first_two[j], first_negative[j], 2 * j);
-      rows[j+8] = partial(second, second_one[j], second_two[j], second_negative[j], 2 * j);
-    end
-    for (int j = 1; j < 8; j++) begin
-      rows[j][2*j-2] = first_negative[j-1];
-      rows[j+8][2*j-2] = second_negative[j-1];
+      rows[j] = partial(first, first_one[j], first_two[j], first_negative[j], first_previous[j], 2 * j);
+      rows[j+8] = partial(second, second_one[j], second_two[j], second_negative[j], second_previous[j],
+                          2 * j);
     end
     rows[16] = CONSTANT;
     rows[16][14] = first_negative[7] ^ second_negative[7];
     rows[16][15] = first_negative[7] & second_negative[7];
+    return rows;
   endfunction
 
-  row_t real_rows [17];
-  row_t imag_rows [17];
+  product_rows_t real_rows;
+  product_rows_t imag_rows;
 
-  always_comb begin
-    product_rows(spread_real_q, cos_one_q, cos_two_q, cos_negative_q,
-                 spread_imag_q, sin_one_q, sin_two_q, ~sin_negative_q, real_rows);
-    product_rows(spread_real_q, sin_one_q, sin_two_q, sin_negative_q,
-                 spread_imag_q, cos_one_q, cos_two_q, cos_negative_q, imag_rows);
-  end
+  assign real_rows = product_rows(despread_real_q, cos_one_q, cos_two_q, cos_negative_q,
+                                  despread_imag_q, sin_one_q, sin_two_q, ~sin_negative_q);
+  assign imag_rows = product_rows(despread_real_q, sin_one_q, sin_two_q, sin_negative_q,
+                                  despread_imag_q, cos_one_q, cos_two_q, cos_negative_q);
 
   // FIRST COMPRESSION, 17 ROWS TO 3
-  function automatic void compress(input row_t rows [17], output row_t result [3]);
-    row_t first [12];
-    row_t second [8];
-    row_t third [6];
-    row_t fourth [4];
+  function automatic compressed_rows_t compress(input product_rows_t rows);
+    logic [11:0][WIDTH-1:0] first;
+    logic [7:0][WIDTH-1:0]  second;
+    logic [5:0][WIDTH-1:0]  third;
+    logic [3:0][WIDTH-1:0]  fourth;
+    compressed_rows_t       result;
     for (int i = 0; i < 5; i++)
       {first[2*i+1], first[2*i]} = carry_save(rows[3*i], rows[3*i+1], rows[3*i+2]);
     first[10] = rows[15];
@@ -189,26 +195,20 @@ module cdm_cancel_generator
       {fourth[2*i+1], fourth[2*i]} = carry_save(third[3*i], third[3*i+1], third[3*i+2]);
     {result[1], result[0]} = carry_save(fourth[0], fourth[1], fourth[2]);
     result[2] = fourth[3];
+    return result;
   endfunction
 
-  row_t real_compressed [3];
-  row_t imag_compressed [3];
-  row_t real_q [3];
-  row_t imag_q [3];
-
-  always_comb begin
-    compress(real_rows, real_compressed);
-    compress(imag_rows, imag_compressed);
-  end
+  compressed_rows_t real_q;
+  compressed_rows_t imag_q;
 
   always_ff @(posedge generator_clk) begin
-    real_q <= real_compressed;
-    imag_q <= imag_compressed;
+    real_q <= compress(real_rows);
+    imag_q <= compress(imag_rows);
   end
 
   // FINAL SUM
   // Bits 13:0 only round, so the contribution is bits 32:14.
-  function automatic logic [18:0] resolve(input row_t rows [3]);
+  function automatic logic [18:0] resolve(input compressed_rows_t rows);
     row_t sum;
     row_t carry;
     {carry, sum} = carry_save(rows[0], rows[1], rows[2]);

@@ -236,12 +236,10 @@ module cdm_cancel_sequencer #(
         phase[k] <= phase[k] + target_bins[7*k +: 7];
 
   for (genvar g = 0; g < GENERATORS; g++) begin : g_generator
+    localparam int SECOND = g + GENERATORS < 8 ? g + GENERATORS : g;
+
     assign generator_enable[g] = pass_armed && 4'(g) < targets;
-    if (g + GENERATORS < 8) begin : g_two
-      assign generator_phase[g] = issue_cycle ? phase[g+GENERATORS] : phase[g];
-    end else begin : g_one
-      assign generator_phase[g] = phase[g];
-    end
+    assign generator_phase[g] = issue_cycle ? phase[SECOND] : phase[g];
   end
 
   // CONTROL PIPELINE
