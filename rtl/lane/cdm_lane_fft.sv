@@ -48,6 +48,9 @@ module cdm_lane_fft (
   no_sample_in_flush: assert property (@(posedge clk) disable iff (!reset_n) !(in_valid && flushing));
 
   // INPUT INDEX
+  // Flush steps carry on counting from the last chirp. The index travels with the data, and
+  // every stage takes its butterfly half, twiddle and delay address from it, so the stages
+  // stay aligned whatever the pass rate.
   logic [6:0] feed_index;
   logic [6:0] stage_index;
 

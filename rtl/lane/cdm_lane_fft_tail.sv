@@ -61,19 +61,23 @@ module cdm_lane_fft_tail (
   end
 
   // STAGE 6 FEEDBACK
-  // The second difference of each block turns by -j, which is (q, -i) with -i saturated.
+  // The second difference of each block turns by -j, which is (q, -i) with -i saturated. The
+  // negated real part is formed beside the difference so that no carry chain follows the
+  // register.
   logic signed [21:0] difference6_i;
   logic signed [21:0] difference6_q;
+  logic signed [22:0] reverse6_i;
   logic               turn6;
   logic signed [21:0] negated6_i;
 
   always_ff @(posedge gated_clk) begin
     difference6_i <= loop6_i;
     difference6_q <= loop6_q;
+    reverse6_i <= 23'(x6_i) - 23'(feedback6_i);
     turn6 <= index6[1] & index6[0];
   end
 
-  assign negated6_i = (difference6_i == -22'sd2097152) ? 22'sd2097151 : -difference6_i;
+  assign negated6_i = (reverse6_i[22] == reverse6_i[21]) ? reverse6_i[21:0] : 22'sd2097151;
 
   always_ff @(posedge gated_clk) begin
     if (turn6) begin
