@@ -109,8 +109,8 @@ module cdm_cancel #(
   logic [3:0]                  code_bits;
   logic [GENERATORS-1:0]       generator_enable;
   logic [GENERATORS-1:0][6:0]  generator_phase;
+  logic                        part_valid;
   logic                        part_cycle;
-  logic                        group_valid;
   logic                        group_first;
   logic                        pass_take;
 
@@ -141,8 +141,8 @@ module cdm_cancel #(
     .code_bits        (code_bits),
     .generator_enable (generator_enable),
     .generator_phase  (generator_phase),
+    .part_valid       (part_valid),
     .part_cycle       (part_cycle),
-    .group_valid      (group_valid),
     .group_first      (group_first),
     .pass_take        (pass_take)
   );
@@ -186,45 +186,44 @@ module cdm_cancel #(
   end
 
   // ACCUMULATION
-  logic [21:0] total_real;
-  logic [21:0] total_imag;
+  logic [2:0][21:0] correction_real;
+  logic [2:0][21:0] correction_imag;
 
   cdm_cancel_accumulate #(
     .GENERATORS (GENERATORS)
   ) u_accumulate (
-    .clk         (clk),
-    .clear       (run_start),
-    .targets     (targets),
-    .part_cycle  (part_cycle),
-    .part_real   (part_real),
-    .part_imag   (part_imag),
-    .group_valid (group_valid),
-    .group_first (group_first),
-    .total_real  (total_real),
-    .total_imag  (total_imag)
+    .clk             (clk),
+    .targets         (targets),
+    .part_valid      (part_valid),
+    .part_cycle      (part_cycle),
+    .part_real       (part_real),
+    .part_imag       (part_imag),
+    .group_first     (group_first),
+    .correction_real (correction_real),
+    .correction_imag (correction_imag)
   );
 
   // RESIDUAL AND SAMPLE STREAM
   cdm_cancel_residual u_residual (
-    .clk         (clk),
-    .reset_n     (reset_n),
-    .scan_en     (scan_en),
-    .run_start   (run_start),
-    .run_pass    (run_pass),
-    .pass_take   (pass_take),
-    .total_real  (total_real),
-    .total_imag  (total_imag),
-    .read_count  (read_count),
-    .res_rd      (res_rd),
-    .res_wr      (res_wr),
-    .res_addr    (res_addr),
-    .res_wdata   (res_wdata),
-    .res_rdata   (res_rdata),
-    .smp_valid   (smp_valid),
-    .smp_data    (smp_data),
-    .smp_chirp   (smp_chirp),
-    .smp_channel (smp_channel),
-    .smp_gate    (smp_gate)
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .scan_en         (scan_en),
+    .run_start       (run_start),
+    .run_pass        (run_pass),
+    .pass_take       (pass_take),
+    .correction_real (correction_real),
+    .correction_imag (correction_imag),
+    .read_count      (read_count),
+    .res_rd          (res_rd),
+    .res_wr          (res_wr),
+    .res_addr        (res_addr),
+    .res_wdata       (res_wdata),
+    .res_rdata       (res_rdata),
+    .smp_valid       (smp_valid),
+    .smp_data        (smp_data),
+    .smp_chirp       (smp_chirp),
+    .smp_channel     (smp_channel),
+    .smp_gate        (smp_gate)
   );
 
 endmodule

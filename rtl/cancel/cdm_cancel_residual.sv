@@ -1,24 +1,24 @@
 // Residual side: word prefetch, subtraction, the sample stream to the lanes and the write-back.
 module cdm_cancel_residual (
-  input  logic         clk,
-  input  logic         reset_n,
-  input  logic         scan_en,
-  input  logic         run_start,
-  input  logic         run_pass,        // with run_start: a cancellation pass, else run 0
-  input  logic         pass_take,       // total of the next sample completes this cycle
-  input  logic [21:0]  total_real,
-  input  logic [21:0]  total_imag,
-  output logic [9:0]   read_count,      // words read so far in this run
-  output logic         res_rd,
-  output logic         res_wr,
-  output logic [8:0]   res_addr,
-  output logic [127:0] res_wdata,
-  input  logic [127:0] res_rdata,
-  output logic         smp_valid,
-  output logic [31:0]  smp_data,
-  output logic [6:0]   smp_chirp,
-  output logic [3:0]   smp_channel,
-  output logic         smp_gate
+  input  logic              clk,
+  input  logic              reset_n,
+  input  logic              scan_en,
+  input  logic              run_start,
+  input  logic              run_pass,       // with run_start: a cancellation pass, else run 0
+  input  logic              pass_take,      // the next sample's corrections arrive in the next cycle
+  input  logic [2:0][21:0]  correction_real,
+  input  logic [2:0][21:0]  correction_imag,
+  output logic [9:0]        read_count,     // words read so far in this run
+  output logic              res_rd,
+  output logic              res_wr,
+  output logic [8:0]        res_addr,
+  output logic [127:0]      res_wdata,
+  input  logic [127:0]      res_rdata,
+  output logic              smp_valid,
+  output logic [31:0]       smp_data,
+  output logic [6:0]        smp_chirp,
+  output logic [3:0]        smp_channel,
+  output logic              smp_gate
 );
 
   localparam int DEPTH = 4;
@@ -110,8 +110,8 @@ module cdm_cancel_residual (
   end
 
   // TAKE
-  // Run 0 takes a sample whenever one is buffered. A pass takes it when its total completes,
-  // which the sequencer holds back until the word has been read.
+  // Run 0 takes a sample whenever one is buffered. A pass takes it one cycle before its
+  // corrections are complete, and the sequencer issues no sample whose word is not on its way.
   logic [6:0]  take_chirp;
   logic [3:0]  take_channel;
   logic [31:0] sample_q;
@@ -148,9 +148,21 @@ module cdm_cancel_residual (
   end
 
   // SUBTRACT
-  function automatic logic [15:0] subtract(input logic [15:0] value, input logic [21:0] total);
+  // x - a - b - c is formed as the inverse of ~x + a + b + c, which needs no carry-in.
+  function automatic logic [15:0] subtract(input logic [15:0] value, input logic [2:0][21:0] correction);
+    logic [22:0] first;
+    logic [22:0] second;
+    logic [22:0] third;
+    logic [22:0] sum;
+    logic [22:0] carry;
     logic [22:0] difference;
-    difference = 23'(signed'(value)) - 23'(signed'(total));
+    first = ~23'(signed'(value));
+    second = 23'(signed'(correction[0]));
+    third = 23'(signed'(correction[1]));
+    sum = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    third = 23'(signed'(correction[2]));
+    difference = ~((sum ^ carry ^ third) + (((sum & carry) | (sum & third) | (carry & third)) << 1));
     if (!difference[22] && difference[21:15] != '0)
       return 16'h7fff;
     if (difference[22] && difference[21:15] != '1)
@@ -179,7 +191,7 @@ module cdm_cancel_residual (
       else if (sample_valid)
         {smp_channel, smp_chirp} <= {smp_channel, smp_chirp} + 11'd1;
     end
-    smp_data <= {subtract(sample_q[31:16], total_imag), subtract(sample_q[15:0], total_real)};
+    smp_data <= {subtract(sample_q[31:16], correction_imag), subtract(sample_q[15:0], correction_real)};
   end
 
   // WRITE-BACK

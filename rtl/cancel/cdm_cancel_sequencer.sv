@@ -26,8 +26,8 @@ module cdm_cancel_sequencer #(
   output logic [3:0]                  code_bits,
   output logic [GENERATORS-1:0]       generator_enable,
   output logic [GENERATORS-1:0][6:0]  generator_phase,
+  output logic                        part_valid,
   output logic                        part_cycle,
-  output logic                        group_valid,
   output logic                        group_first,
   output logic                        pass_take
 );
@@ -151,7 +151,16 @@ module cdm_cancel_sequencer #(
 
   // SAMPLE ISSUE
   // With two cycles a sample, the first cycle may issue while the last target of the channel is
-  // still being written, because that target is used in the second cycle.
+  // still being written, because that target is used in the second cycle. A sample issues only
+  // when its word was read at least two cycles earlier, so the word is buffered by its take.
+  logic [9:0] words_read;
+
+  always_ff @(posedge clk)
+    if (!reset_n || start_q)
+      words_read <= '0;
+    else
+      words_read <= read_count;
+
   logic [3:0] bank_count [2];
   logic [6:0] issue_chirp;
   logic       issue_cycle;
@@ -167,7 +176,7 @@ module cdm_cancel_sequencer #(
                 || bank_count[issue_bank] == targets
                 || (two_cycles && bank_count[issue_bank] == targets - 4'd1
                     && bank_write && bank_write_bank == issue_bank);
-  assign residual_ok = {1'b0, issue_channel, issue_chirp[6:2]} < read_count;
+  assign residual_ok = {1'b0, issue_channel, issue_chirp[6:2]} < words_read;
   assign issue = pass_armed && !issue_done && bank_ok && residual_ok;
   assign sample_end = issue && (!two_cycles || issue_cycle);
   assign channel_end = sample_end && issue_chirp == 7'd127;
@@ -243,8 +252,10 @@ module cdm_cancel_sequencer #(
   end
 
   // CONTROL PIPELINE
+  // Bit i describes the sample cycle whose results are in register stage i of the generators, and
+  // the last bit the cycle in the group sums.
   logic [STAGES-1:0] pipe_cycle;
-  logic [STAGES-1:0] pipe_last;
+  logic [STAGES-2:0] pipe_last;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -254,13 +265,13 @@ module cdm_cancel_sequencer #(
     end else begin
       pipe_valid <= {pipe_valid[STAGES-2:0], issue};
       pipe_cycle <= {pipe_cycle[STAGES-2:0], issue_cycle};
-      pipe_last <= {pipe_last[STAGES-2:0], sample_end};
+      pipe_last <= {pipe_last[STAGES-3:0], sample_end};
     end
   end
 
+  assign part_valid = pipe_valid[STAGES-2];
   assign part_cycle = pipe_cycle[STAGES-2];
-  assign group_valid = pipe_valid[STAGES-1];
   assign group_first = !pipe_cycle[STAGES-1];
-  assign pass_take = pipe_valid[STAGES-1] && pipe_last[STAGES-1];
+  assign pass_take = pipe_valid[STAGES-2] && pipe_last[STAGES-2];
 
 endmodule
