@@ -25,6 +25,7 @@ int   group_targets [RUN_LINES];
 int   group_run [RUN_LINES];
 int   group_gate [RUN_LINES];
 longint group_cycle [RUN_LINES];    // clk edge of the group's first beat
+longint amp_cycle [AMP_LINES];      // clk edge of each beat
 
 function automatic bit file_exists(string path);
   int handle;

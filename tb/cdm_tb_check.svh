@@ -57,6 +57,14 @@ always @(posedge clk) begin
   end
 end
 
+// for wait loops: fails once the wait has lasted longer than limit
+function automatic bit overdue(input longint start, input longint limit, input string what);
+  if (cycle - start <= limit)
+    return 1'b0;
+  fail($sformatf("waited %0d cycles for %s", cycle - start, what));
+  return 1'b1;
+endfunction
+
 task automatic wait_clk(input int count);
   repeat (count) @(posedge clk);
 endtask

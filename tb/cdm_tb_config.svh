@@ -306,17 +306,26 @@ task automatic run_config();
   if (data == 0)
     fail("lane 3 LOOP_MAX reads 0 after a pass, or a refused write cleared it");
 
-  // address channel alone, then the data: the smoke case again
+  // address channel alone, then the data: the smoke case again, stopped after 100 beats
   set_enable(1'b0);
   shadow_control = 32'h0;
   expect_amp(0, amp_lines);
   clear_frame_tracking();
-  offer_cube(0, cube_lines, 0);
+  offer_cube(0, 100, 0);
   axi_write_split(CONTROL, 32'h1, 1'b1, 24, result);
   if (result.status != AXI_DONE || result.resp !== OKAY)
     fail($sformatf("CONTROL write with the address first: %s", axi_status_text(result)));
-  finish_case(40000);
+  wait_cube_taken(100);
   set_enable(1'b0);
+
+  // a partial load is busy and takes the rest of its gate with ENABLE clear
+  read_status(data);
+  if (!data[0])
+    fail("BUSY clear with a gate partly loaded");
+  axi_write_refused(THRESHOLD0 + 12'h8, ~shadow_threshold[2]);
+  axi_check(THRESHOLD0 + 12'h8, shadow_threshold[2], "THRESHOLD2 after a write refused during a partial load");
+  cube_end = cube_lines;
+  finish_case(40000);
 
   // start, stop in the middle of the stream, reconfigure
   load_case("targets_k");
@@ -327,8 +336,7 @@ task automatic run_config();
   offer_cube(0, cube_lines, 0);
   set_enable(1'b1);
   stop_beat = 512 + 100;
-  while (cube_pointer < stop_beat)
-    @(posedge clk);
+  wait_cube_pointer(stop_beat);
   set_enable(1'b0);
   note($sformatf("ENABLE cleared at cube beat %0d", cube_pointer));
 

@@ -85,6 +85,7 @@ endtask
 task automatic random_then_reset(input int kind);
   string label;
   logic [31:0] data;
+  longint start;
   if (kind == 0)
     label = "both resets from a random state";
   else if (kind == 1)
@@ -92,6 +93,7 @@ task automatic random_then_reset(input int kind);
   else
     label = "axi_rst_n from a random state";
 
+  note(label);
   amp_check = 1'b0;
   amp_ready_percent = 50;
   cube_gap_percent = 20;
@@ -102,7 +104,8 @@ task automatic random_then_reset(input int kind);
   join_none
   wait_clk($urandom_range(3000, 500));
   random_running = 1'b0;
-  while (random_axi_active)
+  start = cycle;
+  while (random_axi_active && !overdue(start, 20000, "the random AXI traffic to stop"))
     @(posedge clk);
 
   if (kind < 2) begin
@@ -128,8 +131,12 @@ task automatic random_then_reset(input int kind);
     cube_random = 1'b0;
     cube_random_close = 1'b1;
     amp_ready_percent = 100;
-    while (cube_random_close || cube_valid)
+    start = cycle;
+    while ((cube_random_close || cube_valid) && !overdue(start, 20000, "the random gate in flight to be taken"))
       @(posedge clk);
+    if (cube_random_close || cube_valid)
+      note($sformatf("framing at beat %0d of a gate, discarding %0d, cube_valid %b cube_ready %b, %0d beats taken",
+                     frame_position, frame_discard, cube_valid, cube_ready, cube_taken));
     wait_not_busy(80000);
     axi_write(STATUS, 32'h2);
     amp_check = 1'b1;
@@ -271,6 +278,7 @@ task automatic run_resets();
   int write_cycles;
   int read_cycles;
   axi_result_t result;
+  longint start;
 
   watchdog_cycles = 800000;
   load_case("smoke");
@@ -284,17 +292,18 @@ task automatic run_resets();
     fail("the smoke case leaves lane 3 CODE3 at its reset value, so it cannot serve as the probe");
 
   // both resets at their minimum length from the simulator's start state
+  note("both resets at power-up");
   power_up();
   first_write(CORE_RELEASE_CYCLES, "power-up");
   smoke_check(1'b1, "power-up");
 
   // rst_n alone at beat 300, with beat 0 of the next gate offered from the first cycle after
+  note("rst_n at beat 300");
   expect_amp(0, amp_lines);
   clear_frame_tracking();
   offer_cube(0, cube_lines, 0);
   set_enable(1'b1);
-  while (cube_pointer < 300)
-    @(posedge clk);
+  wait_cube_pointer(300);
   cube_stop = 1'b1;
   fork
     core_reset(CORE_RESET_CYCLES);
@@ -319,30 +328,43 @@ task automatic run_resets();
   set_enable(1'b0);
 
   // rst_n alone while an amplitude beat waits
+  note("rst_n with an amplitude beat waiting");
   amp_hold = 1'b1;
   expect_amp(0, amp_lines);
   clear_frame_tracking();
   offer_cube(0, cube_lines, 0);
   set_enable(1'b1);
-  while (amp_valid !== 1'b1)
+  start = cycle;
+  while (amp_valid !== 1'b1 && !overdue(start, 20000, "the first amplitude beat"))
     @(posedge clk);
   wait_clk(20);
+  // a read offered in the middle of the reset waits for the release, then completes
   cube_stop = 1'b1;
-  core_reset(CORE_RESET_CYCLES);
+  fork
+    core_reset(CORE_RESET_CYCLES);
+    begin
+      wait_clk(CORE_RESET_CYCLES / 2);
+      axi_read_full(PASSES, 0, 1'b0, result);
+    end
+  join
   cube_stop = 1'b0;
   amp_hold = 1'b0;
   expect_amp(0, 0);
-  first_write(CORE_RELEASE_CYCLES, "rst_n with a beat waiting");
+  if (result.status != AXI_DONE || result.resp !== OKAY || result.data !== 32'h0)
+    fail($sformatf("read offered during rst_n: %s, data %08x, expected OKAY and 0", axi_status_text(result), result.data));
+  else if (result.accept < reset_first_high || result.accept > accept_deadline(reset_first_high, CORE_RELEASE_CYCLES))
+    fail($sformatf("read offered during rst_n taken at edge %0d, outside %0d to %0d",
+                   result.accept, reset_first_high, accept_deadline(reset_first_high, CORE_RELEASE_CYCLES)));
   wait_clk(200);
   smoke_check(1'b1, "rst_n with a beat waiting");
 
   // axi_rst_n alone during a read, while the clk domain runs a gate
+  note("axi_rst_n during a read");
   expect_amp(0, amp_lines);
   clear_frame_tracking();
   offer_cube(0, cube_lines, 0);
   set_enable(1'b1);
-  while (cube_pointer < 512)
-    @(posedge clk);
+  wait_cube_pointer(512);
   wait_clk(300);
   fork
     axi_read_full(STATUS, 3, 1'b0, result);
@@ -373,8 +395,7 @@ task automatic run_resets();
   clear_frame_tracking();
   offer_cube(0, cube_lines, 0);
   set_enable(1'b1);
-  while (cube_pointer < 100)
-    @(posedge clk);
+  wait_cube_pointer(100);
   for (int offset = 0; offset < write_cycles; offset++)
     trial_axi(1'b1, offset);
   for (int offset = 0; offset < read_cycles; offset++)

@@ -166,6 +166,9 @@ task automatic run_backpressure();
   logic [31:0] code;
   int stall_beat;
   int held_at;
+  int final_run;
+  int next_gate;
+  longint gap;
 
   watchdog_cycles = 150000;
   power_up();
@@ -210,6 +213,33 @@ task automatic run_backpressure();
     fail($sformatf("beats taken while amp_ready was low: %0d to %0d", held_at, amp_next));
   amp_hold = 1'b0;
   note("amp_ready released");
+
+  // A stall in the final run of gate 0 holds the gather of gate 1, but not its run 0, so gate 1 follows
+  // the released beats at once instead of a run later.
+  final_run = find_group(group_gate[0], 3);
+  next_gate = final_run + 1;
+  if (final_run < 0 || next_gate >= group_count || group_run[next_gate] != 0) begin
+    fail("backpressure: the workload case has no final run followed by a gate");
+  end else begin
+    stall_beat = group_first[final_run] + 4;
+    wait_amp_taken(stall_beat);
+    amp_hold = 1'b1;
+    start = cycle;
+    wait_clk(2);
+    held_at = amp_next;
+    note($sformatf("amp_ready held low from amplitude beat %0d, in the final run of gate %03x", held_at, group_gate[0]));
+    while (cycle - start < 3000)
+      @(posedge clk);
+    if (amp_next != held_at)
+      fail($sformatf("beats taken while amp_ready was low: %0d to %0d", held_at, amp_next));
+    amp_hold = 1'b0;
+    wait_amp_taken(group_first[next_gate] + 1);
+    gap = group_cycle[next_gate] - amp_cycle[group_first[next_gate] - 1];
+    figure("stalled_gate_gap_cycles", gap);
+    if (gap >= 2048)
+      fail($sformatf("gate %03x followed the stalled gate after %0d cycles, so its run 0 waited for the output",
+                     group_gate[next_gate], gap));
+  end
 
   finish_case(200000);
   set_enable(1'b0);
