@@ -153,6 +153,7 @@ module cdm_cancel_residual (
     logic [22:0] first;
     logic [22:0] second;
     logic [22:0] third;
+    logic [22:0] fourth;
     logic [22:0] sum;
     logic [22:0] carry;
     logic [22:0] difference;
@@ -161,8 +162,8 @@ module cdm_cancel_residual (
     third = 23'(signed'(correction[1]));
     sum = first ^ second ^ third;
     carry = ((first & second) | (first & third) | (second & third)) << 1;
-    third = 23'(signed'(correction[2]));
-    difference = ~((sum ^ carry ^ third) + (((sum & carry) | (sum & third) | (carry & third)) << 1));
+    fourth = 23'(signed'(correction[2]));
+    difference = ~((sum ^ carry ^ fourth) + (((sum & carry) | (sum & fourth) | (carry & fourth)) << 1));
     if (!difference[22] && difference[21:15] != '0)
       return 16'h7fff;
     if (difference[22] && difference[21:15] != '1)
