@@ -1,0 +1,256 @@
+Verification plan
+=================
+
+The testbench ``cdm_tb`` checks ``cdm_top`` at its ports only.
+It instantiates the block once, as ``dut`` with its default parameters, and never looks inside it.
+Every amplitude beat and every sideband is compared with the reference model's output for the same case, read from ``tests/cases/<case>/`` with ``$readmemh``.
+Protocol checks on the cube, amplitude and AXI4-Lite ports run all the time, in every run.
+The loop latency and the gate period come from the lanes' own counters (``LOOP_MAX`` and ``GATE_MAX``), which the bench reads over AXI and holds against what it measures at the ports.
+
+The bench is ``tb/cdm_tb.sv`` with the files it includes from ``tb/``.
+It is built with Verilator and run once for each run name::
+
+    verilator --binary --timing -Wno-fatal --top-module cdm_tb -Itb \
+        rtl/common/*.sv rtl/lane/*.sv rtl/cancel/*.sv rtl/top/*.sv tb/macros/*.v tb/cdm_tb.sv
+    obj_dir/Vcdm_tb +test=workload +period_ns=0.943
+
+``+test=NAME`` selects the run, ``+seed=N`` reseeds the random stalls and traffic, and ``+period_ns`` sets the ``clk`` period.
+The last line is ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that overruns its cycle budget, and every wait inside a run has its own limit.
+
+How the bench drives the ports
+------------------------------
+
+- ``clk`` and ``axi_clk`` come from one loop, so every second rising edge of ``clk`` is a rising edge of ``axi_clk``.
+- Inputs change on the falling edge of ``clk`` and outputs are sampled on the rising edge. Verilator applies a nonblocking assignment from the bench ahead of the design's flip-flops in the same time step, so inputs driven on the rising edge would race.
+- The cube driver offers the case's beats in order and holds each one until it is taken. It can leave random idle cycles, and it puts random data on the bus while ``cube_valid`` is low.
+- ``amp_ready`` is high, random with a given share, or held low.
+- The AXI master offers AW and W together and makes one transfer at a time. Its ready for the response is high from the start, or rises one cycle after the response appears, so that the response waits for a cycle.
+- Reset tasks hold ``rst_n`` for exactly 16 ``clk`` edges and ``axi_rst_n`` for exactly 8 ``axi_clk`` edges, the specification's minimum lengths. Every run starts with both together at that length.
+- ``scan_en``, ``scan_mode`` and ``scan_in`` are held at 0.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - port
+     - check
+   * - amplitude stream
+     - Every beat taken equals the next line of ``amp.hex``: data, ``amp_last``, bin, rank, count, run and gate. A beat beyond the expected ones fails. Once ``amp_valid`` is high it stays high, and the beat stays stable, until it is taken.
+   * - cube stream
+     - ``cube_ready`` is low at a gate boundary from the cycle after the response of a write that clears ``ENABLE``, and after every ``rst_n``. The bench tracks the framing rules of the interface (early and missing ``cube_last``) to know where the boundaries are.
+   * - resets
+     - ``cube_ready`` and ``amp_valid`` are low from the fourth cycle after the first low sample of ``rst_n``, and the AXI readies too. Every AXI ready and valid is low from the second ``axi_clk`` cycle after the first low sample of ``axi_rst_n``.
+   * - AXI write
+     - ``s_axi_awready`` equals ``s_axi_wready`` in every cycle and is high only while both valids are high. No transfer is taken before the previous response has been taken. A read is never taken ahead of a write offered in the same cycle.
+   * - AXI responses
+     - A response appears only for a transfer that was taken, holds until taken, and is ``OKAY`` or ``SLVERR``. A ``SLVERR`` read returns 0. After ``axi_rst_n`` no response of an earlier transfer appears.
+   * - end of each case
+     - All beats were taken and all expected beats seen, ``BUSY`` clears, and ``FRAME_ERROR`` is as the case expects.
+
+Runs
+----
+
+Cycles are ``clk`` cycles of the run on the current RTL.
+Review findings R1 to R14 and second-review cases S1 to S6 are those of the design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 14 8
+
+   * - run
+     - what it does and checks
+     - covers
+     - cycles
+   * - ``workload``
+     - The worst case: three gates of eight targets in every run, three passes, beats back to back, ``amp_ready`` high. After the gates it reads ``LOOP_MAX`` and ``GATE_MAX`` of every lane, prints ``FIGURE gate_cycles`` and ``FIGURE loop_cycles`` (largest over the lanes) and fails above 15,200 or 200. Both counters are then written and must read 0.
+     - R7, S6, R5
+     - 46,769
+   * - ``targets_k``
+     - Eight gates whose run 0 finds ``K`` = 1 to 8 targets, one pass each. Prints ``FIGURE pass_cycles_kK``, the interval between the first beats of run 0 and run 1, and fails it above ``ceil(K / GENERATORS)`` x 2,048 + 143 + 200, with 16 cycles for the output's latency.
+     - R13
+     - 45,035
+   * - ``zero``
+     - A gate with no target in run 0, one with none left in run 1, and one with more targets than a run takes. Outputs match, and both short gates must end at once (see Figures).
+     - R14
+     - 19,961
+   * - ``ties``
+     - Ties inside the list and between rank 7 and the ninth candidate. Outputs match.
+     -
+     - 14,269
+   * - ``saturation``
+     - Full-scale inputs that saturate the despreading, the rotations, the spectrum and the subtraction. Outputs match.
+     -
+     - 14,269
+   * - ``backpressure``
+     - The workload with random ``amp_ready`` (70% high), held low for 5,000 cycles from the middle of the third target of the first run. During the stall ``BUSY`` is set with and without ``ENABLE``, configuration writes are refused and change nothing, and ``STATUS`` and ``CONTROL`` writes are taken. A second stall of 3,000 cycles in the final run of gate 0 must not hold up run 0 of gate 1: gate 1 must follow the released beats within 2,048 cycles.
+     - R6, S2, S6
+     - 48,547
+   * - ``stalls_framing``
+     - The smoke case with ``cube_valid`` low half the time and ``amp_ready`` low 40% of the time, then the framing case (early ``cube_last`` on beats 510 and 0, a missing one with a 100-beat tail, random ``cube_gate`` after beat 0) with gaps. The whole gates after each fault are exact, ``FRAME_ERROR`` is set, a write of 0 keeps it and a write of 1 clears it.
+     - R3, S1
+     - 20,699
+   * - ``config``
+     - Every word of the map after reset. Every word of each lane window written and read back (words 0 to 3 hold and are copied to the cancellation window, 4 and 5 clear, the rest read 0). Cancellation window writes change nothing, ``GENERATORS`` reads 4 to 8. Field widths, ignored address bits 1:0, unmapped writes, ten partial strobes refused, and the map read again. A write and a read offered together. A ``CONTROL`` write with a partial strobe does not start the stream. The data channel alone and then the address channel alone for 24 cycles: nothing is taken or applied until both are there. Writes refused while ``ENABLE`` is set, during a partial load with ``ENABLE`` clear, and while busy. ``ENABLE`` cleared in the middle of gate 1 of a stream: gate 1 completes and gate 2 stays out. Reconfigured with another case, which must then be exact.
+     - R1, R5, S3, S5
+     - 65,057
+   * - ``resets``
+     - Both resets at power-up, ``rst_n`` at beat 300 of a gate, ``rst_n`` while an amplitude beat waits, and ``axi_rst_n`` during a read while a gate runs on. A random start state (random AXI traffic, random framing, random ``amp_ready``) before both resets, ``rst_n`` alone and ``axi_rst_n`` alone. An access in the first cycle after each reset ends, and one offered in the middle of ``rst_n``. Then ``rst_n`` with its first low sample on each ``clk`` edge of a write and of a read transfer, and ``axi_rst_n`` on each ``axi_clk`` edge of a write and of a read while a gate runs through them. The smoke case must be exact after every reset.
+     - R3, R4, R10, S5
+     - 239,501
+
+Reset trials
+~~~~~~~~~~~~
+
+The transfers of the trials go to lane 3 ``CODE3``, whose copy is cancellation word 15. The response is held for one cycle, which makes a write 7 ``axi_clk`` cycles long on the current RTL and a read 9, so the ``rst_n`` trials number 14 and 18.
+For a transfer with ``rst_n`` the bench requires:
+
+- a response, always;
+- ``SLVERR`` when the transfer was taken while ``rst_n`` was low, or taken before it and answered from the fifth low sample on;
+- ``OKAY`` when it was taken after the reset, and for a read, the reset value then, or the old value when it was taken and answered before;
+- afterwards the reset value in the register and its copy, unless the write was taken after the reset and answered ``OKAY``.
+
+For a transfer with ``axi_rst_n`` the master gives up the transfer at the first low sample, as AXI requires. A write completed before the reset must be in place. A write taken before it may be in place or not. A write never taken must not be. The first access after the reset, driven in the first cycle, must be taken within 4 ``axi_clk`` cycles and return the right value.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 12 10
+
+   * - figure
+     - meaning
+     - current RTL
+     - limit
+   * - ``gate_cycles``
+     - largest ``GATE_MAX`` over the lanes in ``workload``
+     - 14,991
+     - 15,200
+   * - ``loop_cycles``
+     - largest ``LOOP_MAX`` over the lanes in ``workload``
+     - 29
+     - 200
+   * - ``gate_port_cycles``
+     - widest interval between the first beats of consecutive gates. Each must be within 16 cycles of ``GATE_MAX`` or below it, and the widest within 16 of it.
+     - 14,991
+     -
+   * - ``loop_port_cycles``
+     - widest interval between the first beats of consecutive runs, less the pass stream and a drain of 127, over runs that are both followed by a pass. ``LOOP_MAX`` must lie between this less 16 (drain 143) and this plus 16.
+     - 37
+     -
+   * - ``slot_cycles``
+     - first beat of gate 2 less first beat of gate 0 at the cube port, printed only
+     - 15,507
+     -
+   * - ``pass_cycles_k1`` to ``k8``
+     - ``targets_k``, run 0 to run 1 at the output
+     - 2,206, 2,191, 2,224, 2,225, 4,273, 4,274, 4,275, 4,260
+     - 2,407 for ``K`` up to 4, 4,455 above
+   * - ``zero_run0_gate_cycles``
+     - ``zero``, gate 300 without targets: from its last beat to the first beat of gate 301, less the same latency measured on a lone smoke gate
+     - 2,187
+     - 2,229
+   * - ``zero_gate_cycles``
+     - ``zero``, gate 301, ended by run 1 without targets: first beat of gate 301 to first beat of gate 302
+     - 4,506
+     - 4,620
+   * - ``stalled_gate_gap_cycles``
+     - ``backpressure``, last beat of the stalled gate 0 to the first beat of gate 1
+     - 141
+     - 2,048
+
+Only runs both followed by a pass enter the loop comparison, because the generators have priority on the amplitude store and delay a run's first output read while the next pass streams. A final run sees no such delay.
+The 16-cycle tolerance covers that delay and the output's own latency. The port figures depend on the cases, so a worse case than ours would not show in them.
+
+Cycle budget
+------------
+
+All runs together take about 514,000 ``clk`` cycles.
+Verilator simulates the block at about 20,000 cycles a second on our machines, so the nine runs took 17 to 26 seconds in a row, depending on the load, against the specification's 40.
+The ``resets`` run is nearly half of it, because it plays 41 smoke gates of about 5,600 cycles, one after each of its 37 ``rst_n`` events. The ``axi_rst_n`` trials share one smoke gate, since the ``clk`` domain must carry on through them.
+
+Checks seen to fail
+-------------------
+
+Each check was seen to fail once, on a copy of the design in a scratch area with a wrapper between the bench and ``cdm_top`` that spoils one behaviour at a time. The wrapper is not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - fault
+     - run
+     - first error
+   * - amplitude data bit, bin bit or gate bit flipped on one beat
+     - ``ties``, ``workload``
+     - beat differs
+   * - ``amp_valid`` dropped, or data changed, while a beat waits
+     - ``stalls_framing``
+     - fell before taken, changed while waiting
+   * - one amplitude beat lost
+     - ``ties``
+     - beat differs
+   * - one cube data bit flipped into the block
+     - ``saturation``
+     - beat differs
+   * - ``cube_ready`` high at a boundary with ``ENABLE`` clear
+     - ``config``
+     - boundary check
+   * - ``cube_ready`` or ``amp_valid`` high in ``rst_n``
+     - ``resets``
+     - quiet check
+   * - ``arready`` high in ``rst_n``
+     - ``resets``
+     - quiet check
+   * - ``awready`` without ``wready``; a spurious ``bvalid``
+     - ``ties``
+     - AXI monitor
+   * - wrong ``bresp``; one read data bit flipped; no response
+     - ``ties``, ``config``
+     - response, value or time-out
+   * - ``SLVERR`` turned into ``OKAY``
+     - ``config``, ``resets``
+     - refused writes, in-flight transfers at ``rst_n``
+   * - AXI readies held low 24 cycles after each reset
+     - ``resets``
+     - release deadline
+   * - ``GATE_MAX`` or ``LOOP_MAX`` read high
+     - ``workload``
+     - limit and port comparison
+   * - ``BUSY`` or ``FRAME_ERROR`` read clear
+     - ``backpressure``, ``stalls_framing``
+     - busy check, frame error check
+   * - the probe reads a new value after an ``rst_n`` trial
+     - ``resets``
+     - phantom write check
+
+Settled readings of the specification
+--------------------------------------
+
+- The assertion latency of ``rst_n`` (4 cycles) also applies to the AXI readies, and a response that first appears from the fifth low sample on, for a transfer taken before the reset, counts as in flight and must be ``SLVERR``.
+- A port must take transfers from the cycle that starts 8 ``clk`` cycles (4 ``axi_clk`` cycles) after the first high sample. The AXI handshake then falls on the ``axi_clk`` edge that ends that cycle. The same 8 cycles apply to the AXI port after ``rst_n`` alone.
+- A write that clears ``ENABLE`` is in effect once its response has been taken.
+- Bits outside the listed fields of ``CONTROL``, ``STATUS`` and ``PASSES`` read 0.
+- The response to a bus write into the cancellation window is not stated, so the bench takes ``OKAY`` or ``SLVERR`` and checks only that nothing changes.
+- "Rise together for one cycle" is read as ``awready`` equal to ``wready`` in every cycle, and high only while both valids are high.
+- The drain after a run's last sample is taken as 127 to 143 cycles for the port comparisons, and a gate whose final run finds nothing is allowed the specification's final 165 cycles.
+
+Not checked
+-----------
+
+- Scan shift and ``scan_mode``, and the skew between the clock ports (S4), which are timing and scan matters.
+- Saturation of ``LOOP_MAX`` and ``GATE_MAX`` at 65,535.
+- Other values of ``GENERATORS``, because the bench may not override parameters.
+- How the amplitude store orders generator and output reads (S2), which shows only through exact output data.
+- That the readies stay low until the deepest reset stage is done. Only the release deadline and the exactness of the first access are seen at the ports.
+- When a residual slot is released. ``slot_cycles`` is printed but not held to a bound.
+- In RTL simulation the start state is Verilator's initial values. Random and all-ones starts are left to the gate-level runs of the sign-off, which use this bench.
+- The port figures rest on our cases, so they bound the counters only for those cases.
+
+Results
+-------
+
+All nine runs pass on the RTL in the working tree at commit ``9974a8f`` (``rtl/top`` not yet committed), so ``tb/pending`` is empty.
