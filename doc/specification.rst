@@ -134,7 +134,7 @@ For channel ``r`` and chirp ``n``::
               (b.i * S[t] + b.q * C[t] + 8192) >> 14 )
     x'[n] = sat_16(x[n] - sum over k of g[k])
 
-``b`` is exact in 18 bits, each ``g`` in 19 and their sum in 22, so nothing but the final value saturates.
+``b`` is exact in 19 bits (four negated -32768 give +131072), each ``g`` in 19 and their sum in 22, so nothing but the final value saturates.
 ``x`` is the residual as stored, and ``x'`` is written back over it and sent to the lanes.
 
 Schedule

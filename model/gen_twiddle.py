@@ -1,4 +1,7 @@
-"""Writes rtl/common/cdm_twiddle_pkg.sv, the 128-entry twiddle table of the specification."""
+"""Writes rtl/common/cdm_twiddle_pkg.sv, the 128-entry twiddle table of the specification.
+
+The table is written as full case functions, because Icarus reads no array parameters.
+"""
 
 import math
 import pathlib
@@ -11,11 +14,14 @@ def table():
     return cosine, sine
 
 
-def entries(values):
-    rows = []
-    for start in range(0, 128, 8):
-        rows.append("    " + ", ".join(f"{value:6d}" for value in values[start:start + 8]))
-    return ",\n".join(rows)
+def function(name, values):
+    lines = [f"  function automatic logic signed [15:0] {name}(input logic [6:0] index);",
+             "    case (index)"]
+    for index, value in enumerate(values):
+        word = f"16'sd{value}" if value >= 0 else f"-16'sd{-value}"
+        lines.append(f"      7'd{index}: {name} = {word};")
+    lines += ["    endcase", "  endfunction"]
+    return "\n".join(lines)
 
 
 def main():
@@ -24,14 +30,10 @@ def main():
 package cdm_twiddle_pkg;
 
   // C[t] = round(16384 cos(2 pi t / 128))
-  localparam logic signed [15:0] TWIDDLE_COS [128] = '{{
-{entries(cosine)}
-  }};
+{function("twiddle_cos", cosine)}
 
   // S[t] = round(16384 sin(2 pi t / 128))
-  localparam logic signed [15:0] TWIDDLE_SIN [128] = '{{
-{entries(sine)}
-  }};
+{function("twiddle_sin", sine)}
 
 endpackage
 """

@@ -98,8 +98,8 @@ module cdm_cancel_generator
   logic [16:0] cos_window;
   logic [16:0] sin_window;
 
-  assign cosine = TWIDDLE_COS[phase_q];
-  assign sine = TWIDDLE_SIN[phase_q];
+  assign cosine = twiddle_cos(phase_q);
+  assign sine = twiddle_sin(phase_q);
   assign cos_window = {cosine, 1'b0};
   assign sin_window = {sine, 1'b0};
 

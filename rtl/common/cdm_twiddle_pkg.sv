@@ -2,43 +2,271 @@
 package cdm_twiddle_pkg;
 
   // C[t] = round(16384 cos(2 pi t / 128))
-  localparam logic signed [15:0] TWIDDLE_COS [128] = '{
-     16384,  16364,  16305,  16207,  16069,  15893,  15679,  15426,
-     15137,  14811,  14449,  14053,  13623,  13160,  12665,  12140,
-     11585,  11003,  10394,   9760,   9102,   8423,   7723,   7005,
-      6270,   5520,   4756,   3981,   3196,   2404,   1606,    804,
-         0,   -804,  -1606,  -2404,  -3196,  -3981,  -4756,  -5520,
-     -6270,  -7005,  -7723,  -8423,  -9102,  -9760, -10394, -11003,
-    -11585, -12140, -12665, -13160, -13623, -14053, -14449, -14811,
-    -15137, -15426, -15679, -15893, -16069, -16207, -16305, -16364,
-    -16384, -16364, -16305, -16207, -16069, -15893, -15679, -15426,
-    -15137, -14811, -14449, -14053, -13623, -13160, -12665, -12140,
-    -11585, -11003, -10394,  -9760,  -9102,  -8423,  -7723,  -7005,
-     -6270,  -5520,  -4756,  -3981,  -3196,  -2404,  -1606,   -804,
-         0,    804,   1606,   2404,   3196,   3981,   4756,   5520,
-      6270,   7005,   7723,   8423,   9102,   9760,  10394,  11003,
-     11585,  12140,  12665,  13160,  13623,  14053,  14449,  14811,
-     15137,  15426,  15679,  15893,  16069,  16207,  16305,  16364
-  };
+  function automatic logic signed [15:0] twiddle_cos(input logic [6:0] index);
+    case (index)
+      7'd0: twiddle_cos = 16'sd16384;
+      7'd1: twiddle_cos = 16'sd16364;
+      7'd2: twiddle_cos = 16'sd16305;
+      7'd3: twiddle_cos = 16'sd16207;
+      7'd4: twiddle_cos = 16'sd16069;
+      7'd5: twiddle_cos = 16'sd15893;
+      7'd6: twiddle_cos = 16'sd15679;
+      7'd7: twiddle_cos = 16'sd15426;
+      7'd8: twiddle_cos = 16'sd15137;
+      7'd9: twiddle_cos = 16'sd14811;
+      7'd10: twiddle_cos = 16'sd14449;
+      7'd11: twiddle_cos = 16'sd14053;
+      7'd12: twiddle_cos = 16'sd13623;
+      7'd13: twiddle_cos = 16'sd13160;
+      7'd14: twiddle_cos = 16'sd12665;
+      7'd15: twiddle_cos = 16'sd12140;
+      7'd16: twiddle_cos = 16'sd11585;
+      7'd17: twiddle_cos = 16'sd11003;
+      7'd18: twiddle_cos = 16'sd10394;
+      7'd19: twiddle_cos = 16'sd9760;
+      7'd20: twiddle_cos = 16'sd9102;
+      7'd21: twiddle_cos = 16'sd8423;
+      7'd22: twiddle_cos = 16'sd7723;
+      7'd23: twiddle_cos = 16'sd7005;
+      7'd24: twiddle_cos = 16'sd6270;
+      7'd25: twiddle_cos = 16'sd5520;
+      7'd26: twiddle_cos = 16'sd4756;
+      7'd27: twiddle_cos = 16'sd3981;
+      7'd28: twiddle_cos = 16'sd3196;
+      7'd29: twiddle_cos = 16'sd2404;
+      7'd30: twiddle_cos = 16'sd1606;
+      7'd31: twiddle_cos = 16'sd804;
+      7'd32: twiddle_cos = 16'sd0;
+      7'd33: twiddle_cos = -16'sd804;
+      7'd34: twiddle_cos = -16'sd1606;
+      7'd35: twiddle_cos = -16'sd2404;
+      7'd36: twiddle_cos = -16'sd3196;
+      7'd37: twiddle_cos = -16'sd3981;
+      7'd38: twiddle_cos = -16'sd4756;
+      7'd39: twiddle_cos = -16'sd5520;
+      7'd40: twiddle_cos = -16'sd6270;
+      7'd41: twiddle_cos = -16'sd7005;
+      7'd42: twiddle_cos = -16'sd7723;
+      7'd43: twiddle_cos = -16'sd8423;
+      7'd44: twiddle_cos = -16'sd9102;
+      7'd45: twiddle_cos = -16'sd9760;
+      7'd46: twiddle_cos = -16'sd10394;
+      7'd47: twiddle_cos = -16'sd11003;
+      7'd48: twiddle_cos = -16'sd11585;
+      7'd49: twiddle_cos = -16'sd12140;
+      7'd50: twiddle_cos = -16'sd12665;
+      7'd51: twiddle_cos = -16'sd13160;
+      7'd52: twiddle_cos = -16'sd13623;
+      7'd53: twiddle_cos = -16'sd14053;
+      7'd54: twiddle_cos = -16'sd14449;
+      7'd55: twiddle_cos = -16'sd14811;
+      7'd56: twiddle_cos = -16'sd15137;
+      7'd57: twiddle_cos = -16'sd15426;
+      7'd58: twiddle_cos = -16'sd15679;
+      7'd59: twiddle_cos = -16'sd15893;
+      7'd60: twiddle_cos = -16'sd16069;
+      7'd61: twiddle_cos = -16'sd16207;
+      7'd62: twiddle_cos = -16'sd16305;
+      7'd63: twiddle_cos = -16'sd16364;
+      7'd64: twiddle_cos = -16'sd16384;
+      7'd65: twiddle_cos = -16'sd16364;
+      7'd66: twiddle_cos = -16'sd16305;
+      7'd67: twiddle_cos = -16'sd16207;
+      7'd68: twiddle_cos = -16'sd16069;
+      7'd69: twiddle_cos = -16'sd15893;
+      7'd70: twiddle_cos = -16'sd15679;
+      7'd71: twiddle_cos = -16'sd15426;
+      7'd72: twiddle_cos = -16'sd15137;
+      7'd73: twiddle_cos = -16'sd14811;
+      7'd74: twiddle_cos = -16'sd14449;
+      7'd75: twiddle_cos = -16'sd14053;
+      7'd76: twiddle_cos = -16'sd13623;
+      7'd77: twiddle_cos = -16'sd13160;
+      7'd78: twiddle_cos = -16'sd12665;
+      7'd79: twiddle_cos = -16'sd12140;
+      7'd80: twiddle_cos = -16'sd11585;
+      7'd81: twiddle_cos = -16'sd11003;
+      7'd82: twiddle_cos = -16'sd10394;
+      7'd83: twiddle_cos = -16'sd9760;
+      7'd84: twiddle_cos = -16'sd9102;
+      7'd85: twiddle_cos = -16'sd8423;
+      7'd86: twiddle_cos = -16'sd7723;
+      7'd87: twiddle_cos = -16'sd7005;
+      7'd88: twiddle_cos = -16'sd6270;
+      7'd89: twiddle_cos = -16'sd5520;
+      7'd90: twiddle_cos = -16'sd4756;
+      7'd91: twiddle_cos = -16'sd3981;
+      7'd92: twiddle_cos = -16'sd3196;
+      7'd93: twiddle_cos = -16'sd2404;
+      7'd94: twiddle_cos = -16'sd1606;
+      7'd95: twiddle_cos = -16'sd804;
+      7'd96: twiddle_cos = 16'sd0;
+      7'd97: twiddle_cos = 16'sd804;
+      7'd98: twiddle_cos = 16'sd1606;
+      7'd99: twiddle_cos = 16'sd2404;
+      7'd100: twiddle_cos = 16'sd3196;
+      7'd101: twiddle_cos = 16'sd3981;
+      7'd102: twiddle_cos = 16'sd4756;
+      7'd103: twiddle_cos = 16'sd5520;
+      7'd104: twiddle_cos = 16'sd6270;
+      7'd105: twiddle_cos = 16'sd7005;
+      7'd106: twiddle_cos = 16'sd7723;
+      7'd107: twiddle_cos = 16'sd8423;
+      7'd108: twiddle_cos = 16'sd9102;
+      7'd109: twiddle_cos = 16'sd9760;
+      7'd110: twiddle_cos = 16'sd10394;
+      7'd111: twiddle_cos = 16'sd11003;
+      7'd112: twiddle_cos = 16'sd11585;
+      7'd113: twiddle_cos = 16'sd12140;
+      7'd114: twiddle_cos = 16'sd12665;
+      7'd115: twiddle_cos = 16'sd13160;
+      7'd116: twiddle_cos = 16'sd13623;
+      7'd117: twiddle_cos = 16'sd14053;
+      7'd118: twiddle_cos = 16'sd14449;
+      7'd119: twiddle_cos = 16'sd14811;
+      7'd120: twiddle_cos = 16'sd15137;
+      7'd121: twiddle_cos = 16'sd15426;
+      7'd122: twiddle_cos = 16'sd15679;
+      7'd123: twiddle_cos = 16'sd15893;
+      7'd124: twiddle_cos = 16'sd16069;
+      7'd125: twiddle_cos = 16'sd16207;
+      7'd126: twiddle_cos = 16'sd16305;
+      7'd127: twiddle_cos = 16'sd16364;
+    endcase
+  endfunction
 
   // S[t] = round(16384 sin(2 pi t / 128))
-  localparam logic signed [15:0] TWIDDLE_SIN [128] = '{
-         0,    804,   1606,   2404,   3196,   3981,   4756,   5520,
-      6270,   7005,   7723,   8423,   9102,   9760,  10394,  11003,
-     11585,  12140,  12665,  13160,  13623,  14053,  14449,  14811,
-     15137,  15426,  15679,  15893,  16069,  16207,  16305,  16364,
-     16384,  16364,  16305,  16207,  16069,  15893,  15679,  15426,
-     15137,  14811,  14449,  14053,  13623,  13160,  12665,  12140,
-     11585,  11003,  10394,   9760,   9102,   8423,   7723,   7005,
-      6270,   5520,   4756,   3981,   3196,   2404,   1606,    804,
-         0,   -804,  -1606,  -2404,  -3196,  -3981,  -4756,  -5520,
-     -6270,  -7005,  -7723,  -8423,  -9102,  -9760, -10394, -11003,
-    -11585, -12140, -12665, -13160, -13623, -14053, -14449, -14811,
-    -15137, -15426, -15679, -15893, -16069, -16207, -16305, -16364,
-    -16384, -16364, -16305, -16207, -16069, -15893, -15679, -15426,
-    -15137, -14811, -14449, -14053, -13623, -13160, -12665, -12140,
-    -11585, -11003, -10394,  -9760,  -9102,  -8423,  -7723,  -7005,
-     -6270,  -5520,  -4756,  -3981,  -3196,  -2404,  -1606,   -804
-  };
+  function automatic logic signed [15:0] twiddle_sin(input logic [6:0] index);
+    case (index)
+      7'd0: twiddle_sin = 16'sd0;
+      7'd1: twiddle_sin = 16'sd804;
+      7'd2: twiddle_sin = 16'sd1606;
+      7'd3: twiddle_sin = 16'sd2404;
+      7'd4: twiddle_sin = 16'sd3196;
+      7'd5: twiddle_sin = 16'sd3981;
+      7'd6: twiddle_sin = 16'sd4756;
+      7'd7: twiddle_sin = 16'sd5520;
+      7'd8: twiddle_sin = 16'sd6270;
+      7'd9: twiddle_sin = 16'sd7005;
+      7'd10: twiddle_sin = 16'sd7723;
+      7'd11: twiddle_sin = 16'sd8423;
+      7'd12: twiddle_sin = 16'sd9102;
+      7'd13: twiddle_sin = 16'sd9760;
+      7'd14: twiddle_sin = 16'sd10394;
+      7'd15: twiddle_sin = 16'sd11003;
+      7'd16: twiddle_sin = 16'sd11585;
+      7'd17: twiddle_sin = 16'sd12140;
+      7'd18: twiddle_sin = 16'sd12665;
+      7'd19: twiddle_sin = 16'sd13160;
+      7'd20: twiddle_sin = 16'sd13623;
+      7'd21: twiddle_sin = 16'sd14053;
+      7'd22: twiddle_sin = 16'sd14449;
+      7'd23: twiddle_sin = 16'sd14811;
+      7'd24: twiddle_sin = 16'sd15137;
+      7'd25: twiddle_sin = 16'sd15426;
+      7'd26: twiddle_sin = 16'sd15679;
+      7'd27: twiddle_sin = 16'sd15893;
+      7'd28: twiddle_sin = 16'sd16069;
+      7'd29: twiddle_sin = 16'sd16207;
+      7'd30: twiddle_sin = 16'sd16305;
+      7'd31: twiddle_sin = 16'sd16364;
+      7'd32: twiddle_sin = 16'sd16384;
+      7'd33: twiddle_sin = 16'sd16364;
+      7'd34: twiddle_sin = 16'sd16305;
+      7'd35: twiddle_sin = 16'sd16207;
+      7'd36: twiddle_sin = 16'sd16069;
+      7'd37: twiddle_sin = 16'sd15893;
+      7'd38: twiddle_sin = 16'sd15679;
+      7'd39: twiddle_sin = 16'sd15426;
+      7'd40: twiddle_sin = 16'sd15137;
+      7'd41: twiddle_sin = 16'sd14811;
+      7'd42: twiddle_sin = 16'sd14449;
+      7'd43: twiddle_sin = 16'sd14053;
+      7'd44: twiddle_sin = 16'sd13623;
+      7'd45: twiddle_sin = 16'sd13160;
+      7'd46: twiddle_sin = 16'sd12665;
+      7'd47: twiddle_sin = 16'sd12140;
+      7'd48: twiddle_sin = 16'sd11585;
+      7'd49: twiddle_sin = 16'sd11003;
+      7'd50: twiddle_sin = 16'sd10394;
+      7'd51: twiddle_sin = 16'sd9760;
+      7'd52: twiddle_sin = 16'sd9102;
+      7'd53: twiddle_sin = 16'sd8423;
+      7'd54: twiddle_sin = 16'sd7723;
+      7'd55: twiddle_sin = 16'sd7005;
+      7'd56: twiddle_sin = 16'sd6270;
+      7'd57: twiddle_sin = 16'sd5520;
+      7'd58: twiddle_sin = 16'sd4756;
+      7'd59: twiddle_sin = 16'sd3981;
+      7'd60: twiddle_sin = 16'sd3196;
+      7'd61: twiddle_sin = 16'sd2404;
+      7'd62: twiddle_sin = 16'sd1606;
+      7'd63: twiddle_sin = 16'sd804;
+      7'd64: twiddle_sin = 16'sd0;
+      7'd65: twiddle_sin = -16'sd804;
+      7'd66: twiddle_sin = -16'sd1606;
+      7'd67: twiddle_sin = -16'sd2404;
+      7'd68: twiddle_sin = -16'sd3196;
+      7'd69: twiddle_sin = -16'sd3981;
+      7'd70: twiddle_sin = -16'sd4756;
+      7'd71: twiddle_sin = -16'sd5520;
+      7'd72: twiddle_sin = -16'sd6270;
+      7'd73: twiddle_sin = -16'sd7005;
+      7'd74: twiddle_sin = -16'sd7723;
+      7'd75: twiddle_sin = -16'sd8423;
+      7'd76: twiddle_sin = -16'sd9102;
+      7'd77: twiddle_sin = -16'sd9760;
+      7'd78: twiddle_sin = -16'sd10394;
+      7'd79: twiddle_sin = -16'sd11003;
+      7'd80: twiddle_sin = -16'sd11585;
+      7'd81: twiddle_sin = -16'sd12140;
+      7'd82: twiddle_sin = -16'sd12665;
+      7'd83: twiddle_sin = -16'sd13160;
+      7'd84: twiddle_sin = -16'sd13623;
+      7'd85: twiddle_sin = -16'sd14053;
+      7'd86: twiddle_sin = -16'sd14449;
+      7'd87: twiddle_sin = -16'sd14811;
+      7'd88: twiddle_sin = -16'sd15137;
+      7'd89: twiddle_sin = -16'sd15426;
+      7'd90: twiddle_sin = -16'sd15679;
+      7'd91: twiddle_sin = -16'sd15893;
+      7'd92: twiddle_sin = -16'sd16069;
+      7'd93: twiddle_sin = -16'sd16207;
+      7'd94: twiddle_sin = -16'sd16305;
+      7'd95: twiddle_sin = -16'sd16364;
+      7'd96: twiddle_sin = -16'sd16384;
+      7'd97: twiddle_sin = -16'sd16364;
+      7'd98: twiddle_sin = -16'sd16305;
+      7'd99: twiddle_sin = -16'sd16207;
+      7'd100: twiddle_sin = -16'sd16069;
+      7'd101: twiddle_sin = -16'sd15893;
+      7'd102: twiddle_sin = -16'sd15679;
+      7'd103: twiddle_sin = -16'sd15426;
+      7'd104: twiddle_sin = -16'sd15137;
+      7'd105: twiddle_sin = -16'sd14811;
+      7'd106: twiddle_sin = -16'sd14449;
+      7'd107: twiddle_sin = -16'sd14053;
+      7'd108: twiddle_sin = -16'sd13623;
+      7'd109: twiddle_sin = -16'sd13160;
+      7'd110: twiddle_sin = -16'sd12665;
+      7'd111: twiddle_sin = -16'sd12140;
+      7'd112: twiddle_sin = -16'sd11585;
+      7'd113: twiddle_sin = -16'sd11003;
+      7'd114: twiddle_sin = -16'sd10394;
+      7'd115: twiddle_sin = -16'sd9760;
+      7'd116: twiddle_sin = -16'sd9102;
+      7'd117: twiddle_sin = -16'sd8423;
+      7'd118: twiddle_sin = -16'sd7723;
+      7'd119: twiddle_sin = -16'sd7005;
+      7'd120: twiddle_sin = -16'sd6270;
+      7'd121: twiddle_sin = -16'sd5520;
+      7'd122: twiddle_sin = -16'sd4756;
+      7'd123: twiddle_sin = -16'sd3981;
+      7'd124: twiddle_sin = -16'sd3196;
+      7'd125: twiddle_sin = -16'sd2404;
+      7'd126: twiddle_sin = -16'sd1606;
+      7'd127: twiddle_sin = -16'sd804;
+    endcase
+  endfunction
 
 endpackage

@@ -108,8 +108,8 @@ module cdm_lane_fft_stage
         if (second_half) begin
           difference_i <= feedback_i - OUT_WIDTH'(x_i);
           difference_q <= feedback_q - OUT_WIDTH'(x_q);
-          cosine_digits <= radix4_digits(TWIDDLE_COS[twiddle]);
-          sine_digits <= radix4_digits(TWIDDLE_SIN[twiddle]);
+          cosine_digits <= radix4_digits(twiddle_cos(twiddle));
+          sine_digits <= radix4_digits(twiddle_sin(twiddle));
         end else begin
           difference_i <= OUT_WIDTH'(x_i);
           difference_q <= OUT_WIDTH'(x_q);
