@@ -67,6 +67,12 @@
     {
       "name": "fakeregfile_32x46",
       "model": "tb/macros/fakeregfile_32x46.v"
+    },
+    {
+      "name": "cdm_lane"
+    },
+    {
+      "name": "cdm_cancel"
     }
   ],
   "platform": "asap7",

@@ -83,8 +83,10 @@ module cdm_lane_diagonal_rotator #(
   logic [1:0]              first_turn;
 
   always_ff @(posedge clk) begin
-    plus_operand <= plus_stage2;
-    minus_operand <= minus_stage2;
+    for (int k = 0; k < $size(plus_operand); k++) begin
+      plus_operand[k] <= plus_stage2[k];
+      minus_operand[k] <= minus_stage2[k];
+    end
     if (second_half) begin
       first_i <= feedback_i - sample_i;
       first_q <= feedback_q - sample_q;
@@ -162,8 +164,10 @@ module cdm_lane_diagonal_rotator #(
   logic [1:0]              second_turn;
 
   always_ff @(posedge clk) begin
-    real_partial <= real_level5;
-    imag_partial <= imag_level5;
+    for (int k = 0; k < $size(real_partial); k++) begin
+      real_partial[k] <= real_level5[k];
+      imag_partial[k] <= imag_level5[k];
+    end
     second_i <= first_i;
     second_q <= first_q;
     second_turn <= first_turn;

@@ -106,7 +106,8 @@ module cdm_lane_power (
   logic [6:0]  partial_index;
 
   always_ff @(posedge clk) begin
-    partial <= level4;
+    for (int k = 0; k < 4; k++)
+      partial[k] <= level4[k];
     partial_channel <= value_channel;
     partial_index <= value_index;
   end

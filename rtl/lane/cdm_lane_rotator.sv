@@ -129,8 +129,10 @@ module cdm_lane_rotator #(
   logic [SUM-1:0] imag_partial [4];
 
   always_ff @(posedge clk) begin
-    real_partial <= real_level4;
-    imag_partial <= imag_level4;
+    for (int k = 0; k < $size(real_partial); k++) begin
+      real_partial[k] <= real_level4[k];
+      imag_partial[k] <= imag_level4[k];
+    end
   end
 
   // SECOND COMPRESSION
