@@ -331,7 +331,7 @@ task automatic run_config();
   load_case("targets_k");
   configure_case();
   shadow_from_case();
-  expect_amp(0, beats_before_gate(12'h043));
+  expect_amp(0, beats_before_gate('h043));
   clear_frame_tracking();
   offer_cube(0, cube_lines, 0);
   set_enable(1'b1);

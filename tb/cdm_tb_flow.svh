@@ -184,12 +184,12 @@ endtask
 // plus the loop. The drain is 127 to 143 cycles. Only runs that are both followed by a pass are paired,
 // because the generators delay the output reads of a run while the next pass streams, and a final run
 // sees no such delay.
-localparam int DRAIN_MIN = 127;
-localparam int DRAIN_MAX = 143;
-localparam int PORT_TOLERANCE = 16;
-localparam int GATE_LIMIT = 15200;
-localparam int LOOP_LIMIT = 200;
-localparam int FINAL_LIMIT = 165;
+localparam longint DRAIN_MIN = 127;
+localparam longint DRAIN_MAX = 143;
+localparam longint PORT_TOLERANCE = 16;
+localparam longint GATE_LIMIT = 15200;
+localparam longint LOOP_LIMIT = 200;
+localparam longint FINAL_LIMIT = 165;
 
 function automatic int ceil_div(input int a, input int b);
   return (a + b - 1) / b;

@@ -187,12 +187,14 @@ task automatic trial_core(input bit write, input int offset);
   join
   first_low = reset_first_low;
   first_high = reset_first_high;
+  note($sformatf("%s: taken at %0d and answered at %0d with %0d, counting from the first low sample, released at %0d",
+                 label, result.accept - first_low, result.respond - first_low, result.resp, first_high - first_low));
 
   if (result.status != AXI_DONE) begin
     fail($sformatf("%s: %s", label, axi_status_text(result)));
   end else begin
     in_reset = result.accept >= first_low && result.accept < first_high;
-    late = result.accept < first_low && result.respond >= first_low + CORE_QUIET_AGE - 1;
+    late = result.accept < first_low && result.respond >= first_low + longint'(CORE_QUIET_AGE - 1);
     if ((in_reset || late) && result.resp !== SLVERR)
       fail($sformatf("%s: taken at edge %0d, answered at %0d with %0d, expected SLVERR (rst_n low from %0d to %0d)",
                      label, result.accept, result.respond, result.resp, first_low, first_high - 1));
@@ -251,6 +253,11 @@ task automatic trial_axi(input bit write, input int offset);
       first_read(write ? CONTROL : probe_address, 32'h0, 1'b0, reset_first_high, 2 * AXI_RELEASE_CYCLES, label, data);
     end
   join
+  if (result.accept < 0)
+    note($sformatf("%s: %s, never taken, %08x after the reset", label, axi_status_text(result), data));
+  else
+    note($sformatf("%s: %s, taken %0d edges before the first low sample, %08x after the reset",
+                   label, axi_status_text(result), reset_first_low - result.accept, data));
 
   if (result.status == AXI_TIMEOUT)
     fail($sformatf("%s: %s", label, axi_status_text(result)));

@@ -126,7 +126,7 @@ task automatic run_zero();
   read_lane_counters(loop_max, gate_max);
 
   // 300 finds nothing in run 0, so 301 starts once run 0 of 300 is detected
-  first = find_group(12'h301, 0);
+  first = find_group('h301, 0);
   if (gates_started < 3 || first < 0) begin
     fail("zero: gates or runs missing for the timing checks");
     return;
@@ -138,8 +138,8 @@ task automatic run_zero();
     fail($sformatf("gate 300 without targets took %0d cycles, more than run 0 plus the final %0d", span, FINAL_LIMIT));
 
   // 301 finds nothing in run 1, so 302 starts once run 1 of 301 is detected
-  second = find_group(12'h302, 0);
-  third = find_group(12'h301, 1);
+  second = find_group('h302, 0);
+  third = find_group('h301, 1);
   if (third >= 0)
     fail("gate 301 sent run 1 output where the model finds no target");
   if (second >= 0) begin
