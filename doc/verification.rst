@@ -75,7 +75,7 @@ Review findings R1 to R14 and second-review cases S1 to S6 are those of the desi
    * - ``zero``
      - A gate with no target in run 0, one with none left in run 1, and one with more targets than a run takes. Outputs match, and both short gates must end at once (see Figures).
      - R14
-     - 19,961
+     - 19,801
    * - ``ties``
      - Ties inside the list and between rank 7 and the ninth candidate. Outputs match.
      -

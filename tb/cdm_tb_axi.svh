@@ -239,23 +239,16 @@ logic axi_previous_rvalid = 1'b0;
 logic axi_previous_rready = 1'b0;
 logic [1:0] axi_previous_rresp = '0;
 logic [31:0] axi_previous_rdata = '0;
-longint axi_first_low = -1;
-longint axi_first_high = -1;
 
 always @(posedge axi_clk) begin : axi_side
   int  core;
   bit  write_handshake;
   bit  read_handshake;
 
-  if (!axi_rst_n) begin
+  if (!axi_rst_n)
     axi_age++;
-    if (axi_age == 1)
-      axi_first_low = cycle;
-  end else begin
-    if (axi_age != 0)
-      axi_first_high = cycle;
+  else
     axi_age = 0;
-  end
   core = rst_n ? 0 : core_age + 1;
 
   // quiet while in reset

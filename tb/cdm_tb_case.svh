@@ -36,7 +36,7 @@ function automatic bit file_exists(string path);
   return 1'b1;
 endfunction
 
-function automatic bit read_hex_file(string path);
+function automatic bit case_file_present(string path);
   if (!file_exists(path)) begin
     fail($sformatf("case file %s is missing", path));
     return 1'b0;
@@ -57,11 +57,11 @@ task automatic load_case(input string name);
   foreach (amp_mem[i]) amp_mem[i] = '1;
   foreach (runs_mem[i]) runs_mem[i] = '1;
 
-  ok &= read_hex_file({folder, "sizes.hex"});
-  ok &= read_hex_file({folder, "config.hex"});
-  ok &= read_hex_file({folder, "cube.hex"});
-  ok &= read_hex_file({folder, "amp.hex"});
-  ok &= read_hex_file({folder, "runs.hex"});
+  ok &= case_file_present({folder, "sizes.hex"});
+  ok &= case_file_present({folder, "config.hex"});
+  ok &= case_file_present({folder, "cube.hex"});
+  ok &= case_file_present({folder, "amp.hex"});
+  ok &= case_file_present({folder, "runs.hex"});
   if (!ok) begin
     fail($sformatf("case %s cannot be read", name));
     finish_run();

@@ -211,12 +211,14 @@ function automatic longint port_loop_span(input int generators);
   return span;
 endfunction
 
-task automatic check_loop_consistency(input int loop_max, input int generators, input string label);
+task automatic check_loop_consistency(input int loop_max, input int generators);
   longint span;
   span = port_loop_span(generators);
-  if (span < 0)
+  if (span < 0) begin
+    fail("no two runs of one gate, both followed by a pass, to time the loop from the ports");
     return;
-  figure({"loop_port_cycles", label}, span - DRAIN_MIN);
+  end
+  figure("loop_port_cycles", span - DRAIN_MIN);
   if (loop_max > span - DRAIN_MIN + PORT_TOLERANCE || loop_max < span - DRAIN_MAX - PORT_TOLERANCE)
     fail($sformatf("LOOP_MAX %0d does not fit the ports: runs %0d apart beyond their pass stream, so the loop lies in %0d to %0d",
                    loop_max, span, span - DRAIN_MAX, span - DRAIN_MIN));

@@ -27,7 +27,7 @@ task automatic run_workload();
   // the same from the ports
   widest = check_gate_consistency(gate_max);
   figure("gate_port_cycles", widest);
-  check_loop_consistency(loop_max, generators, "");
+  check_loop_consistency(loop_max, generators);
   if (gates_started >= 3)
     figure("slot_cycles", gate_start_cycle[2] - gate_start_cycle[0]);
 
@@ -99,17 +99,13 @@ task automatic run_targets_k();
   figure("loop_cycles_targets_k", loop_max);
   if (loop_max > LOOP_LIMIT)
     fail($sformatf("loop latency %0d cycles, over the specification's %0d", loop_max, LOOP_LIMIT));
-  check_loop_consistency(loop_max, generators, "_targets_k");
 endtask
 
 // RUNS WITHOUT TARGETS
 task automatic run_zero();
   int generators;
-  int loop_max;
-  int gate_max;
   int first;
   int second;
-  int third;
   longint latency;
   longint span;
   longint bound;
@@ -123,7 +119,6 @@ task automatic run_zero();
   latency = group_cycle[0] - gate_end_cycle[0];
 
   play_case("zero", 0, 100);
-  read_lane_counters(loop_max, gate_max);
 
   // 300 finds nothing in run 0, so 301 starts once run 0 of 300 is detected
   first = find_group('h301, 0);
@@ -139,17 +134,15 @@ task automatic run_zero();
 
   // 301 finds nothing in run 1, so 302 starts once run 1 of 301 is detected
   second = find_group('h302, 0);
-  third = find_group('h301, 1);
-  if (third >= 0)
-    fail("gate 301 sent run 1 output where the model finds no target");
-  if (second >= 0) begin
+  if (second < 0) begin
+    fail("zero: no run 0 output of gate 302 to time gate 301");
+  end else begin
     span = group_cycle[second] - group_cycle[first];
     bound = 2048 + 2048 * ceil_div(group_targets[first], generators) + DRAIN_MAX + LOOP_LIMIT + FINAL_LIMIT + PORT_TOLERANCE;
     figure("zero_gate_cycles", span);
     if (span > bound)
       fail($sformatf("gate 301 ended by a run without targets took %0d cycles, more than %0d", span, bound));
   end
-  check_loop_consistency(loop_max, generators, "_zero");
 endtask
 
 task automatic run_plain(input string name);

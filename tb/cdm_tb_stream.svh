@@ -1,11 +1,5 @@
-// Inputs change on the falling clk edge and outputs are sampled on the rising one. Verilator commits a
-// testbench nonblocking assignment ahead of the design's flops in the same step, so driving on the rising
-// edge would race.
-
 // RESET TRACKING
 int     core_age = 0;               // consecutive low samples of rst_n, NBA-updated
-longint core_first_low = -1;
-longint core_first_high = -1;
 bit     monitors_armed = 1'b0;      // set once the first reset has acted
 
 localparam int CORE_QUIET_AGE = 6;  // quiet from the cycle that starts 4 cycles after the first low sample
@@ -41,7 +35,6 @@ int  amp_end = 0;
 bit  amp_check = 1'b1;              // compare beats with amp_mem
 int  amp_ready_percent = 100;
 bit  amp_hold = 1'b0;               // amp_ready low
-int  amp_taken = 0;
 logic next_amp_ready = 1'b0;
 
 logic [159:0] amp_previous_beat = '0;
@@ -60,7 +53,6 @@ endfunction
 
 function automatic void check_amp_beat(input logic [159:0] beat);
   int group;
-  amp_taken++;
   if (!amp_check)
     return;
   if (amp_next >= amp_end) begin
@@ -111,10 +103,6 @@ always @(posedge clk) begin : clk_side
 
   age = rst_n ? 0 : core_age + 1;
   core_age <= age;
-  if (age == 1)
-    core_first_low = cycle;
-  if (age == 0 && core_age != 0)
-    core_first_high = cycle;
 
   cube_handshake = cube_valid && cube_ready;
   amp_handshake = amp_valid && amp_ready;
@@ -209,6 +197,9 @@ always @(posedge clk) begin : clk_side
     next_amp_ready = $urandom_range(99) < amp_ready_percent;
 end
 
+// Inputs change on the falling clk edge and outputs are sampled on the rising one. Verilator commits a
+// testbench nonblocking assignment ahead of the design's flops in the same step, so driving on the rising
+// edge would race.
 always @(negedge clk) begin : clk_drive
   cube_valid <= next_cube_valid;
   cube_data <= next_cube_data;
