@@ -77,13 +77,13 @@ Review findings R1 to R14 and second-review cases S1 to S6 are those of the desi
      - R14
      - 19,801
    * - ``ties``
-     - Ties inside the list and between rank 7 and the ninth candidate. Outputs match.
+     - Ties inside the list and between rank 7 and the ninth candidate, with ``cube_valid`` low 20% and ``amp_ready`` low 20% of the time at random. Outputs match.
      -
-     - 14,269
+     - 14,415
    * - ``saturation``
-     - Full-scale inputs that saturate the despreading, the rotations, the spectrum and the subtraction. Outputs match.
+     - Full-scale inputs that saturate the despreading, the rotations, the spectrum and the subtraction, with the same random gaps. Outputs match.
      -
-     - 14,269
+     - 14,415
    * - ``backpressure``
      - The workload with random ``amp_ready`` (70% high), held low for 5,000 cycles from the middle of the third target of the first run. During the stall ``BUSY`` is set with and without ``ENABLE``, configuration writes are refused and change nothing, and ``STATUS`` and ``CONTROL`` writes are taken. A second stall of 3,000 cycles in the final run of gate 0 must not hold up run 0 of gate 1: gate 1 must follow the released beats within 2,048 cycles.
      - R6, S2, S6

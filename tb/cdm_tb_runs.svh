@@ -145,10 +145,11 @@ task automatic run_zero();
   end
 endtask
 
+// random gaps on both streams, since these cases give no timing figures
 task automatic run_plain(input string name);
   watchdog_cycles = 60000;
   power_up();
-  play_case(name, 0, 100);
+  play_case(name, 20, 80);
 endtask
 
 // BACKPRESSURE
