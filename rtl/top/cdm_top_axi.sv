@@ -93,8 +93,7 @@ module cdm_top_axi (
   end
 
   // CLK DOMAIN HAND-OFF
-  // Plain copies: axi_clk is clk divided by two with aligned edges, so every path
-  // from a clk register has a full clk period.
+  // Plain register copies, timed as synchronous paths of one clk period.
   always_ff @(posedge axi_clk) begin
     core_alive_q <= core_alive;
     core_done_q <= core_done;

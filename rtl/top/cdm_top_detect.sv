@@ -107,7 +107,6 @@ module cdm_top_detect (
   end
 
   // LIST
-  // The list runs on its own gated clock, enabled only for a candidate and in reset.
   cdm_clock_gate u_list_gate (
     .clk         (clk),
     .enable      (step | !reset_n),
@@ -150,8 +149,7 @@ module cdm_top_detect (
     end
   end
 
-  // COUNT
-  // The valid bits form a thermometer code.
+  // COUNT OF THE THERMOMETER VALID BITS
   assign count[3] = valid[7];
   assign count[2] = valid[3] & !valid[7];
   assign count[1] = (valid[1] & !valid[3]) | (valid[5] & !valid[7]);

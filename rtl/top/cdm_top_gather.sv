@@ -73,7 +73,6 @@ module cdm_top_gather (
   end
 
   // READ ORDER
-  // Channel-major, one read a cycle from the start cycle on, without a pause.
   assign last_target = start ? 3'(count - 4'd1) : 3'(desc_count - 4'd1);
   assign end_of_channel = target == last_target;
   assign issue = start | (active & !(end_of_channel & channel == 4'd15));
@@ -107,8 +106,6 @@ module cdm_top_gather (
   end
 
   // WRITE PIPELINE
-  // The lanes answer three cycles after spec_rd, and their data is registered
-  // here once before it goes on to the cancellation.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pipe_valid <= '0;

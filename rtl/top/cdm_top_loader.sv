@@ -109,7 +109,6 @@ module cdm_top_loader (
   end
 
   // SLOTS
-  // The gate number is taken from beat 0, and a slot is full once its beat 511 is written.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       slot_full <= '0;

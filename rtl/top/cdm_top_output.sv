@@ -48,7 +48,6 @@ module cdm_top_output (
   logic                  beat_clk;
 
   // STORE OWNERSHIP
-  // The store stays busy from the start of the gather until the last beat is taken.
   assign taken = valid_q & amp_ready;
   assign store_free = !store_busy;
 
@@ -63,8 +62,7 @@ module cdm_top_output (
   end
 
   // READ REQUESTS
-  // Entry 16k+r in address order is target order. At most four requests are
-  // outstanding, and each has a FIFO entry reserved for its data.
+  // Each request reserves a FIFO entry, which also keeps at most four outstanding.
   assign read_last = read_address == {3'(desc_count - 4'd1), 4'd15};
   assign issue = reading & !reserved[2];
 
@@ -107,8 +105,7 @@ module cdm_top_output (
     end
   end
 
-  // Each entry and the output register run on gated clocks, so that they need
-  // no hold multiplexers.
+  // FIFO ENTRIES
   for (genvar i = 0; i < 4; i++) begin : g_entry
     logic         entry_clk;
     logic [127:0] entry;

@@ -62,8 +62,8 @@ module cdm_top_registers (
   logic [31:0]      local_data;
 
   // FRONT END HAND-OFF
-  // Plain copies of the front end's registers, which hold while a request is open.
-  // A toggle seen while either domain is in reset is taken as seen and dropped.
+  // A toggle seen while either domain is in reset is taken as seen and dropped,
+  // so that a reset of the front end alone raises no request.
   always_ff @(posedge clk) begin
     axi_alive_q <= axi_alive;
     request_toggle_q <= request_toggle;
@@ -125,7 +125,7 @@ module cdm_top_registers (
     end
   end
 
-  // Each threshold runs on its own gated clock, open for a write and in reset.
+  // THRESHOLDS
   for (genvar q = 0; q < 4; q++) begin : g_threshold
     logic        threshold_clk;
     logic [31:0] threshold;
@@ -174,8 +174,6 @@ module cdm_top_registers (
   end
 
   // WINDOW READ DATA
-  // Each partition's read data is registered on the top's side first, and the
-  // response is taken four cycles after the read strobe.
   always_ff @(posedge clk) begin
     lane_rdata_q <= lane_cfg_rdata;
     cancel_rdata_q <= cancel_cfg_rdata;

@@ -27,7 +27,6 @@ module cdm_top_residual (
   logic [3:0][127:0] read_data;
 
   // SLOT PORTS
-  // Each slot takes one access a cycle, from the loader or from the cancellation.
   // The loader only writes a free slot and the cancellation only uses the slot
   // in process, so the two never meet on one slot.
   for (genvar s = 0; s < 2; s++) begin : g_slot
@@ -66,7 +65,6 @@ module cdm_top_residual (
   end
 
   // READ DATA
-  // res_rdata is registered, three cycles after res_rd at the cancellation's pins.
   always_ff @(posedge clk) begin
     select_stage <= {process_slot, res_addr[8]};
     read_select <= select_stage;
