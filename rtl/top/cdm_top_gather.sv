@@ -49,24 +49,26 @@ module cdm_top_gather (
   logic            amp_wr_last;
 
   // DESCRIPTOR
+  // Count, run and gate drive top ports and stay on the ungated clock. The bins
+  // go to the cancellation and the output, and take a gated clock.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      desc_count <= 4'd0;
+      desc_run <= 2'd0;
+      desc_gate <= 10'd0;
+    end else if (start) begin
+      desc_count <= count;
+      desc_run <= run;
+      desc_gate <= gate;
+    end
+  end
+
   cdm_clock_gate u_descriptor_gate (
     .clk         (clk),
     .enable      (start | !reset_n),
     .test_enable (scan_en),
     .gated_clk   (descriptor_clk)
   );
-
-  always_ff @(posedge descriptor_clk) begin
-    if (!reset_n) begin
-      desc_count <= 4'd0;
-      desc_run <= 2'd0;
-      desc_gate <= 10'd0;
-    end else begin
-      desc_count <= count;
-      desc_run <= run;
-      desc_gate <= gate;
-    end
-  end
 
   always_ff @(posedge descriptor_clk) begin
     desc_bins <= list_bins;

@@ -45,7 +45,6 @@ module cdm_top_output (
   logic [2:0]            target;
   logic [3:0]            channel;
   logic                  taken;
-  logic                  beat_clk;
 
   // STORE OWNERSHIP
   assign taken = valid_q & amp_ready;
@@ -146,20 +145,15 @@ module cdm_top_output (
     end
   end
 
-  cdm_clock_gate u_beat_gate (
-    .clk         (clk),
-    .enable      (pop | !reset_n),
-    .test_enable (scan_en),
-    .gated_clk   (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
+  // The port registers stay on the ungated clock, so that their clock arrives with
+  // that of the other port registers.
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       final_q <= 1'b0;
       amp_last <= 1'b0;
       amp_bin <= '0;
       amp_rank <= '0;
-    end else begin
+    end else if (pop) begin
       final_q <= &channel & (target == 3'(desc_count - 4'd1));
       amp_last <= &channel;
       amp_bin <= desc_bins[target];
@@ -167,8 +161,10 @@ module cdm_top_output (
     end
   end
 
-  always_ff @(posedge beat_clk) begin
-    amp_data <= fifo[read_pointer];
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      amp_data <= fifo[read_pointer];
+    end
   end
 
   assign amp_valid = valid_q & !scan_mode;
