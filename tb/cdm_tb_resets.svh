@@ -162,6 +162,8 @@ endtask
 task automatic trial_core(input bit write, input int offset);
   axi_result_t result;
   logic [31:0] expected;
+  logic [31:0] data;
+  bit transfer_done;
   longint first_low;
   longint first_high;
   bit in_reset;
@@ -174,15 +176,21 @@ task automatic trial_core(input bit write, input int offset);
     kind = "read";
   label = $sformatf("rst_n %0d edges into a %s", offset, kind);
 
+  transfer_done = 1'b0;
   fork
-    if (write)
-      axi_write_full(probe_address, ~probe_value, 4'hf, 1, 1'b0, result);
-    else
-      axi_read_full(probe_address, 1, 1'b0, result);
+    begin
+      if (write)
+        axi_write_full(probe_address, ~probe_value, 4'hf, 1, 1'b0, result);
+      else
+        axi_read_full(probe_address, 1, 1'b0, result);
+      transfer_done = 1'b1;
+    end
     begin
       @(posedge axi_clk);
       repeat (offset) @(negedge clk);
       core_reset(CORE_RESET_CYCLES);
+      if (transfer_done)
+        first_read(PASSES, 32'h0, 1'b1, reset_first_high, CORE_RELEASE_CYCLES, label, data);
     end
   join
   first_low = reset_first_low;
