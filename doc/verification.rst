@@ -79,11 +79,11 @@ Review findings R1 to R14 and second-review cases S1 to S6 are those of the desi
    * - ``ties``
      - Ties inside the list and between rank 7 and the ninth candidate, with ``cube_valid`` low 20% and ``amp_ready`` low 20% of the time at random. Outputs match.
      -
-     - 14,415
+     - 14,389
    * - ``saturation``
      - Full-scale inputs that saturate the despreading, the rotations, the spectrum and the subtraction, with the same random gaps. Outputs match.
      -
-     - 14,415
+     - 14,389
    * - ``backpressure``
      - The workload with random ``amp_ready`` (70% high), held low for 5,000 cycles from the middle of the third target of the first run. During the stall ``BUSY`` is set with and without ``ENABLE``, configuration writes are refused and change nothing, and ``STATUS`` and ``CONTROL`` writes are taken. A second stall of 3,000 cycles in the final run of gate 0 must not hold up run 0 of gate 1: gate 1 must follow the released beats within 2,048 cycles.
      - R6, S2, S6
@@ -97,9 +97,9 @@ Review findings R1 to R14 and second-review cases S1 to S6 are those of the desi
      - R1, R5, S3, S5
      - 65,057
    * - ``resets``
-     - Both resets at power-up, ``rst_n`` at beat 300 of a gate, ``rst_n`` while an amplitude beat waits, and ``axi_rst_n`` during a read while a gate runs on. A random start state (random AXI traffic, random framing, random ``amp_ready``) before both resets, ``rst_n`` alone and ``axi_rst_n`` alone. An access in the first cycle after each reset ends, and one offered in the middle of ``rst_n``. Then ``rst_n`` with its first low sample on each ``clk`` edge of a write and of a read transfer, and ``axi_rst_n`` on each ``axi_clk`` edge of a write and of a read while a gate runs through them. The smoke case must be exact after every reset.
+     - Both resets at power-up, ``rst_n`` at beat 300 of a gate, ``rst_n`` while an amplitude beat waits, and ``axi_rst_n`` during a read while a gate runs on. A random start state (random AXI traffic, random framing, random ``amp_ready``) before both resets, ``rst_n`` alone and ``axi_rst_n`` alone. An access in the first cycle after each reset ends (after a reset trial, once the trial's own transfer has finished), and one offered in the middle of ``rst_n``. Then ``rst_n`` with its first low sample on each ``clk`` edge of a write and of a read transfer, and ``axi_rst_n`` on each ``axi_clk`` edge of a write and of a read while a gate runs through them. The smoke case must be exact after every reset.
      - R3, R4, R10, S5
-     - 239,501
+     - 240,013
 
 Reset trials
 ~~~~~~~~~~~~
@@ -168,8 +168,8 @@ The 16-cycle tolerance covers that delay and the output's own latency. The port 
 Cycle budget
 ------------
 
-All runs together take about 514,000 ``clk`` cycles.
-Verilator simulates the block at about 20,000 cycles a second on our machines, so the nine runs took 17 to 26 seconds in a row, depending on the load, against the specification's 40.
+All runs together take about 515,000 ``clk`` cycles.
+Verilator simulates the block at about 20,000 cycles a second on our shared machine, so the nine runs took 17 to 26 seconds in a row, depending on the load (21 seconds at a load average of 11), against the 40 seconds allowed.
 The ``resets`` run is nearly half of it, because it plays 41 smoke gates of about 5,600 cycles, one after each of its 37 ``rst_n`` events. The ``axi_rst_n`` trials share one smoke gate, since the ``clk`` domain must carry on through them.
 
 Checks seen to fail
@@ -253,4 +253,5 @@ Not checked
 Results
 -------
 
-All nine runs pass on the RTL in the working tree at commit ``9974a8f`` (``rtl/top`` not yet committed), so ``tb/pending`` is empty.
+All nine runs pass on commit ``215e1d1``, the first build of the committed top level with this bench, so ``tb/pending`` is empty.
+The runs with random stalls and traffic (``ties``, ``saturation``, ``backpressure``, ``stalls_framing``, ``config``, ``resets``) also passed with seeds 2 to 5, and ``resets`` with seeds 2 to 8.
