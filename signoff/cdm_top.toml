@@ -48,3 +48,13 @@ name = "cdm_cancel"
 lef = "build/views/cdm_cancel/cdm_cancel.lef"
 gds = "build/flow/cdm_cancel/results/asap7/cdm_cancel/base/6_final.gds"
 lib = { slow = "build/views/cdm_cancel/cdm_cancel_slow.lib", typical = "build/views/cdm_cancel/cdm_cancel_typical.lib", fast = "build/views/cdm_cancel/cdm_cancel_fast.lib" }
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave returns only OKAY and SLVERR, so the low response bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[1:0]", "s_axi_araddr[1:0]"]
+reason = "registers are 32-bit words and the low two address bits are ignored, as the interface states"
