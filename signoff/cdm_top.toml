@@ -56,5 +56,5 @@ reason = "the slave returns only OKAY and SLVERR, so the low response bit is alw
 
 [[allow]]
 what = "unread_input"
-names = ["s_axi_awaddr[1:0]", "s_axi_araddr[1:0]"]
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words and the low two address bits are ignored, as the interface states"
