@@ -254,4 +254,4 @@ Results
 -------
 
 All nine runs pass on commit ``215e1d1``, the first build of the committed top level with this bench, so ``tb/pending`` is empty.
-The runs with random stalls and traffic (``ties``, ``saturation``, ``backpressure``, ``stalls_framing``, ``config``, ``resets``) also passed with seeds 2 to 5, and ``resets`` with seeds 2 to 8.
+The runs with random stalls and traffic (``ties``, ``saturation``, ``backpressure``, ``stalls_framing``, ``config``, ``resets``) also passed with seeds 2 to 5.
