@@ -48,7 +48,7 @@ set_output_delay {*}$outside -max 200 [get_ports {cfg_rdata[*]}]
 set_output_delay {*}$outside -min -20 [get_ports {cfg_rdata[*]}]
 
 # Target descriptor from the sequencer and the gather
-set_input_delay {*}$outside -max 220 [get_ports tgt_*]
+set_input_delay {*}$outside -max 200 [get_ports tgt_*]
 set_input_delay {*}$outside -min 0 [get_ports tgt_*]
 
 # Sample stream to the four lanes
@@ -56,15 +56,15 @@ set_output_delay {*}$outside -max 540 [get_ports smp_*]
 set_output_delay {*}$outside -min -20 [get_ports smp_*]
 
 # Residual slots
-set_output_delay {*}$outside -max 280 [get_ports {res_rd res_wr res_addr[*] res_wdata[*]}]
+set_output_delay {*}$outside -max 490 [get_ports {res_rd res_wr res_addr[*] res_wdata[*]}]
 set_output_delay {*}$outside -min -20 [get_ports {res_rd res_wr res_addr[*] res_wdata[*]}]
 set_input_delay {*}$outside -max 220 [get_ports {res_rdata[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {res_rdata[*]}]
 
 # Amplitude store, written by the gather and read by the output
-set_input_delay {*}$outside -max 220 [get_ports {amp_wr_* amp_rd_req amp_rd_addr[*]}]
+set_input_delay {*}$outside -max 280 [get_ports {amp_wr_* amp_rd_req amp_rd_addr[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {amp_wr_* amp_rd_req amp_rd_addr[*]}]
-set_output_delay {*}$outside -max 260 [get_ports amp_rd_valid]
+set_output_delay {*}$outside -max 300 [get_ports amp_rd_valid]
 set_output_delay {*}$outside -min -20 [get_ports amp_rd_valid]
-set_output_delay {*}$outside -max 180 [get_ports {amp_rd_data[*]}]
+set_output_delay {*}$outside -max 160 [get_ports {amp_rd_data[*]}]
 set_output_delay {*}$outside -min -20 [get_ports {amp_rd_data[*]}]

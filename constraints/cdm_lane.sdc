@@ -39,13 +39,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Reset from the top's reset pipeline
-set_input_delay {*}$outside -max 310 [get_ports rst_n]
+set_input_delay {*}$outside -max 510 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Configuration window
-set_input_delay {*}$outside -max 310 [get_ports {cfg_wr cfg_rd cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$outside -max 470 [get_ports {cfg_wr cfg_rd cfg_addr[*] cfg_wdata[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {cfg_wr cfg_rd cfg_addr[*] cfg_wdata[*]}]
-set_output_delay {*}$outside -max 270 [get_ports {cfg_rdata[*]}]
+set_output_delay {*}$outside -max 290 [get_ports {cfg_rdata[*]}]
 set_output_delay {*}$outside -min -20 [get_ports {cfg_rdata[*]}]
 
 # Sample stream from the cancellation partition
@@ -53,17 +53,17 @@ set_input_delay {*}$outside -max 540 [get_ports smp_*]
 set_input_delay {*}$outside -min 0 [get_ports smp_*]
 
 # Power sums to the detection
-set_output_delay {*}$outside -max 270 [get_ports pwr_*]
+set_output_delay {*}$outside -max 360 [get_ports pwr_*]
 set_output_delay {*}$outside -min -20 [get_ports pwr_*]
 
 # Spectrum reads from the gather
-set_input_delay {*}$outside -max 310 [get_ports {spec_rd spec_channel[*] spec_bin[*]}]
+set_input_delay {*}$outside -max 390 [get_ports {spec_rd spec_channel[*] spec_bin[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {spec_rd spec_channel[*] spec_bin[*]}]
-set_output_delay {*}$outside -max 270 [get_ports {spec_data[*]}]
+set_output_delay {*}$outside -max 290 [get_ports {spec_data[*]}]
 set_output_delay {*}$outside -min -20 [get_ports {spec_data[*]}]
 
 # Scan ports, which carry no data in this mode
-set_input_delay {*}$outside -max 310 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 630 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 290 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 390 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -20 [get_ports {scan_out[*]}]

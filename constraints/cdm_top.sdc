@@ -28,15 +28,23 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # MODE
-# cdm_top.func.sdc holds scan_en and scan_mode low. The flow reads this file
-# alone and leaves both free, so that hold repair also covers the shift paths.
+# scan_mode is held low here too. It only gates the stream and AXI4-Lite
+# outputs, so left free it adds no shift path, only one from a clk input to
+# the axi_clk outputs that their budget cannot hold. cdm_top.func.sdc also
+# holds scan_en low. The flow reads this file alone and leaves scan_en free,
+# so that hold repair also covers the shift paths.
+set_case_analysis 0 [get_ports scan_mode]
 if {[info exists ::sdc_mode] && $::sdc_mode eq "func"} {
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+
+# The partitions' views set no slew limit on their pins, and their setup
+# arcs ignore the input slew, so every net of the top is held to 150 ps.
+set_max_transition 150 [current_design]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
@@ -69,16 +77,16 @@ set_input_delay {*}$axi -max 940 [get_ports axi_rst_n]
 set_input_delay {*}$axi -min 0 [get_ports axi_rst_n]
 
 # Test ports
-# They carry no data in this mode, and are constrained only so that no path
-# is left untimed while the flow leaves scan_en and scan_mode free. Chain 2
-# is the top's own chain on axi_clk.
+# They carry no data in this mode. Their 100 ps only keep every path timed
+# while the flow leaves scan_en free. Chain 2 is the top's own chain on
+# axi_clk.
 set core_scan_in [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[2]}]]
 set core_scan_out [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[2]}]]
-set_input_delay {*}$core -max 0 [concat [get_ports {scan_en scan_mode}] $core_scan_in]
+set_input_delay {*}$core -max 100 [concat [get_ports {scan_en scan_mode}] $core_scan_in]
 set_input_delay {*}$core -min 0 [concat [get_ports {scan_en scan_mode}] $core_scan_in]
-set_output_delay {*}$core -max 0 $core_scan_out
+set_output_delay {*}$core -max 100 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$axi -max 0 [get_ports {scan_in[2]}]
+set_input_delay {*}$axi -max 100 [get_ports {scan_in[2]}]
 set_input_delay {*}$axi -min 0 [get_ports {scan_in[2]}]
-set_output_delay {*}$axi -max 0 [get_ports {scan_out[2]}]
+set_output_delay {*}$axi -max 100 [get_ports {scan_out[2]}]
 set_output_delay {*}$axi -min 0 [get_ports {scan_out[2]}]

@@ -35,6 +35,10 @@ set_case_analysis 1 [get_ports {scan_en scan_mode}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The partitions' views set no slew limit on their pins, and their setup
+# arcs ignore the input slew, so every net of the top is held to 150 ps.
+set_max_transition 150 [current_design]
+
 # PORT BUDGETS
 # Every port has 4.0 ns in shift. The AXI4-Lite ports, axi_rst_n and chain 2
 # belong to axi_clk, the others to clk.
