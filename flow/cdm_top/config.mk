@@ -1,0 +1,92 @@
+export DESIGN_NAME = cdm_top
+export DESIGN_NICKNAME = cdm_top
+export PLATFORM = asap7
+
+REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+
+# PARTITION VIEWS
+# The lanes and the cancellation enter as abstracts, a LEF and one Liberty
+# file a corner. VIEWS points at another set for an early run. Synthesis needs
+# none of them, so the top can be synthesized before the partitions exist.
+VIEWS ?= $(REPO)/build/views
+PARTITIONS = cdm_lane cdm_cancel
+view_files = $(wildcard $(foreach partition,$(or $(2),$(PARTITIONS)),$(VIEWS)/$(partition)/$(partition)$(1)))
+
+# LIBRARIES
+# The first flavour gives the flops, clock buffers, taps and tie cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis maps at the slow corner. The platform's default is the fast one.
+export CORNER = WC
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(call view_files,.lef)
+
+# A partition with views enters as their Liberty cell. Without them, its RTL
+# gives slang the ports and its body is dropped, with the parameter values
+# that slang leaves on the instance. The register files that such RTL names
+# are then read from their Liberty files, in synthesis only.
+partition_rtl = $(if $(call view_files,_slow.lib,$(1)),,$(sort $(wildcard $(REPO)/rtl/$(2)/*.sv)))
+partition_sources = $(strip $(call partition_rtl,cdm_lane,lane) $(call partition_rtl,cdm_cancel,cancel))
+macro_libs = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+register_files = 128x64 64x64 32x46
+
+export ADDITIONAL_LIBS = $(macro_libs) $(call view_files,_slow.lib) \
+  $(if $(partition_sources),$(foreach macro,$(register_files),$(PLATFORM_DIR)/lib/NLDM/fakeregfile_$(macro).lib))
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(macro_libs) $(call view_files,_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(macro_libs) $(call view_files,_fast.lib)
+
+# SYNTHESIS
+export VERILOG_FILES = $(REPO)/rtl/common/cdm_twiddle_pkg.sv \
+                       $(REPO)/rtl/common/cdm_clock_gate.sv \
+                       $(REPO)/rtl/common/cdm_sram_256x128.sv \
+                       $(if $(partition_sources),$(foreach macro,$(register_files),$(REPO)/rtl/common/cdm_regfile_$(macro).sv)) \
+                       $(partition_sources) \
+                       $(sort $(wildcard $(REPO)/rtl/top/*.sv))
+export SYNTH_BLACKBOXES = $(PARTITIONS)
+export SYNTH_CANONICALIZE_TCL = $(REPO)/flow/cdm_top/synth_partitions.tcl
+export SYNTH_HDL_FRONTEND = slang
+
+# As in the partitions, adders go through ABC with the rest of the logic.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# The flow reads the functional constraints with the scan enable left free.
+export SDC_FILE = $(REPO)/constraints/cdm_top.sdc
+export LAYER_PARASITICS_FILE = $(REPO)/flow/cdm_top/parasitics.tcl
+
+# FLOORPLAN
+# Outline from the partitions' outlines, see the top floorplan document.
+export DIE_AREA = 0 0 394.2 299.16
+export CORE_AREA = 1.08 1.08 393.12 298.08
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+export TOP_PLAN_TCL = $(REPO)/flow/cdm_top/plan.tcl
+export FLOORPLAN_PROCS_TCL = $(REPO)/flow/common/floorplan_procs.tcl
+export FOOTPRINT_TCL = $(REPO)/flow/cdm_top/pins.tcl
+export PIN_ORDER = $(REPO)/flow/cdm_top/pin_order.txt
+export MACRO_PLACEMENT_TCL = $(REPO)/flow/cdm_top/macros.tcl
+export PDN_TCL = $(REPO)/flow/cdm_top/pdn.tcl
+export POST_FLOORPLAN_TCL = $(REPO)/flow/common/scan_swap.tcl
+
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/cdm_top/scan_stitch.tcl
+
+# CLOCK TREE
+# Port budgets count from the tree's mean arrival, so the SDC is read again
+# once the tree is built, and timing is repaired after that.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(REPO)/flow/cdm_top/post_cts.tcl
+
+export HOLD_SLACK_MARGIN = 10

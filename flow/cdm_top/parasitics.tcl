@@ -1,0 +1,5 @@
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5
+# and above, at 19 ohm/um, so its estimate is taken from M5.
+set_wire_rc -clock -layer M5
