@@ -1,0 +1,223 @@
+Top floorplan
+-------------
+
+The top follows the data flow from the cube memory at its south edge.
+Four lanes stand in a row along the north edge, all in R0, with their pins on their south edges.
+Below them a band holds, from west to east, the four residual SRAMs above the ``cube_`` pins, the cancellation partition, and the top's own detection, gather, output, register file and AXI4-Lite front end above the ``amp_`` and ``s_axi_`` pins.
+A horizontal channel between the band and the lanes carries the sample broadcast, the power sums, the spectrum reads and the configuration bus, with their repeaters.
+``flow/cdm_top/plan.tcl`` computes every position from the masters' sizes and the core, and the pin and macro scripts both take them from there.
+
+Outline
+~~~~~~~
+
+The lanes set the outline.
+Their first outline is 96.336 x 191.7 um, against the plan's 78 x 156, so the die grows from about 357 x 271 um to 394.2 x 299.16 um.
+Nothing passes between two lanes, because the top crosses them on M7, so the gaps between lanes shrink from the plan's 10 um to 2.16 um and the outline stays at 1.32 to 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - dimension
+     - sum
+   * - die width, 394.2 um
+     - core margin 1.08 + offset to the 0.432 um grid 0.216 + four lanes 4 x 96.336 + three gaps 3 x 2.16 + core margin 1.08
+   * - die height, 299.16 um
+     - core margin 1.08 + routing below the cancellation 3.24 + cancellation 90.18 + channel 11.88 + lane 191.7 + core margin 1.08
+   * - core
+     - 1.08 um inside the die on every side
+
+Partition corners lie on a 0.432 um grid, the common grid of the sites, the M4 rows and the M5 tracks, so that every partition pin lands on a track of the top.
+The cancellation partition's outline is not settled: its first synthesis (43,000 cells and 6,370 um2 of cells) does not fit the planned 60 x 90 um.
+The figures here use 135.216 x 90.18 um, which keeps the band's height, until the partition's own floorplan gives its outline.
+
+Placements
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 12 20
+
+   * - instance
+     - x (um)
+     - y (um)
+     - orient
+     - size (um)
+   * - ``u_lane0``
+     - 1.296
+     - 106.38
+     - R0
+     - 96.336 x 191.7
+   * - ``u_lane1``
+     - 99.792
+     - 106.38
+     - R0
+     - 96.336 x 191.7
+   * - ``u_lane2``
+     - 198.288
+     - 106.38
+     - R0
+     - 96.336 x 191.7
+   * - ``u_lane3``
+     - 296.784
+     - 106.38
+     - R0
+     - 96.336 x 191.7
+   * - ``u_cancel``
+     - 96.336
+     - 4.32
+     - R0
+     - 135.216 x 90.18
+   * - residual SRAM, slot 0, channels 0 to 7
+     - 1.296
+     - 4.32
+     - MY
+     - 16.72 x 84
+   * - residual SRAM, slot 0, channels 8 to 15
+     - 28.816
+     - 4.32
+     - R0
+     - 16.72 x 84
+   * - residual SRAM, slot 1, channels 0 to 7
+     - 46.616
+     - 4.32
+     - MY
+     - 16.72 x 84
+   * - residual SRAM, slot 1, channels 8 to 15
+     - 74.136
+     - 4.32
+     - R0
+     - 16.72 x 84
+
+Each gate slot is a pair of SRAMs with their pins facing a shared channel of 10.8 um, the left one in MY and the right one in R0.
+The slot's input registers and the SRAMs' hold buffers sit in that channel, right above the ``cube_`` pins.
+The residual's read register sits in the 5.48 um between the last SRAM and the cancellation's west pins.
+
+Gaps and channels
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - between
+     - width
+   * - two lanes
+     - 2.16 um
+   * - cancellation and lanes (the channel)
+     - 11.88 um
+   * - last SRAM and cancellation
+     - 5.48 um
+   * - SRAMs of one slot
+     - 10.8 um
+   * - the two slots
+     - 1.08 um
+   * - die's south edge and cancellation
+     - 4.32 um
+
+Both gaps between partitions are within the 12 um that the specification allows.
+The channel is the only way east for the lanes' buses over the cancellation, which blocks M1 to M6.
+At the cancellation's east edge it carries about 360 wires: the private groups of ``u_lane0`` and ``u_lane1`` (115 and 107), part of ``u_lane2``'s, the shared configuration and spectrum-request buses, and the sample stream going east.
+Its M2, M4 and M6 tracks give about 600.
+The top's own cells cover under 2% of the core, so the channel needs no placement blockage.
+A partial blockage would also be wrong there: the detailed placer treats it as a full one, and cells that global placement puts in the channel then find no legal site.
+
+Pins
+~~~~
+
+All 436 signal pins are on the south edge, on M5, in the cube memory's port order: ``cube_data`` from bit 0, ``cube_valid``, ``cube_ready``, ``cube_last`` and ``cube_gate``, then ``amp_data`` from bit 0, ``amp_valid``, ``amp_ready``, ``amp_last`` and the sidebands, the AXI4-Lite channels AW, W, B, AR and R, ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, and ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out``.
+``flow/cdm_top/pin_order.txt`` lists every pin in that order. ``flow/cdm_top/pin_order.py`` writes it from the top's RTL and stops on a port that fits no group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - pins
+     - pin centres
+     - pitch
+   * - ``cube_`` stream, below the SRAMs
+     - 141
+     - 2.27 to 89.63 um
+     - 0.624 um (13 tracks)
+   * - everything else, east of the cancellation
+     - 295
+     - 235.79 to 391.02 um
+     - 0.528 um (11 tracks)
+
+No pin lies below the cancellation, whose own south pins (clock, reset, scan and configuration) leave downwards into the 3.24 um below it.
+
+Power grid
+~~~~~~~~~~
+
+The partitions carry their own rails and M5 and M6 straps, with their supply pins on M6.
+The top's grid reaches them and its own cells as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 18 48
+
+   * - layer
+     - width
+     - pitch
+     - use
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails of the top's rows
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - the top's cells, and the SRAMs' M4 supply bars from above
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - the top's cells, outside the partitions
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - across the whole die, joined to every partition's M6 supply pins
+   * - M8
+     - 1.6 um
+     - 21.6 um
+     - across the die
+   * - M9
+     - 1.6 um
+     - 21.6 um
+     - the block's supply pins, for the bumps
+
+Each pitch holds one VDD and one VSS strap.
+The vias between M6 and M7 are cut at a pitch of 0.078 um and those between M8 and M9 at 0.114 um, because pdngen's default arrays break the rule deck's V6 spacing and its wire rules on M8 and M9.
+The top's share of the static drop is 2.5%, against 0.5% in each partition.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Top signals use M2 to M7, and cross the partitions on M7 only. M8 and M9 carry the supply alone.
+
+First placement
+~~~~~~~~~~~~~~~
+
+The top has been taken through floorplan and global and detailed placement with early views of the partitions: the lane from its first synthesis in its own floorplan, the cancellation from its first synthesis in the provisional outline above.
+Those views carry no wire delay and no clock tree inside the partitions, and the SRAMs have only a typical view, so every figure here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - top cells (taps included)
+     - 12,805, of which 2,748 registers
+   * - standard-cell area
+     - 1,925 um2, under 2% of the core
+   * - worst setup slack, slow corner, ideal clocks
+     - -12.9 ps, one endpoint (TNS -12.9 ps)
+   * - shortest ``clk`` period
+     - 956 ps
+   * - worst hold slack, fast corner, ideal clocks
+     - -2.1 ps, at the SRAMs' write data, left to hold repair after the tree
+   * - worst slack across a partition boundary
+     - +355 ps (``scan_en`` into ``u_lane0``); sample stream into ``u_lane3`` +553 ps
+   * - global route, M2 to M7
+     - no overflow, 237 mm of wire, busiest layer M2 at 14%
+
+The one failing path runs from ``cube_valid`` (380 ps budget) through ten levels of the loader's framing logic to ``frame_error_set``, whose register the placer put 140 um to the east, beside the register file that reads it, with the wire running below the cancellation.
+Timing repair after the tree has not run yet.
