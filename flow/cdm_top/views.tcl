@@ -1,13 +1,6 @@
-# Writes a partition's timing view for one corner, and at the slow corner its
-# abstract LEF. Run one session a corner: with several corners loaded,
+# One session writes one corner's view: with several corners loaded,
 # write_timing_model gives the fast view the slow clock-to-output.
-#   VIEW_ODB     the partition's database
-#   VIEW_SPEF    its extracted parasitics, if routed
-#   VIEW_TREE    1 if the database has its clock tree
-#   VIEW_SDC     its flow constraints, with the scan enable free
-#   VIEW_CORNER  slow, typical or fast
-#   VIEW_DIR     folder of the views
-set corner $::env(VIEW_CORNER)
+set corner $::env(VIEW_CORNER) ;# slow, typical or fast
 set tag [dict get {slow SS typical TT fast FF} $corner]
 set libs $::env(PLATFORM_DIR)/lib/NLDM
 
@@ -22,7 +15,7 @@ foreach file [glob $libs/fakeram_256x128.lib $libs/fakeregfile_*.lib] {
 }
 
 # DESIGN
-read_db $::env(VIEW_ODB)
+read_db $::env(VIEW_ODB) ;# the partition's database
 set block [ord::get_db_block]
 set design [$block getName]
 
@@ -30,7 +23,7 @@ set design [$block getName]
 # into every arc.
 set ::sdc_views 1
 set ::clock_tree_built [expr { [info exists ::env(VIEW_TREE)] && $::env(VIEW_TREE) }]
-read_sdc $::env(VIEW_SDC)
+read_sdc $::env(VIEW_SDC) ;# the flow's constraints, scan enable free
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
@@ -43,7 +36,7 @@ foreach inst [$block getInsts] {
     break
   }
 }
-if { [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) != "" } {
+if { [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) != "" } { ;# a routed partition
   read_spef $::env(VIEW_SPEF)
 } elseif { $placed } {
   estimate_parasitics -placement
@@ -53,6 +46,7 @@ if { [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) != "" } {
 # The source latency stays out, since the top's tree drives the clock pin.
 set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEW_DIR)
+
 # Each corner's library has a name of its own, so that a session with several
 # corners keeps them apart.
 set view $::env(VIEW_DIR)/${design}_$corner.lib

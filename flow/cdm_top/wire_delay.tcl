@@ -1,13 +1,7 @@
-# Delay of a repeated wire between two registers, as the top's port budgets
-# assume it: SDFHx4 launch and capture, BUFx12f repeaters, the platform's RC
-# of one layer, 5% derate. Prints the data arrival and the capture's setup or
-# hold time in ps.
-#   openroad -exit flow/cdm_top/wire_delay.tcl
-#   WIRE_CORNER (SS or FF), WIRE_LAYER, WIRE_LENGTH and WIRE_SPACING in um
 set platform /opt/orfs/flow/platforms/asap7
-set corner $::env(WIRE_CORNER)
-set length $::env(WIRE_LENGTH)
-set spacing $::env(WIRE_SPACING)
+set corner $::env(WIRE_CORNER) ;# SS or FF
+set length $::env(WIRE_LENGTH) ;# um
+set spacing $::env(WIRE_SPACING) ;# largest distance between repeaters, um
 set repeaters [expr { int(ceil(double($length) / $spacing)) - 1 }]
 
 foreach {kind date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
@@ -17,8 +11,8 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 # NETLIST
-set netlist [file join [pwd] wire_delay.v]
-set file [open $netlist w]
+# An SDFHx4 launches into a chain of BUFx12f repeaters and an SDFHx4 captures.
+set file [file tempfile netlist wire_delay.v]
 puts $file "module wire_delay (input clk, input d, output q);"
 for { set i 0 } { $i <= $repeaters } { incr i } {
   puts $file "  wire n$i;"
@@ -31,6 +25,7 @@ puts $file "  SDFHx4_ASAP7_75t_R capture (.CLK(clk), .D(n$repeaters), .SI(1'b0),
 puts $file "endmodule"
 close $file
 read_verilog $netlist
+file delete $netlist
 link_design wire_delay
 
 # PLACEMENT
@@ -47,6 +42,7 @@ for { set i 0 } { $i <= $repeaters + 1 } { incr i } {
 }
 
 # TIMING
+# The report gives the data arrival and the capture's setup or hold time.
 source $platform/setRC.tcl
 set_wire_rc -signal -layer $::env(WIRE_LAYER)
 create_clock -name clk -period 943 [get_ports clk]
