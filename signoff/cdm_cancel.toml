@@ -23,3 +23,49 @@ reason = "scan flip-flops are swapped in and chained by location after placement
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.200]
+output_ns = [-0.020, 0.160]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.240]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.240]
+output_ns = [-0.020, 0.200]
+
+[[timing.port]]
+name = "smp_*"
+output_ns = [-0.020, 0.540]
+
+[[timing.port]]
+name = "res_*"
+input_ns = [0.0, 0.220]
+output_ns = [-0.020, 0.490]
+
+[[timing.port]]
+name = "amp_*"
+input_ns = [0.0, 0.280]
+
+[[timing.port]]
+name = "amp_rd_valid"
+output_ns = [-0.020, 0.300]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.490]
+output_ns = [-0.020, 0.390]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.300]
+output_ns = [-0.020, 4.300]

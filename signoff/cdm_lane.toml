@@ -35,3 +35,39 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.v"]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.390]
+output_ns = [-0.020, 0.290]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "smp_*"
+input_ns = [0.0, 0.540]
+
+[[timing.port]]
+name = "pwr_*"
+output_ns = [-0.020, 0.360]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.630]
+output_ns = [-0.020, 0.390]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.300]
+output_ns = [-0.020, 4.300]

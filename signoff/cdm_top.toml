@@ -58,3 +58,19 @@ reason = "the slave returns only OKAY and SLVERR, so the low response bit is alw
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words and the low two address bits are ignored, as the interface states"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "axi_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.940]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
