@@ -232,6 +232,18 @@ task automatic run_config();
       axi_check(lane_word(lane, word), shadow_value(lane_word(lane, word)), "lane window word just written");
     end
 
+  // The codes again from lane 3 CODE3 down to lane 0 CODE0. A write that also lands on a higher code
+  // word, or on its copy, was overwritten in the ascending pass but shows here.
+  for (int index = 15; index >= 0; index--) begin
+    pattern = {8'(8'hc0 + index / 4), 8'(index % 4), 16'($urandom)};
+    axi_write(lane_word(index / 4, index % 4), pattern);
+    shadow_write(lane_word(index / 4, index % 4), pattern);
+  end
+  for (int index = 0; index < 16; index++) begin
+    axi_check(lane_word(index / 4, index % 4), shadow_code[index / 4][index % 4], "code written in descending order");
+    axi_check(cancel_word(index), shadow_code[index / 4][index % 4], "copy of a code written in descending order");
+  end
+
   // cancellation window: code copies and GENERATORS, bus writes ignored
   for (int word = 0; word < 32; word++) begin
     axi_write_full(cancel_word(word), ~shadow_value(cancel_word(word)), 4'hf, 0, 1'b0, result);

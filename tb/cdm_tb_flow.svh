@@ -160,10 +160,15 @@ task automatic play_case(input string name, input int gap_percent, input int rea
 endtask
 
 // LANE COUNTERS
+// The four lanes take one broadcast sample stream and run in lockstep, so their counters must agree.
 task automatic read_lane_counters(output int loop_max, output int gate_max);
   logic [31:0] data;
+  logic [31:0] loop_lane0;
+  logic [31:0] gate_lane0;
   loop_max = 0;
   gate_max = 0;
+  loop_lane0 = '0;
+  gate_lane0 = '0;
   for (int lane = 0; lane < 4; lane++) begin
     axi_read(lane_word(lane, 4), data);
     if (data > 32'hffff)
@@ -171,12 +176,20 @@ task automatic read_lane_counters(output int loop_max, output int gate_max);
     if (int'(data) > loop_max)
       loop_max = int'(data);
     note($sformatf("lane %0d LOOP_MAX %0d", lane, data));
+    if (lane == 0)
+      loop_lane0 = data;
+    else if (data !== loop_lane0)
+      fail($sformatf("lane %0d LOOP_MAX %0d differs from lane 0's %0d", lane, data, loop_lane0));
     axi_read(lane_word(lane, 5), data);
     if (data > 32'hffff)
       fail($sformatf("lane %0d GATE_MAX %08x wider than 16 bits", lane, data));
     if (int'(data) > gate_max)
       gate_max = int'(data);
     note($sformatf("lane %0d GATE_MAX %0d", lane, data));
+    if (lane == 0)
+      gate_lane0 = data;
+    else if (data !== gate_lane0)
+      fail($sformatf("lane %0d GATE_MAX %0d differs from lane 0's %0d", lane, data, gate_lane0));
   end
 endtask
 

@@ -158,8 +158,10 @@ task automatic measure_transfers(output int write_cycles, output int read_cycles
 endtask
 
 // rst_n's first low sample lands offset clk edges after the request is driven; offset 1 is the edge that
-// first samples it.
-task automatic trial_core(input bit write, input int offset);
+// first samples it. At offset 0 or below the reset comes first, with its first low sample on an axi_clk
+// edge or, with between set, between two, and the request is driven 1 - offset edges after that sample, so
+// it is a new transfer that must wait for the release.
+task automatic trial_core(input bit write, input int offset, input bit between = 1'b0);
   axi_result_t result;
   logic [31:0] expected;
   logic [31:0] data;
@@ -174,25 +176,47 @@ task automatic trial_core(input bit write, input int offset);
     kind = "write";
   else
     kind = "read";
-  label = $sformatf("rst_n %0d edges into a %s", offset, kind);
+  if (offset > 0)
+    label = $sformatf("rst_n %0d edges into a %s", offset, kind);
+  else if (between)
+    label = $sformatf("%s driven %0d edges after rst_n fell between two axi_clk edges", kind, 1 - offset);
+  else
+    label = $sformatf("%s driven %0d edges after rst_n fell on an axi_clk edge", kind, 1 - offset);
 
   transfer_done = 1'b0;
-  fork
-    begin
-      if (write)
-        axi_write_full(probe_address, ~probe_value, 4'hf, 1, 1'b0, result);
-      else
-        axi_read_full(probe_address, 1, 1'b0, result);
-      transfer_done = 1'b1;
-    end
-    begin
-      @(posedge axi_clk);
-      repeat (offset) @(negedge clk);
+  if (offset > 0) begin
+    fork
+      begin
+        if (write)
+          axi_write_full(probe_address, ~probe_value, 4'hf, 1, 1'b0, result);
+        else
+          axi_read_full(probe_address, 1, 1'b0, result);
+        transfer_done = 1'b1;
+      end
+      begin
+        @(posedge axi_clk);
+        repeat (offset) @(negedge clk);
+        core_reset(CORE_RESET_CYCLES);
+        if (transfer_done)
+          first_read(PASSES, 32'h0, 1'b1, reset_first_high, CORE_RELEASE_CYCLES, label, data);
+      end
+    join
+  end else begin
+    @(posedge axi_clk);
+    if (!between)
+      @(negedge clk);
+    fork
       core_reset(CORE_RESET_CYCLES);
-      if (transfer_done)
-        first_read(PASSES, 32'h0, 1'b1, reset_first_high, CORE_RELEASE_CYCLES, label, data);
-    end
-  join
+      begin
+        @(negedge clk);
+        repeat (1 - offset) @(negedge clk);
+        if (write)
+          axi_write_full(probe_address, ~probe_value, 4'hf, 1, 1'b1, result);
+        else
+          axi_read_full(probe_address, 1, 1'b1, result);
+      end
+    join
+  end
   first_low = reset_first_low;
   first_high = reset_first_high;
   note($sformatf("%s: taken at %0d and answered at %0d with %0d, counting from the first low sample, released at %0d",
@@ -208,6 +232,9 @@ task automatic trial_core(input bit write, input int offset);
                      label, result.accept, result.respond, result.resp, first_low, first_high - 1));
     if (result.accept >= first_high && result.resp !== OKAY)
       fail($sformatf("%s: taken at edge %0d after the reset, answered %0d", label, result.accept, result.resp));
+    if (offset <= 0 && result.accept < first_high)
+      fail($sformatf("%s: offered after the first low sample at edge %0d and taken at %0d, before the release at %0d",
+                     label, first_low, result.accept, first_high));
     if (!write && result.resp === OKAY) begin
       expected = result.accept < first_low ? probe_value : 32'h0;
       if (result.data !== expected)
@@ -220,7 +247,8 @@ task automatic trial_core(input bit write, input int offset);
              ? ~probe_value : 32'h0;
   axi_check(probe_address, expected, label);
   axi_check(cancel_word(15), expected, {label, ", cancellation copy"});
-  smoke_check(1'b1, label);
+  if (offset > 0)
+    smoke_check(1'b1, label);
 endtask
 
 // axi_rst_n's first low sample lands offset axi_clk edges after the one that first samples the request.
@@ -404,6 +432,14 @@ task automatic run_resets();
     trial_core(1'b1, offset);
   for (int offset = 1; offset <= 2 * read_cycles; offset++)
     trial_core(1'b0, offset);
+
+  // transfers offered in the first six cycles of rst_n, the smoke case once after them all
+  for (int offset = 0; offset > -6; offset--)
+    for (int phase = 0; phase < 2; phase++) begin
+      trial_core(1'b1, offset, 1'(phase));
+      trial_core(1'b0, offset, 1'(phase));
+    end
+  smoke_check(1'b1, "the transfers offered during rst_n");
 
   // axi_rst_n in each cycle of a write and of a read, while the smoke case runs through them
   expect_amp(0, amp_lines);
