@@ -6,9 +6,10 @@ It instantiates the block once, as ``dut`` with its default parameters, and neve
 Every amplitude beat and every sideband is compared with the reference model's output for the same case, read from ``tests/cases/<case>/`` with ``$readmemh``.
 Protocol checks on the cube, amplitude and AXI4-Lite ports run all the time, in every run.
 The loop latency and the gate period come from the lanes' own counters (``LOOP_MAX`` and ``GATE_MAX``), which the bench reads over AXI and holds against what it measures at the ports.
+The four lanes take one broadcast sample stream and run in lockstep, so wherever the bench reads the counters (``workload``, ``targets_k`` and ``config``) all four lanes must give the same ``LOOP_MAX`` and the same ``GATE_MAX``.
 
 The bench is ``tb/cdm_tb.sv`` with the files it includes from ``tb/``.
-It is built with Verilator and run once for each run name::
+It is built with Verilator and run once for each run name. The kit's clock-gate cell ``ICGx2_ASAP7_75t_R`` needs a behavioural model beside these files, which the sign-off supplies in its own build::
 
     verilator --binary --timing -Wno-fatal --top-module cdm_tb -Itb \
         rtl/common/*.sv rtl/lane/*.sv rtl/cancel/*.sv rtl/top/*.sv tb/macros/*.v tb/cdm_tb.sv
@@ -93,13 +94,13 @@ Review findings R1 to R14 and second-review cases S1 to S6 are those of the desi
      - R3, S1
      - 20,699
    * - ``config``
-     - Every word of the map after reset. Every word of each lane window written and read back (words 0 to 3 hold and are copied to the cancellation window, 4 and 5 clear, the rest read 0). Cancellation window writes change nothing, ``GENERATORS`` reads 4 to 8. Field widths, ignored address bits 1:0, unmapped writes, ten partial strobes refused, and the map read again. A write and a read offered together. A ``CONTROL`` write with a partial strobe does not start the stream. The data channel alone and then the address channel alone for 24 cycles: nothing is taken or applied until both are there. Writes refused while ``ENABLE`` is set, during a partial load with ``ENABLE`` clear, and while busy. ``ENABLE`` cleared in the middle of gate 1 of a stream: gate 1 completes and gate 2 stays out. Reconfigured with another case, which must then be exact.
+     - Every word of the map after reset. Every word of each lane window written and read back (words 0 to 3 hold and are copied to the cancellation window, 4 and 5 clear, the rest read 0). The 16 codes written again from lane 3 ``CODE3`` down to lane 0 ``CODE0``, then all codes and copies read, so that a write that also lands on another code word shows in either order. Cancellation window writes change nothing, ``GENERATORS`` reads 4 to 8. Field widths, ignored address bits 1:0, unmapped writes, ten partial strobes refused, and the map read again. A write and a read offered together. A ``CONTROL`` write with a partial strobe does not start the stream. The data channel alone and then the address channel alone for 24 cycles: nothing is taken or applied until both are there. Writes refused while ``ENABLE`` is set, during a partial load with ``ENABLE`` clear, and while busy. ``ENABLE`` cleared in the middle of gate 1 of a stream: gate 1 completes and gate 2 stays out. Reconfigured with another case, which must then be exact.
      - R1, R5, S3, S5
-     - 65,057
+     - 65,953
    * - ``resets``
-     - Both resets at power-up, ``rst_n`` at beat 300 of a gate, ``rst_n`` while an amplitude beat waits, and ``axi_rst_n`` during a read while a gate runs on. A random start state (random AXI traffic, random framing, random ``amp_ready``) before both resets, ``rst_n`` alone and ``axi_rst_n`` alone. An access in the first cycle after each reset ends (after a reset trial, once the trial's own transfer has finished), and one offered in the middle of ``rst_n``. Then ``rst_n`` with its first low sample on each ``clk`` edge of a write and of a read transfer, and ``axi_rst_n`` on each ``axi_clk`` edge of a write and of a read while a gate runs through them. The smoke case must be exact after every reset.
+     - Both resets at power-up, ``rst_n`` at beat 300 of a gate, ``rst_n`` while an amplitude beat waits, and ``axi_rst_n`` during a read while a gate runs on. A random start state (random AXI traffic, random framing, random ``amp_ready``) before both resets, ``rst_n`` alone and ``axi_rst_n`` alone. An access in the first cycle after each reset ends (after a reset trial, once the trial's own transfer has finished), and one offered in the middle of ``rst_n``. Then ``rst_n`` with its first low sample on each ``clk`` edge of a write and of a read transfer, then a write and a read driven 1 to 6 edges after the first low sample of ``rst_n``, with that sample on an ``axi_clk`` edge and between two, and ``axi_rst_n`` on each ``axi_clk`` edge of a write and of a read while a gate runs through them. The smoke case must be exact after every reset.
      - R3, R4, R10, S5
-     - 240,013
+     - 247,399
 
 Reset trials
 ~~~~~~~~~~~~
@@ -111,6 +112,8 @@ For a transfer with ``rst_n`` the bench requires:
 - ``SLVERR`` when the transfer was taken while ``rst_n`` was low, or taken before it and answered from the fifth low sample on;
 - ``OKAY`` when it was taken after the reset, and for a read, the reset value then, or the old value when it was taken and answered before;
 - afterwards the reset value in the register and its copy, unless the write was taken after the reset and answered ``OKAY``.
+
+The 24 trials with the transfer driven after the first low sample of ``rst_n`` add that such a new transfer is never taken before the first high sample. It must then complete with ``OKAY``, a read returns the reset value, and a write is in place. These trials share one smoke case after the last of them.
 
 For a transfer with ``axi_rst_n`` the master gives up the transfer at the first low sample, as AXI requires. A write completed before the reset must be in place. A write taken before it may be in place or not. A write never taken must not be. The first access after the reset, driven in the first cycle, must be taken within 4 ``axi_clk`` cycles and return the right value.
 
@@ -168,14 +171,15 @@ The 16-cycle tolerance covers that delay and the output's own latency. The port 
 Cycle budget
 ------------
 
-All runs together take about 515,000 ``clk`` cycles.
-Verilator simulates the block at about 20,000 cycles a second on our shared machine, so the nine runs took 17 to 26 seconds in a row, depending on the load (21 seconds at a load average of 11), against the 40 seconds allowed.
-The ``resets`` run is nearly half of it, because it plays 41 smoke gates of about 5,600 cycles, one after each of its 37 ``rst_n`` events. The ``axi_rst_n`` trials share one smoke gate, since the ``clk`` domain must carry on through them.
+All runs together take about 523,000 ``clk`` cycles.
+Verilator simulates the block at about 20,000 to 30,000 cycles a second on our shared machine. The nine runs took 20 seconds in a row at a load average of 9, and 16 seconds in the sign-off's own build, against the 40 seconds allowed.
+The ``resets`` run is nearly half of it, because it plays 42 smoke gates of about 5,600 cycles, one after each of its first 37 ``rst_n`` events and one after the 24 trials with a transfer driven during ``rst_n``. The ``axi_rst_n`` trials share one smoke gate, since the ``clk`` domain must carry on through them.
 
 Checks seen to fail
 -------------------
 
 Each check was seen to fail once, on a copy of the design in a scratch area with a wrapper between the bench and ``cdm_top`` that spoils one behaviour at a time. The wrapper is not kept.
+The last three rows were seen to fail on mutants of the sign-off's mutants check, repeated with the current bench.
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +230,15 @@ Each check was seen to fail once, on a copy of the design in a scratch area with
    * - the probe reads a new value after an ``rst_n`` trial
      - ``resets``
      - phantom write check
+   * - the AXI port closed by the last stage of the ``clk`` reset pipeline instead of its first
+     - ``resets``
+     - quiet check and new transfer taken before the release
+   * - a write to lane 1 ``CODE0`` also written into the copy of lane 1 ``CODE2``
+     - ``config``
+     - copy of a code written in descending order
+   * - ``LOOP_MAX`` of lane 2 stuck
+     - ``workload``, ``targets_k``, ``config``
+     - lanes' counters differ
 
 Settled readings of the specification
 --------------------------------------
@@ -237,6 +250,8 @@ Settled readings of the specification
 - The response to a bus write into the cancellation window is not stated, so the bench takes ``OKAY`` or ``SLVERR`` and checks only that nothing changes.
 - "Rise together for one cycle" is read as ``awready`` equal to ``wready`` in every cycle, and high only while both valids are high.
 - The drain after a run's last sample is taken as 127 to 143 cycles for the port comparisons, and a gate whose final run finds nothing is allowed the specification's final 165 cycles.
+- A transfer whose request is first sampled after the first low sample of ``rst_n`` is a new transfer, which must wait with every ready low until the release. A request already present at the first low sample may still be taken within the 4 cycles above and is then answered ``SLVERR``.
+- The lanes are one partition placed four times and take the same samples in the same cycle, so their ``LOOP_MAX`` and ``GATE_MAX`` must be equal, although the specification gives only the largest as a figure.
 
 Not checked
 -----------
@@ -249,9 +264,56 @@ Not checked
 - When a residual slot is released. ``slot_cycles`` is printed but not held to a bound.
 - In RTL simulation the start state is Verilator's initial values. Random and all-ones starts are left to the gate-level runs of the sign-off, which use this bench.
 - The port figures rest on our cases, so they bound the counters only for those cases.
+- Exact cycle counts. The bench holds latencies to the specification's bounds only, so a change of a few cycles (such as the gather-start survivor under Mutants) passes.
+- An AXI master that changes ``s_axi_wdata`` while ``s_axi_wvalid`` is high and ``s_axi_wready`` low, which AXI forbids and the specification does not cover.
 
 Results
 -------
 
 All nine runs pass on commit ``215e1d1``, the first build of the committed top level with this bench, so ``tb/pending`` is empty.
 The runs with random stalls and traffic (``ties``, ``saturation``, ``backpressure``, ``stalls_framing``, ``config``, ``resets``) also passed with seeds 2 to 5.
+With the checks of commit ``30bf849`` (lanes' counters equal, codes rewritten in descending order, transfers driven during ``rst_n``) the sign-off's bench check passes all nine runs in 16 seconds, and ``workload``, ``targets_k``, ``config`` and ``resets`` also pass with seeds 2 to 5.
+
+Mutants
+~~~~~~~
+
+The sign-off's mutants check (``--only mutants``) on commit ``30bf849`` took 581 seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - bar
+     - survivors
+   * - all
+     - 26 of 30 (86.7%)
+     - 85%
+     - 4
+   * - control
+     - 18 of 20 (90%)
+     - 70%
+     - 2
+
+The bench before these checks caught 24 and 17. The three added checks catch the mutants that closed the AXI port by the last stage of the ``clk`` reset pipeline (``resets``), that wrote lane 1 ``CODE0`` also into the copy of ``CODE2`` (``config``), and that stopped lane 2's loop counter (``workload``).
+
+The six survivors change nothing that the specification lets us see at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - survivor
+     - why no port shows it
+   * - ``cdm_cancel_accumulate``, the target test of generator 0 stuck true
+     - Generator 0 always has a target. Its first cycle needs ``K`` of at least 1, which holds in every pass, and its second cycle comes only when ``K`` exceeds ``GENERATORS``, which is its own condition. The comparison is constant for every ``GENERATORS`` from 4 to 8.
+   * - ``cdm_top_sequencer``, ``state == RUN`` inverted in the gather start
+     - With the store free when detection ends, the gather and the next pass start one cycle later, through the hold state. ``loop_cycles`` reads 30 instead of 29 and ``gate_cycles`` 14,995 instead of 14,991. The specification bounds these latencies but does not fix them, so the bench does not pin them to the current RTL.
+   * - ``cdm_cancel_bank``, reset forcing of the clock gate of bank 1 slot 5
+     - The slot is a datapath register without a reset value. During ``rst_n`` it loads whatever the bank's write data holds. A slot of a listed target is written by the gather or the prefetch before a generator reads it, and the sums leave out a generator whose target is not listed.
+   * - ``cdm_top_reset``, ``core_done`` stuck high
+     - The AXI port still closes at once through the first reset stage, and ``ENABLE`` keeps the cube stream closed after the release. Only the release moves: a waiting transfer is taken 5 or 6 cycles after the first high sample instead of 8 or 9, once every partition has left reset, which the specification allows.
+   * - ``cdm_top_axi``, the load condition of the request data inverted
+     - The data register is loaded one ``axi_clk`` cycle before the handshake edge instead of on it, and again while the transfer waits. Both loads see the same write data as long as the master holds it stable while ``s_axi_wvalid`` is high, which AXI requires, and the register file has taken it before the later loads.
+   * - ``cdm_cancel_sequencer``, the end of the last channel never ending the pass
+     - The pass stays armed until the next run starts. Issue stops anyway at the end of channel 15, because no bank fills again, so only the generators' clock gates stay open and the final gather's channel 0 is copied into a bank that the next pass overwrites.
