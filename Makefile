@@ -4,6 +4,8 @@ VARIANT ?= base
 PYTHON ?= /usr/bin/python3
 
 BUILD := $(CURDIR)/build/flow
+space := $(subst ,, )
+comma := ,
 LEVELS := cdm_lane cdm_cancel $(if $(wildcard flow/cdm_top/config.mk),cdm_top)
 STAGES := synth floorplan place cts route finish
 
@@ -12,13 +14,18 @@ STAGES := synth floorplan place cts route finish
 # no SDFH twin, and the scan swap needs one for every register.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN*
 
+# ABC maps to SLVT wherever it is fastest, which gave 41% of the lane's cells
+# against a limit of 32%. Synthesis therefore maps to LVT and RVT only, and
+# the repair steps bring in SLVT where a path needs it.
+synth_dont_use := $(DONT_USE) *_ASAP7_75t_SL
+
 .PHONY: all $(LEVELS) FORCE
 all: $(addprefix place-,$(LEVELS))
 
 # ORFS CALLS
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_VARIANT=$(VARIANT) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(or $(2),$(DONT_USE))'
 results = $(BUILD)/$(1)/results/asap7/$(1)/$(VARIANT)
 stamps = $(BUILD)/$(1)/stamps/$(VARIANT)
 
@@ -30,13 +37,18 @@ stamps = $(BUILD)/$(1)/stamps/$(VARIANT)
 # outside the ORFS installation: RTL, SDC and hook scripts.
 stage_variables_script := import sys, yaml; \
   table = yaml.safe_load(open(sys.argv[1])); \
-  stages = sys.argv[2:] + ["All stages"]; \
+  excluded = sys.argv[2].split(",") + ["NUM_CORES"]; \
+  stages = sys.argv[3:] + ["All stages"]; \
   print(" ".join(name for name, entry in table.items() \
-    if set(entry.get("stages", [])) & set(stages) and name != "NUM_CORES"))
+    if set(entry.get("stages", [])) & set(stages) and name not in excluded))
 
 COMMON_VARIABLES := DESIGN_NAME PLATFORM CORNER CORNERS LIB_FILES SLOW_LIB_FILES FAST_LIB_FILES \
-  TECH_LEF SC_LEF ADDITIONAL_LEFS ADDITIONAL_LIBS DONT_USE_CELLS LAYER_PARASITICS_FILE SDC_FILE
+  TECH_LEF SC_LEF ADDITIONAL_LEFS ADDITIONAL_LIBS DONT_USE_CELLS LAYER_PARASITICS_FILE
+# The SDC has a stamp of its own, so that a new constraint reloads the netlist
+# with it instead of synthesizing again.
 synth_orfs_stages := synth
+synth_excluded := SDC_FILE
+constraints_variables := SDC_FILE
 floorplan_orfs_stages := floorplan
 floorplan_variables := FLOORPLAN_PROCS_TCL
 place_orfs_stages := place
@@ -49,9 +61,10 @@ finish_orfs_stages := final
 # on it exactly then.
 define stamp_recipe
 	@mkdir -p $(@D)
-	@variables="$$($(PYTHON) -c '$(stage_variables_script)' $(FLOW_HOME)/scripts/variables.yaml $($(2)_orfs_stages)) \
-	  $(COMMON_VARIABLES) $($(2)_variables)"; \
-	$(call orfs,$(1)) $$(printf 'print-%s ' $$variables) > $@.settings; \
+	@variables="$$($(PYTHON) -c '$(stage_variables_script)' $(FLOW_HOME)/scripts/variables.yaml \
+	  '$(subst $(space),$(comma),$($(2)_excluded))' $($(2)_orfs_stages)) \
+	  $(if $($(2)_orfs_stages),$(COMMON_VARIABLES)) $($(2)_variables)"; \
+	$(call orfs,$(1),$($(2)_dont_use)) $$(printf 'print-%s ' $$variables) > $@.settings; \
 	files=$$(tr ' \t' '\n\n' < $@.settings | grep '^/' | grep -v '^$(FLOW_HOME)' | sort -u | \
 	  while read file; do if [ -f "$$file" ]; then echo "$$file"; fi; done); \
 	{ echo "settings $$(sed 's|$(CURDIR)|.|g' $@.settings | sha256sum | cut -d' ' -f1)"; \
@@ -72,12 +85,16 @@ $(BUILD)/$(1)/scratch.sdc:
 	  'set_clock_uncertainty -hold 8 [get_clocks clk]' \
 	  'set_timing_derate -early 0.95' 'set_timing_derate -late 1.05' > $$@
 
-$(foreach stage,$(STAGES),$(stamps)/$(stage)): $(stamps)/%: FORCE | $(BUILD)/$(1)/scratch.sdc
+$(foreach stage,$(STAGES) constraints,$(stamps)/$(stage)): $(stamps)/%: FORCE | $(BUILD)/$(1)/scratch.sdc
 	$$(call stamp_recipe,$(1),$$*)
 
 synth-$(1): $(call results,$(1))/1_synth.odb
-$(call results,$(1))/1_synth.odb: $(stamps)/synth
-	$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
+$(call results,$(1))/1_2_yosys.v: $(stamps)/synth
+	$(call orfs,$(1),$(synth_dont_use)) do-yosys-canonicalize do-yosys
+
+$(call results,$(1))/1_synth.odb: $(call results,$(1))/1_2_yosys.v $(stamps)/constraints
+	cp $$$$($(call orfs,$(1)) print-SDC_FILE | sed -n 's/^SDC_FILE: //p') $(call results,$(1))/1_2_yosys.sdc
+	$(call orfs,$(1)) do-1_synth
 
 floorplan-$(1): $(call results,$(1))/2_floorplan.odb
 $(call results,$(1))/2_floorplan.odb: $(call results,$(1))/1_synth.odb $(stamps)/floorplan
@@ -101,8 +118,8 @@ $(call results,$(1))/6_final.gds: $(call results,$(1))/5_route.odb $(stamps)/fin
 
 # Timing, congestion and a picture of the placed level
 report-place-$(1): $(call results,$(1))/3_place.odb
-	$(call orfs,$(1)) REPORT_DIR=$(BUILD)/$(1)/reports/place \
-	  REPORT_PNG=$(CURDIR)/runs/$(1)-place.png run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl
+	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) REPORT_DIR=$(BUILD)/$(1)/reports/place \
+	  REPORT_PNG=$(CURDIR)/runs/$(1)-place.png RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl run
 
 check-$(1): $(call results,$(1))/3_place.odb
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$$<

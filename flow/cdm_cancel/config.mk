@@ -9,8 +9,8 @@ include $(REPO)/flow/common/settings.mk
 
 # FLOORPLAN
 # Outline and core from the first synthesis, see the floorplan document.
-export DIE_AREA = 0 0 91.584 142.56
-export CORE_AREA = 1.08 1.08 90.504 141.48
+export DIE_AREA = 0 0 146.016 90.18
+export CORE_AREA = 1.08 1.08 144.936 89.1
 
 export FOOTPRINT_TCL = $(REPO)/flow/cdm_cancel/pins.tcl
 export MACRO_PLACEMENT_TCL = $(REPO)/flow/cdm_cancel/macros.tcl

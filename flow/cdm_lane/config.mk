@@ -9,8 +9,8 @@ include $(REPO)/flow/common/settings.mk
 
 # FLOORPLAN
 # Outline and core from the first synthesis, see the floorplan document.
-export DIE_AREA = 0 0 96.336 191.7
-export CORE_AREA = 1.08 1.08 95.256 190.62
+export DIE_AREA = 0 0 96.768 191.16
+export CORE_AREA = 1.08 1.08 95.688 190.08
 
 export FOOTPRINT_TCL = $(REPO)/flow/cdm_lane/pins.tcl
 export MACRO_PLACEMENT_TCL = $(REPO)/flow/cdm_lane/macros.tcl

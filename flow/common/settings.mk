@@ -22,9 +22,11 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(ma
 export GDS_ALLOW_EMPTY = fake.*
 
 # SYNTHESIS
-export VERILOG_FILES = $(REPO)/rtl/common/cdm_twiddle_pkg.sv \
-                       $(filter-out %/cdm_twiddle_pkg.sv,$(sort $(wildcard $(REPO)/rtl/common/*.sv))) \
-                       $(sort $(wildcard $(REPO)/rtl/$(RTL_DIR)/*.sv))
+# RTL_ROOT may name an exported commit in place of the checkout's rtl folder.
+RTL_ROOT ?= $(REPO)/rtl
+export VERILOG_FILES = $(RTL_ROOT)/common/cdm_twiddle_pkg.sv \
+                       $(filter-out %/cdm_twiddle_pkg.sv,$(sort $(wildcard $(RTL_ROOT)/common/*.sv))) \
+                       $(sort $(wildcard $(RTL_ROOT)/$(RTL_DIR)/*.sv))
 
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
@@ -58,6 +60,7 @@ export MACRO_ROWS_HALO_Y = 1
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/common/global_place_post.tcl
 export SCAN_STITCH_TCL = $(REPO)/flow/common/scan_stitch.tcl
+export POST_RESIZE_TCL = $(REPO)/flow/common/resize_post.tcl
 
 # Flat timing read hold inside a block 4 to 6 ps worse than the block alone.
 export HOLD_SLACK_MARGIN = 10
