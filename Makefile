@@ -131,3 +131,6 @@ FORCE:
 
 # The top level's own rules (partition views, pin order)
 -include flow/cdm_top/top.mk
+
+# The test command
+include mk/check.mk

@@ -1,0 +1,37 @@
+# CI CHECKS
+# make check is the test command of the README and of .ci/run. Each stage
+# fails on its own: a missing tool, file or report stops the build.
+
+CHECK := $(CURDIR)/build/check
+SIGNOFF_CORES ?= 6
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: check check-model check-xcheck check-function check-mutants check-early check-floorplan
+
+check: check-model check-xcheck check-function check-mutants check-early check-floorplan
+	@echo "check: every stage passed"
+
+check-model:
+	python3 -m pytest -q model/test_model.py
+	python3 model/gen_cases.py --check
+
+check-xcheck:
+	bash scripts/xcheck.sh
+
+# Lock, design and bench at every level, each in its own folder.
+check-function:
+	set -e; for level in cdm_top cdm_lane cdm_cancel; do \
+	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(CHECK)/$$level.function; \
+	done
+
+# The partitions' benches are the top's, so one draw at the top covers the RTL of all levels.
+check-mutants:
+	signoff run signoff/cdm_top.toml --only mutants -j $(SIGNOFF_CORES) --out $(CHECK)/cdm_top.mutants
+
+# The lane goes through global placement, the other levels are judged on their netlists.
+check-early: place-cdm_lane $(call results,cdm_cancel)/1_2_yosys.v $(call results,cdm_top)/1_2_yosys.v
+	signoff run signoff/cdm_lane.toml --early $(call results,cdm_lane)/3_place.odb --out $(CHECK)/cdm_lane.early
+	signoff run signoff/cdm_cancel.toml --early $(call results,cdm_cancel)/1_2_yosys.v --out $(CHECK)/cdm_cancel.early
+	signoff run signoff/cdm_top.toml --early $(call results,cdm_top)/1_2_yosys.v --out $(CHECK)/cdm_top.early
+
+check-floorplan: check-cdm_lane
