@@ -59,8 +59,8 @@ export LAYER_PARASITICS_FILE = $(REPO)/flow/cdm_top/parasitics.tcl
 
 # FLOORPLAN
 # Outline from the partitions' outlines, see the top floorplan document.
-export DIE_AREA = 0 0 394.2 299.16
-export CORE_AREA = 1.08 1.08 393.12 298.08
+export DIE_AREA = 0 0 395.928 298.62
+export CORE_AREA = 1.08 1.08 394.848 297.54
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
