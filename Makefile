@@ -23,7 +23,7 @@ synth_dont_use := $(DONT_USE) *_ASAP7_75t_SL
 all: $(addprefix place-,$(LEVELS))
 
 # ORFS CALLS
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_VARIANT=$(VARIANT) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(or $(2),$(DONT_USE))'
 results = $(BUILD)/$(1)/results/asap7/$(1)/$(VARIANT)

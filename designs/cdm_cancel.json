@@ -41,8 +41,20 @@
   "model": "model/cdm_model.py",
   "macros": [
     {
+      "name": "fakeram_256x128",
+      "model": "tb/macros/fakeram_256x128.v"
+    },
+    {
       "name": "fakeregfile_128x64",
       "model": "tb/macros/fakeregfile_128x64.v"
+    },
+    {
+      "name": "fakeregfile_64x64",
+      "model": "tb/macros/fakeregfile_64x64.v"
+    },
+    {
+      "name": "fakeregfile_32x46",
+      "model": "tb/macros/fakeregfile_32x46.v"
     }
   ],
   "platform": "asap7",

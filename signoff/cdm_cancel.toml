@@ -69,3 +69,16 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 4.300]
 output_ns = [-0.020, 4.300]
+
+# The bench runs the whole top, so every macro of the design needs its model.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.v"]
