@@ -4,7 +4,7 @@ Design review
 The architecture was reviewed twice before design work, by readers who had only the requirements and the plan.
 Each finding below came with a failing case. The fix went into the plan and into our specification, and the last column names the test or run that must show it holds.
 Run names are those of the testbench (``+test=NAME``), described in the verification plan.
-Where a test has not yet passed on the design, the verification plan and ``tb/pending`` say so.
+Where a test has not yet passed on the design, the verification plan and ``signoff/pending`` say so.
 
 First review
 ------------

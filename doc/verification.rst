@@ -270,7 +270,7 @@ Not checked
 Results
 -------
 
-All nine runs pass on commit ``215e1d1``, the first build of the committed top level with this bench, so ``tb/pending`` is empty.
+All nine runs pass on commit ``215e1d1``, the first build of the committed top level with this bench, so no bench item is open in ``signoff/pending``.
 The runs with random stalls and traffic (``ties``, ``saturation``, ``backpressure``, ``stalls_framing``, ``config``, ``resets``) also passed with seeds 2 to 5.
 With the checks of commit ``30bf849`` (lanes' counters equal, codes rewritten in descending order, transfers driven during ``rst_n``) the sign-off's bench check passes all nine runs in 16 seconds, and ``workload``, ``targets_k``, ``config`` and ``resets`` also pass with seeds 2 to 5.
 
