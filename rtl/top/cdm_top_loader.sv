@@ -30,11 +30,12 @@ module cdm_top_loader (
   logic       discard;
   logic [8:0] beat;
   logic       slot;
+  logic       beat_last;
   logic       complete_q;
   logic       complete_slot;
+  logic       frame_error_q;
 
   logic       accept;
-  logic       beat_last;
   logic       gate_end;
   logic       complete;
   logic       next_in_gate;
@@ -45,7 +46,6 @@ module cdm_top_loader (
   // The state and cube_ready are computed from the port inputs directly, because
   // cube_ready must fall in the cycle after the beat that closes a gate.
   assign accept = cube_valid & ready_q;
-  assign beat_last = &beat;
   assign gate_end = accept & !discard & (cube_last | beat_last);
   assign complete = gate_end & cube_last & beat_last;
 
@@ -72,16 +72,20 @@ module cdm_top_loader (
       in_gate <= 1'b0;
       discard <= 1'b0;
       beat <= '0;
+      beat_last <= 1'b0;
       slot <= 1'b0;
     end else begin
       ready_q <= next_in_gate | next_discard | (enable & core_done & !slot_full[next_slot]);
       in_gate <= next_in_gate;
       discard <= next_discard;
       slot <= next_slot;
+      // beat_last is kept as a flag so the cube inputs do not wait for a 9-bit compare
       if (gate_end) begin
         beat <= '0;
+        beat_last <= 1'b0;
       end else if (accept && !discard) begin
         beat <= beat + 9'd1;
+        beat_last <= beat == 9'd510;
       end
     end
   end
@@ -94,13 +98,16 @@ module cdm_top_loader (
   assign load_address = beat;
 
   // EVENTS
+  // The error takes a second register, because STATUS sits at the far end of the band.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       complete_q <= 1'b0;
+      frame_error_q <= 1'b0;
       frame_error_set <= 1'b0;
     end else begin
       complete_q <= complete;
-      frame_error_set <= gate_end & !complete;
+      frame_error_q <= gate_end & !complete;
+      frame_error_set <= frame_error_q;
     end
   end
 
