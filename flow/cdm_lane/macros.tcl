@@ -47,12 +47,16 @@ place_macro_at $integration [expr { $core_east - $integration_width }] $core_sou
 # KEEP-OUT STRIP
 # About 1,000 um2 above the integration macro is kept free of cells for the
 # later per-channel gain scaling, which goes between the power computation and
-# the integration.
-set strip_width 33.048
-set strip_height 30.24
-set strip_south [expr { $core_south + $integration_height + 2.16 }]
-create_blockage -region [list [expr { $core_east - $strip_width }] $strip_south \
-  $core_east [expr { $strip_south + $strip_height }]]
+# the integration. It lies on whole rows and sites and stops four sites short
+# of the east core edge, so that the end caps there keep serving its rows.
+set row_height 0.27
+set site_width 0.054
+set strip_width [expr { 612 * $site_width }]
+set strip_height [expr { 112 * $row_height }]
+set strip_east [expr { $core_east - 4 * $site_width }]
+set strip_south [expr { $core_south + ceil(($integration_height + 2.16) / $row_height) * $row_height }]
+create_blockage -region [list [expr { $strip_east - $strip_width }] $strip_south \
+  $strip_east [expr { $strip_south + $strip_height }]]
 
 # PIN FACES
 foreach inst [concat $spectrum $stage1 $stage2 $integration] {

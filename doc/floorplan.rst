@@ -1,0 +1,302 @@
+Floorplan of the partitions
+===========================
+
+The lane (``cdm_lane``, placed four times) and the cancellation partition
+(``cdm_cancel``) are hardened blocks. Each is built by ORFS from its own
+configuration under ``flow/`` and the hooks shared by both, and each is
+floorplanned by readable scripts that find the macros and ports by query. The
+outlines below are derived from the first synthesis of each partition, not from
+the plan's estimates, which the synthesized cell counts exceeded by a wide
+margin.
+
+Utilisation is the area of standard cells, taps and macros over the core area,
+measured on the floorplan database: after the scan swap and tap insertion,
+before placement. Placement repair then moves it by a point or so.
+
+Both partitions share these rules:
+
+- The die is the core plus 1.08 um on every side. Die widths are multiples of
+  0.432 um (sites, M4 rows and M5 tracks share that grid) and heights are
+  multiples of 0.54 um (two rows), so that the top can place every copy on
+  track.
+- Signals are routed on M2 to M6 (``MAX_ROUTING_LAYER`` is M6). The top crosses
+  the partitions on M7.
+- Pins stand on every fourth track: M5 on the north and south edges, M4 on the
+  east and west edges. Groups are separated by sixteen tracks and each edge's
+  run is centred on that edge. The order within a group follows the port list,
+  buses from bit 0.
+- Every macro has all its signal pins on one long side, on M4. A macro stands in
+  R0 (pins facing west) or MY (pins facing east), always with its pins towards
+  the logic that uses it. ``place_macro`` moves it by less than one M4 pitch so
+  that every pin lies on an M4 track. Rows stop 1 um short of each macro.
+- Global placement keeps a 4 um band in front of each pin face at half density,
+  because each macro input needs room for a few hold buffers after the clock
+  tree. The bands are removed after global placement, since the detailed placer
+  would treat them as hard.
+
+Lane
+----
+
+Outline
+~~~~~~~
+
+The first synthesis at commit bd1702b gave 40,444 cells, against the plan's
+estimate of 25,000. Most of the excess is in the five FFT rotators (about 5,000
+to 6,000 cells each). On the floorplan database the areas are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells after the scan swap (4,479 SDFH)
+     - 5,798
+   * - taps and end caps
+     - 62
+   * - macros: two fakeram_256x128, fakeregfile_128x64, fakeregfile_64x64, fakeregfile_32x46
+     - 3,426
+   * - total
+     - 9,286
+   * - core needed at 52%
+     - 17,858
+
+We keep the plan's aspect ratio of 1 to 2, because the four lanes stand side
+by side along the north of the top and their width sets the die width. The core
+is 94.608 x 189.0 um (1,752 sites by 700 rows), 17,881 um2, and the die is
+96.768 x 191.16 um. The floorplan database measures 51.9%.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - use
+     - place
+     - orientation
+   * - fakeram_256x128 ``u_spectrum/g_bank[0]``
+     - spectrum, channels 0 to 7
+     - north-west corner, against the core edges
+     - MY
+   * - fakeram_256x128 ``u_spectrum/g_bank[1]``
+     - spectrum, channels 8 to 15
+     - north-east corner
+     - R0
+   * - fakeregfile_64x64 ``u_fft/u_stage1``
+     - FFT stage 1 feedback
+     - south-west corner
+     - MY
+   * - fakeregfile_32x46 ``u_fft/u_stage2``
+     - FFT stage 2 feedback
+     - west edge, 3.24 um above stage 1
+     - MY
+   * - fakeregfile_128x64 ``u_power/u_integrator``
+     - integrated power
+     - south-east corner
+     - R0
+
+The two spectrum SRAMs stand upright on the side away from the pins, facing
+each other, with the spectrum write and read logic between them. The samples
+enter at the south and the FFT starts at once, so the two delay-line macros of
+its first stages stand at the south-west, next to the ``smp_`` pins. The FFT
+then runs through the middle of the block. Its output goes north to the
+spectrum SRAMs and east to the power computation, whose integration macro
+stands in the south-east corner next to the ``pwr_`` pins. Each macro stands
+flush with two core edges, so no row shorter than the macro halo is left beside
+it.
+
+Keep-out strip
+~~~~~~~~~~~~~~
+
+A hard placement blockage of 33.05 x 30.24 um (999 um2, 612 sites by 112 rows)
+stands above the integration macro, 2.3 um over its top edge, and reaches from
+four sites short of the east core edge westwards. It is kept free for the
+per-channel gain scaling that will later go between the power computation and
+the integration, beside the integration macro's pins.
+
+The detailed placer rejects any cell inside a hard blockage, tap cells
+included, so the taps that the tap step puts in the strip are removed. To keep
+the tap rule (every point of a row within 30 um of a tap) each of the strip's
+rows gets a tap against both of its sides instead, so no point of the strip is
+more than 16.5 um from one. Without them 2.3% of the rows lay beyond 30 um,
+against the 2% allowed. Cells added in the strip later can use these taps.
+
+Pins
+~~~~
+
+Every signal pin is on the south edge, where the top's channel runs. From west
+to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - x (um)
+   * - ``cfg_wr``, ``cfg_rd``, ``cfg_addr``, ``cfg_wdata``, ``cfg_rdata``
+     - 71
+     - 27.0 to 40.5
+   * - ``smp_valid``, ``smp_gate``, ``smp_channel``, ``smp_chirp``, ``smp_data``
+     - 45
+     - 41.2 to 49.7
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 7
+     - 50.5 to 51.6
+   * - ``spec_rd``, ``spec_channel``, ``spec_bin``, ``spec_data``
+     - 44
+     - 52.4 to 60.6
+   * - ``pwr_valid``, ``pwr_bin``, ``pwr_sum``
+     - 44
+     - 61.4 to 69.7
+
+The clock enters near the middle of the edge. Samples enter west of it, towards
+the start of the FFT, and the power sums leave at the east end, towards the
+integration macro.
+
+Cancellation
+------------
+
+Outline
+~~~~~~~
+
+The first synthesis at commit bd1702b, with ``GENERATORS`` at 4, gave 42,602
+cells against an estimate of 21,000. The four generators take about 6,700
+cells each and the amplitude banks about 6,300.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells after the scan swap (5,969 SDFH)
+     - 6,308
+   * - taps and end caps
+     - 55
+   * - macros: two fakeregfile_128x64
+     - 562
+   * - total
+     - 6,925
+   * - core needed at 55%
+     - 12,591
+
+The partition stands in the band below the lanes, next to the residual SRAMs,
+and the band's height of about 90 um is what the top's outline depends on. We
+therefore keep the planned height and let the width grow: the core is 143.856 x
+88.02 um (2,664 sites by 326 rows), 12,662 um2, and the die is 146.016 x 90.18
+um. The core was sized from the synthesis at commit 6b1b495 (6,966 um2 on its
+floorplan, hence 12,666 um2). The netlist of bd1702b is 0.6% smaller and its
+floorplan database measures 54.7%, so the outline was kept.
+
+Macros
+~~~~~~
+
+Amplitudes flow from the top's gather, east of the partition, through the store
+and the generators to the residual logic at the west edge. Both halves of the
+store (``u_store/u_store_low`` and ``u_store/u_store_high``, fakeregfile_128x64)
+stand one above the other, 2.16 um apart and centred on the core's height, in R0
+with their pins facing west towards the generators. A 12 um channel between
+them and the east edge holds the ``amp_`` and ``tgt_`` registers. Wires from the
+east pins to the store's pins cross the macros on M5 and M6, which the macros
+do not obstruct.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - groups, in order
+     - pins
+     - span (um)
+   * - west, south to north
+     - ``res_rd``, ``res_wr``, ``res_addr``; ``res_rdata``; ``res_wdata``
+     - 267
+     - 19.0 to 71.2
+   * - north, west to east
+     - ``smp_valid``, ``smp_gate``, ``smp_channel``, ``smp_chirp``, ``smp_data``
+     - 45
+     - 68.8 to 77.2
+   * - east, south to north
+     - ``tgt_start``, ``tgt_count``, ``tgt_bins``; ``amp_wr_valid``, ``amp_wr_addr``, ``amp_wr_data``; ``amp_rd_req``, ``amp_rd_addr``, ``amp_rd_valid``, ``amp_rd_data``
+     - 334
+     - 12.5 to 77.6
+   * - south, west to east
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``; ``cfg_wr``, ``cfg_rd``, ``cfg_addr``, ``cfg_wdata``, ``cfg_rdata``
+     - 78
+     - 65.3 to 80.7
+
+The residual slots of the top stand west of the partition, the lanes north of
+it, and the top's detection, gather and output logic east of it. The
+configuration port comes from the register file below the band's east part.
+
+Utilisation
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - core (um2)
+     - target
+     - floorplan
+     - placement
+   * - ``cdm_lane``
+     - 17,881
+     - 52%
+     - 51.9%
+     - 51.5%
+   * - ``cdm_cancel``
+     - 12,662
+     - 55%
+     - 54.7%
+     - 54.5%
+
+Placement removes most of the buffers that synthesis left and adds repair
+buffers, so the two figures stay within half a point. The lane's standard
+cells alone fill 32% of its core, because the macros take 19%. Global
+placement runs at a target density of 0.62 in the lane and 0.64 in the
+cancellation. Neither overflowed in a trial global route on the placed cells:
+the busiest layer was M3 at 34% in the lane and M2 at 42% in the cancellation.
+
+Power grid
+----------
+
+Both partitions use one grid, VDD and VSS only:
+
+- M1 and M2 rails, 0.018 um wide, on every row boundary (0.54 um pitch per net).
+- M5 straps, 0.12 um wide, and M6 straps, 0.288 um wide, each net every 5.4 um.
+- Vias M1 to M2, M2 to M5 and M5 to M6. The macros' M4 supply bars are joined to
+  the M5 straps that run over them.
+- The M6 straps are the block's supply pins. The top's M7 straps cross them,
+  so a lane offers about 35 joins a net along its height and the cancellation
+  about 16.
+
+The partitions may drop 0.5% of the supply between their M6 pins and any cell.
+The drop has not been analysed yet.
+
+Scan
+----
+
+Synthesis maps every register to DFFHQN, since every other flop of the library
+is kept out of synthesis. After the floorplan each DFFHQN is replaced by the
+SDFH of the same drive, with SE on ``scan_en``. After global placement the
+registers are cut into two chains by location: chain 0 takes the western half
+of the registers and chain 1 the eastern half. Inside its half a chain runs up
+and down in an even number of columns about 5 um wide, so it starts and ends at
+the south edge, where the scan pins are. SDFH has only QN, so each chain inverts
+at every register. Each partition has one clock, so each chain stays in one
+clock domain.
+
+Checks
+------
+
+``make check-LEVEL`` runs ``scripts/check_floorplan.tcl`` on the placed
+database with the flow's settings. It holds the partition to the targets
+above: utilisation within 4 points of 52% or 55%, SLVT at most 32% of the
+cells, every macro fixed in R0 or MY inside the core, the keep-out strip present
+beside the integration macro and free of cells, every signal pin on its stated
+edge, no routing layer, pin or supply wire above M6, and every register an SDFH
+on an intact chain from ``scan_in[k]`` to ``scan_out[k]`` with its SE on
+``scan_en``.

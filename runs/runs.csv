@@ -1,0 +1,14 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilisation_pct,cells
+synth-lane-01,c8c26e0+edits,cdm_lane,synth,,,,,,8587,,39247
+synth-cancel-01,6b1b495,cdm_cancel,synth,,,,,,6457,,43622
+lane-01,c8c26e0+edits,cdm_lane,place,102.3,0.0,-12.3,0,,5623,52.2,39210
+cancel-01,6b1b495,cdm_cancel,place,47.3,0.0,-7.3,0,,6271,54.4,42040
+synth-lane-02,bd1702b,cdm_lane,synth,,,,,,8807,,40444
+synth-cancel-02,bd1702b,cdm_cancel,synth,,,,,,6415,,42602
+lane-02,bd1702b,cdm_lane,place,-46.6,-49332.6,-11.7,0,,5706,51.4,39422
+cancel-02,bd1702b,cdm_cancel,place,-29.6,-396.6,-6.9,0,,6289,54.5,42296
+lane-03,bd1702b,cdm_lane,place,10.9,0.0,-11.8,0,,5708,51.4,39423
+cancel-03,bd1702b,cdm_cancel,place,-4.9,-34.4,-6.9,0,,6289,54.5,42296
+lane-04,bd1702b,cdm_lane,place,18.4,0.0,-11.8,0,,5711,51.4,39423
+cancel-04,bd1702b,cdm_cancel,place,19.5,0.0,-6.9,0,,6289,54.5,42295
+lane-05,bd1702b,cdm_lane,place,-13.9,-3315.6,-11.4,0,,5709,51.5,39439
