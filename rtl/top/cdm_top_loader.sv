@@ -34,6 +34,8 @@ module cdm_top_loader (
   logic       complete_q;
   logic       complete_slot;
   logic       frame_error_q;
+  logic       free_same;
+  logic       free_other;
 
   logic       accept;
   logic       gate_end;
@@ -75,7 +77,7 @@ module cdm_top_loader (
       beat_last <= 1'b0;
       slot <= 1'b0;
     end else begin
-      ready_q <= next_in_gate | next_discard | (enable & core_done & !slot_full[next_slot]);
+      ready_q <= next_in_gate | next_discard | (next_slot == slot ? free_same : free_other);
       in_gate <= next_in_gate;
       discard <= next_discard;
       slot <= next_slot;
@@ -87,6 +89,18 @@ module cdm_top_loader (
         beat <= beat + 9'd1;
         beat_last <= beat == 9'd510;
       end
+    end
+  end
+
+  // Slot state one cycle old, so that cube_valid meets only a select. A slot
+  // released in this cycle opens the stream one cycle later.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      free_same <= 1'b0;
+      free_other <= 1'b0;
+    end else begin
+      free_same <= enable & core_done & !slot_full[next_slot];
+      free_other <= enable & core_done & !slot_full[!next_slot];
     end
   end
 
