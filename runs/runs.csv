@@ -12,3 +12,6 @@ cancel-03,bd1702b,cdm_cancel,place,-4.9,-34.4,-6.9,0,,6289,54.5,42296
 lane-04,bd1702b,cdm_lane,place,18.4,0.0,-11.8,0,,5711,51.4,39423
 cancel-04,bd1702b,cdm_cancel,place,19.5,0.0,-6.9,0,,6289,54.5,42295
 lane-05,bd1702b,cdm_lane,place,-13.9,-3315.6,-11.4,0,,5709,51.5,39439
+top-01,b58e2ee,cdm_top,place,-87.7,-122.4,-9.1,0,,2089,,14501
+top-02,7b957a6,cdm_top,place,-115.6,-115.6,-3.5,0,,2063,,14257
+top-03,27479e0,cdm_top,place,-48.7,-920.7,-4.9,0,,2078,,14320
