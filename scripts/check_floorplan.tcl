@@ -399,4 +399,27 @@ check scan {
       [join $chain_lengths /] $off_chain [expr { [llength $broken] ? $broken : "chains intact" }]]
 }
 
+# SUPPLIES
+# Every supply pin of every instance, macros and taps included, must sit on a
+# supply net of its own kind.
+check supplies {
+  set loose {}
+  set pins 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if { $kind ni {POWER GROUND} } {
+        continue
+      }
+      incr pins
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne $kind } {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  report supplies [expr { $pins > 0 && [llength $loose] == 0 }] \
+    [format "%d supply pins, %d not on a supply net of their kind %s" $pins [llength $loose] [lrange $loose 0 2]]
+}
+
 finish

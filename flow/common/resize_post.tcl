@@ -6,3 +6,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 report_worst_slack -max
 report_tns
+
+# SUPPLIES
+# Buffers and cells that placement and repair added have no supply pins
+# connected until the rules of the grid are applied again.
+global_connect
