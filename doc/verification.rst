@@ -317,3 +317,48 @@ The six survivors change nothing that the specification lets us see at the ports
      - The data register is loaded one ``axi_clk`` cycle before the handshake edge instead of on it, and again while the transfer waits. Both loads see the same write data as long as the master holds it stable while ``s_axi_wvalid`` is high, which AXI requires, and the register file has taken it before the later loads.
    * - ``cdm_cancel_sequencer``, the end of the last channel never ending the pass
      - The pass stays armed until the next run starts. Issue stops anyway at the end of channel 15, because no bank fills again, so only the generators' clock gates stay open and the final gather's channel 0 is copied into a bank that the next pass overwrites.
+
+Design metrics
+--------------
+
+``make metrics`` runs ``scripts/metrics.py`` on the database of every level at ``METRICS_STAGE`` (``6_final`` by default) and on the log of the bench's ``workload`` run (``METRICS_BENCH``, by default the one that the top's sign-off run leaves in ``build/signoff/cdm_top/bench/``).
+It writes a table and the same figures as JSON to ``build/metrics/<stage>/``.
+Cells are counted without fill, taps and decaps. Utilisation is given both as cells, taps and macros over the core and as cells and taps over the core left beside the macros.
+The script holds these figures to the specification's limits:
+
+- the SLVT share (masters ending in ``_ASAP7_75t_SL``) of every level and of the whole block with every copy of the partitions, at most 32%;
+- every gap between neighbouring partitions of the top, at most 12 um. The gaps between a partition and a residual SRAM, and between two SRAMs, are listed without a limit, because the specification bounds only the channels between partitions;
+- ``gate_cycles`` and ``loop_cycles`` against the top's sign-off limits (15,200 and 200), a 1,024-gate frame at the ``clk`` period within 20 ms, and a bench log that ends in ``BENCH PASS``.
+
+It exits with 1 when a limit is missed, and with 2 when a database, the bench log, a figure line, the bench's verdict, a limit or a hard instance is missing or cannot be read.
+On the placed databases (``3_place``) of commit ``ee38a58`` every one of its 14 limits is met.
+It was seen to fail on these inputs, the databases being copies in a scratch area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 10 34
+
+   * - input
+     - exit
+     - line
+   * - stage ``6_final``, which no level has yet
+     - 2
+     - no database
+   * - bench log without its ``FIGURE gate_cycles`` line
+     - 2
+     - no line 'FIGURE gate_cycles N'
+   * - bench log cut before ``BENCH PASS``
+     - 2
+     - the run did not finish
+   * - ``FIGURE loop_cycles 2x9``
+     - 2
+     - unreadable figure line
+   * - ``FIGURE gate_cycles 15300``
+     - 1
+     - gate_cycles missed
+   * - ``BENCH FAIL`` in place of ``BENCH PASS``
+     - 1
+     - bench verdict missed
+   * - ``u_cancel`` moved 1 um south, and 16,000 cells of the cancellation partition swapped to their SLVT twins
+     - 1
+     - three channels of 12.88 um and an SLVT share of 37.8% missed
