@@ -328,7 +328,7 @@ The script holds these figures to the specification's limits:
 
 - the SLVT share (masters ending in ``_ASAP7_75t_SL``) of every level and of the whole block with every copy of the partitions, at most 32%;
 - every gap between neighbouring partitions of the top, at most 12 um. The gaps between a partition and a residual SRAM, and between two SRAMs, are listed without a limit, because the specification bounds only the channels between partitions;
-- ``gate_cycles`` and ``loop_cycles`` against the top's sign-off limits (15,200 and 200), a 1,024-gate frame at the ``clk`` period within 20 ms, and a bench log that ends in ``BENCH PASS``.
+- ``gate_cycles`` and ``loop_cycles`` against the top's sign-off limits (15,200 and 200), a 1,024-gate frame at the ``clk`` period within 20 ms, and a bench log whose verdict is ``BENCH PASS``.
 
 It exits with 1 when a limit is missed, and with 2 when a database, the bench log, a figure line, the bench's verdict, a limit or a hard instance is missing or cannot be read.
 On the placed databases (``3_place``) of commit ``ee38a58`` every one of its 14 limits is met.
