@@ -54,6 +54,7 @@ floorplan_variables := FLOORPLAN_PROCS_TCL
 place_orfs_stages := place
 place_variables := SCAN_CHAINS SCAN_STITCH_TCL
 cts_orfs_stages := cts
+cts_variables := LEVEL_SDC
 route_orfs_stages := grt route
 finish_orfs_stages := final
 
@@ -63,7 +64,7 @@ define stamp_recipe
 	@mkdir -p $(@D)
 	@variables="$$($(PYTHON) -c '$(stage_variables_script)' $(FLOW_HOME)/scripts/variables.yaml \
 	  '$(subst $(space),$(comma),$($(2)_excluded))' $($(2)_orfs_stages)) \
-	  $(if $($(2)_orfs_stages),$(COMMON_VARIABLES)) $($(2)_variables)"; \
+	  $(if $($(2)_orfs_stages),$(COMMON_VARIABLES)) $($(2)_variables) $($(1)_$(2)_variables)"; \
 	$(call orfs,$(1),$($(2)_dont_use)) $$(printf 'print-%s ' $$variables) > $@.settings; \
 	files=$$(tr ' \t' '\n\n' < $@.settings | grep '^/' | grep -v '^$(FLOW_HOME)' | sort -u | \
 	  while read file; do if [ -f "$$file" ]; then echo "$$file"; fi; done); \

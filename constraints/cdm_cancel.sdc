@@ -24,6 +24,13 @@ if {[info exists ::sdc_mode] && $::sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# The flow times scan_en for hold only. Its setup belongs to the shift mode
+# (cdm_cancel.shift.sdc, 10 ns), and at the functional period its budget would
+# have repair build a needlessly fast enable tree to every register.
+if {![info exists ::sdc_mode] && !([info exists ::sdc_views] && $::sdc_views)} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # DRIVERS AND LOADS
 # The timing views for the top are read with sdc_views set and have no
 # drivers, because write_timing_model folds a port's driver into every arc

@@ -1,4 +1,4 @@
-include = "signoff/cdm_top.limits.toml"
+include = ["signoff/cdm_top.limits.toml", "signoff/cdm_top.bumps.toml"]
 design = "designs/cdm_top.json"
 patience = 4
 

@@ -81,12 +81,23 @@ export MACRO_ROWS_HALO_Y = 1
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/cdm_top/scan_stitch.tcl
+export SCAN_CHAIN_TCL = $(REPO)/flow/common/scan_chain.tcl
+export POST_RESIZE_TCL = $(REPO)/flow/common/resize_post.tcl
 
 # CLOCK TREE
-# Port budgets count from the tree's mean arrival, so the SDC is read again
-# once the tree is built, and timing is repaired after that.
+# As in the partitions, the SRAM clock pins hang on the register tree and the
+# SDC is read again once the tree is built. The partitions stay on the tree
+# builder's macro tree, which allows for the insertion delay of their views.
+# axi_clk is then balanced to clk (clock_balance.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
-export TOP_SDC = $(SDC_FILE)
-export POST_CTS_TCL = $(REPO)/flow/cdm_top/post_cts.tcl
+export LEVEL_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(REPO)/flow/common/cts_pre.tcl
+export POST_CTS_TCL = $(REPO)/flow/common/cts_post.tcl
+export CLOCK_BALANCE_TCL = $(REPO)/flow/cdm_top/clock_balance.tcl
 
 export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis (PSM-0021).
+export PRE_FINAL_REPORT_TCL = $(REPO)/flow/cdm_top/final_pre.tcl

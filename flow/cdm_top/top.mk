@@ -40,3 +40,12 @@ pin-order:
 # The top's floorplan also reads these files, so that their content joins the
 # floorplan stage's stamp.
 floorplan_variables += TOP_PLAN_TCL PIN_ORDER
+cdm_top_place_variables := SCAN_CHAIN_TCL
+cdm_top_cts_variables := CLOCK_BALANCE_TCL
+
+# BUMPS
+# The supply sources of the top's drop analysis, generated from its grid and
+# committed with the sign-off configuration.
+.PHONY: bumps
+bumps: $(call results,cdm_top)/2_floorplan.odb
+	BUMPS_ODB=$< BUMPS_OUT=signoff/cdm_top.bumps.toml openroad -exit -no_splash flow/cdm_top/bumps.tcl

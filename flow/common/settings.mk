@@ -64,3 +64,13 @@ export POST_RESIZE_TCL = $(REPO)/flow/common/resize_post.tcl
 
 # Flat timing read hold inside a block 4 to 6 ps worse than the block alone.
 export HOLD_SLACK_MARGIN = 10
+
+# CLOCK TREE
+# Memory clock pins hang on the register tree (cts_pre.tcl, cts_post.tcl).
+# Port budgets count from the tree's mean arrival, so the SDC is read again
+# once the tree is built, and timing is repaired after that. The flow unsets
+# SDC_FILE by then, so the hook reads it as LEVEL_SDC.
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(REPO)/flow/common/cts_pre.tcl
+export POST_CTS_TCL = $(REPO)/flow/common/cts_post.tcl
