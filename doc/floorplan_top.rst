@@ -188,6 +188,12 @@ Each pitch holds one VDD and one VSS strap.
 The vias between M6 and M7 are cut at a pitch of 0.078 um and those between M8 and M9 at 0.114 um, because pdngen's default arrays break the rule deck's V6 spacing and its wire rules on M8 and M9.
 The top's share of the static drop is 2.5%, against 0.5% in each partition.
 
+The block is fed from the chip's bump array, never along every strap.
+Each rail's bumps stand on every second of its M9 straps, 43.2 um apart in x and in y, within the specification's 50 um.
+VDD takes the even straps and VSS the odd ones, and the VSS array is shifted by half a pitch in y, so neighbouring bumps of the two rails are about 28 um apart.
+Each bump is modelled as a 16 um pad, that is five feed points along the strap under it, 3 um apart.
+``make bumps`` writes them from the top's grid into ``signoff/cdm_top.bumps.toml`` (63 VDD and 54 VSS bumps), which the sign-off configuration includes.
+
 Routing layers
 ~~~~~~~~~~~~~~
 
