@@ -318,6 +318,91 @@ The six survivors change nothing that the specification lets us see at the ports
    * - ``cdm_cancel_sequencer``, the end of the last channel never ending the pass
      - The pass stays armed until the next run starts. Issue stops anyway at the end of channel 15, because no bank fills again, so only the generators' clock gates stay open and the final gather's channel 0 is copied into a bank that the next pass overwrites.
 
+Coverage
+~~~~~~~~
+
+``make coverage`` (``mk/coverage.mk``) runs the sign-off's coverage check once for each level, with ``make -j3`` all three side by side.
+The top's configuration plays all nine runs over the RTL of every level, and each partition's configuration plays the runs that its design file lists, which today is ``workload`` alone.
+The check counts the instances of a module as one and leaves out constant functions.
+A level below 90% of lines or of branches, a bench that does not build, a run that fails and a report that cannot be read each fail the target.
+Annotated sources from the check's own counts go to ``build/coverage/<level>/annotated/`` and the list of what was missed to ``build/coverage/<level>/coverage/uncovered.txt``.
+
+On commit ``5f442f3`` (RTL of ``27479e0``) every level passes, with no exclusion:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - level
+     - runs
+     - lines
+     - branches
+   * - every level (top's configuration)
+     - nine
+     - 1,300 of 1,302 (99.8%)
+     - 404 of 409 (98.8%)
+   * - ``cdm_top`` own modules
+     - nine
+     - 436 of 436 (100%)
+     - 150 of 150 (100%)
+   * - ``cdm_lane``
+     - nine
+     - 489 of 491 (99.6%)
+     - 126 of 130 (96.9%)
+   * - ``cdm_cancel``
+     - nine
+     - 375 of 375 (100%)
+     - 128 of 129 (99.2%)
+   * - ``cdm_lane`` (its own configuration)
+     - ``workload``
+     - 480 of 491 (97.8%)
+     - 118 of 130 (90.8%)
+   * - ``cdm_cancel`` (its own configuration)
+     - ``workload``
+     - 375 of 375 (100%)
+     - 127 of 129 (98.4%)
+
+The split of the nine runs by level takes each partition's totals from its own configuration, which counts the same RTL, and the misses from the top's list. ``rtl/common`` has no line or branch to count, because its wrappers only instantiate macros and the clock-gate cell and the twiddle package holds constant functions.
+The whole target took 2 minutes 34 seconds with ``make -j3`` at a load average of 11, and 3 minutes 22 seconds at 15.
+
+The lane's own configuration passes branches by less than one point. Beyond the top's misses it lacks the reads of the code words and of the reserved words, which ``config`` reaches, and the saturation of the despreading, of the rotations in stages 1 to 4 and of the spectrum, which ``saturation`` reaches.
+
+The top's runs leave seven points, all in arithmetic corners and one handshake timing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - point
+     - why the bench does not reach it
+   * - ``cdm_lane_diagonal_rotator.sv`` lines 41 to 44, saturation of the W[16] and W[48] rotations in stage 5
+     - The specification defines it, but no case drives stage 5 that far. The reference model also counts no stage-5 saturation in any case, against 4,252 rotation saturations in stages 1 to 4 of the ``saturation`` case.
+   * - ``cdm_lane_diagonal_rotator.sv`` line 200, ``-i`` saturated at W[32] in stage 5
+     - Unreachable. The value is a difference of two 20-bit values and never reaches -2^20.
+   * - ``cdm_lane_fft_tail.sv`` line 80, ``-i`` saturated at W[32] in stage 6
+     - Unreachable where it is used. At the turn the value is a difference of two 21-bit values and fits 22 bits.
+   * - ``cdm_lane_fft.sv`` line 185, a step that finds the output count at rest
+     - Unreachable from the top. Every run starts at chirp 0 of channel 0, which restarts the count.
+   * - ``cdm_cancel_sequencer.sv`` line 212, the first gather write in the cycle of ``tgt_start``
+     - The interface allows it, but our top always sends ``tgt_start`` some cycles before the first ``amp_wr_valid``. Only a bench of the partition alone could reach it.
+
+Verilator counts the branch of an ``if`` that ends in ``return`` inside a function as never taken, which a small example confirmed. The saturation of the subtraction in ``cdm_cancel_residual.sv`` (lines 167 and 169) therefore reads 0, although the model counts 1,494 saturated subtractions in the ``saturation`` case. The check leaves these two points out, which matches its note of two uncounted points in ``cdm_cancel``.
+
+The target was seen to fail on three copies of the tree in a scratch area, each run with ``COVERAGE_LEVELS=cdm_cancel``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change in the copy
+     - line of the check, then make stops with error 2
+   * - ``branches_percent = 99`` under ``[limits]`` of ``signoff/cdm_cancel.toml``
+     - ``fail branches: 98.45 % (at least 99), 127 of 129 covered``
+   * - a run ``+test=nosuchrun`` added to ``designs/cdm_cancel.json``
+     - ``error run: run test=nosuchrun of cdm_tb does not pass: BENCH FAIL``
+   * - ``endmodule`` misspelt in ``cdm_cancel_store.sv``
+     - ``error run: the bench does not build: %Error: ... syntax error``
+
 Design metrics
 --------------
 
