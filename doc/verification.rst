@@ -256,7 +256,7 @@ Settled readings of the specification
 Not checked
 -----------
 
-- Scan shift and ``scan_mode``, and the skew between the clock ports (S4), which are timing and scan matters.
+- Scan shift, which the netlists get instead (see Scan shift), ``scan_mode``, and the skew between the clock ports (S4), which is a timing matter.
 - Saturation of ``LOOP_MAX`` and ``GATE_MAX`` at 65,535.
 - Other values of ``GENERATORS``, because the bench may not override parameters.
 - How the amplitude store orders generator and output reads (S2), which shows only through exact output data.
@@ -447,3 +447,87 @@ It was seen to fail on these inputs, the databases being copies in a scratch are
    * - ``u_cancel`` moved 1 um south, and 16,000 cells of the cancellation partition swapped to their SLVT twins
      - 1
      - three channels of 12.88 um and an SLVT share of 37.8% missed
+
+Scan shift
+----------
+
+``scripts/scan_shift.sh LEVEL [NETLIST...]`` (``make scan-shift``, or ``scan-shift-LEVEL`` for one level) shifts a random pattern through every chain of a level's netlist and fails on any mismatch.
+A module without a netlist on the command line comes from its level's ``6_final.v``. For ``cdm_top`` the partitions' netlists are simulated inside the top, the same lane netlist in all four places, so chains 3 to 12 are checked through the partitions. A missing netlist fails the run.
+
+The script works in four steps:
+
+- It traces every chain from ``scan_out[k]`` back through buffers, inverters, scan registers and the partitions, and counts the registers (``L``) and the inversions. The run fails when a chain ends anywhere but ``scan_in[k]``, when a register is on no chain or on two, when a chain holds registers of two clocks, on a flip-flop or latch without scan, and on a scan or clock-gate enable that does not come from ``scan_en`` without inversion. A cell that is not in the kit's Liberty files, the macro models or the LEF as a cell without signal pins fails too.
+- Yosys builds the cell models from the Liberty functions. The ICG cells are given there by a statetable, which Yosys leaves out, so they take the latch model in ``scripts/scan_shift/clock_gate.v``. Each SDFH and ICG cell in use is first compared with the kit's behavioural model of the same cell in the R flavour, in Icarus, for 4,000 ns of random inputs that change away from the clock edges.
+- Only the cells that can reach a scan output while ``scan_en`` is high are simulated. The D pins of the scan registers and the ENA pins of the clock gates are cut and driven with x, because ``scan_en`` overrides both. For the routed lane this keeps 5,974 of 42,361 cells. Verilator then builds the top, with the partitions as hierarchical blocks, in under three minutes, where the whole placed lane netlist alone took six.
+- Verilator runs with ``clk`` and ``axi_clk`` at 10 ns with aligned edges, ``scan_en``, ``scan_mode``, ``rst_n`` and ``axi_rst_n`` held high and every other input low. Resets are held inactive, so that a clock gate passes the clock only through its test enable. Registers and cut pins start at random values. Each chain gets its own random stream for 2 x ``L`` + 16 shifts of the longest chain, and from shift ``L`` on every output bit must equal the input bit of ``L`` shifts earlier, inverted when the traced inversion count is odd. The last line is ``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``.
+
+Every one of the 61 clock gates (10 in each lane, 41 in the cancellation partition, 10 in the top) takes its test enable from ``scan_en`` through buffers only, as ``cdm_clock_gate`` is instantiated everywhere with ``test_enable`` on ``scan_en``. No register is held by its clock gate in shift.
+
+Results with the netlists available when the script was written. Only the lane was routed. The cancellation netlist was written from its placed database, and the top's from a placed database built on older partition views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 36 8 12
+
+   * - level
+     - netlists
+     - chains, length (inverting ones marked i)
+     - result
+     - time
+   * - ``cdm_lane``
+     - ``6_final.v``
+     - 0: 2,239 i, 1: 2,240
+     - pass
+     - 65 s
+   * - ``cdm_cancel``
+     - ``3_place.odb``
+     - 0: 2,984, 1: 2,985 i
+     - pass
+     - 78 s
+   * - ``cdm_top``
+     - top ``3_place.odb``, lane ``6_final.v``, cancellation ``3_place.odb``
+     - 0 and 1: 1,283 i, 2 (``axi_clk``): 185 i, 3 to 10: the lane's, 11 and 12: the cancellation partition's
+     - pass
+     - 162 s
+
+Chain 2 holds the ``axi_clk`` registers and every other chain the ``clk`` registers. On the routed lane, hold repair has put 666 and 450 buffers on the two chains, in even numbers of inverters, so the chains invert as their register counts say.
+
+Seen to fail
+~~~~~~~~~~~~
+
+``--break sim`` ties the scan input of the middle register of chain 0 low in the simulated copy only, after the trace, so the simulation must find it. On the lane::
+
+    trace: --break sim ties SI of u_fft/u_stage1/g_general.u_rotator/real_partial[129]$_DFF_P_, register 1120 of chain 0, low
+    chain 0: length 2239, 1125 of 2258 bits differ, first after 2239 shifts
+    chain 1: length 2240, 2257 bits compared after 2240 shifts, all match
+    SCAN SHIFT FAIL
+
+At the top the same option cut ``u_registers.lane_cfg_rd[0]`` on chain 0, and 2,416 of 4,704 bits differed on that chain alone.
+``--break trace`` makes the same cut before the trace::
+
+    trace: FAIL chain 0: cdm_lane: chain to scan_out[0] reaches the constant 0 after 1120 registers
+
+The other trace checks were seen to fail on edited copies of the lane's ``6_final.v`` in a scratch area, which are not kept:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - edit
+     - first error
+   * - ``SE`` of the clock gate of ``CODE0`` tied low
+     - ``SE of u_config/g_code[0].u_clock_gate/u_icg (ICGx2_ASAP7_75t_R) comes from 1'b0, not scan_en``
+   * - ``SI`` of registers 501 and 1,501 of chain 0 swapped
+     - ``1000 of 4479 scan registers are on no chain``
+   * - one register turned into ``DFFHQNx1`` without ``SE`` and ``SI``
+     - ``chain to scan_out[0] reaches ... (DFFHQNx1_ASAP7_75t_L) pin QN after 940 registers`` and ``is a flop without scan``
+   * - one register renamed to a cell that does not exist
+     - ``no Liberty cell, model or netlist for SDFHx9_ASAP7_75t_L``
+
+Not checked by the script:
+
+- ``cdm_cancel`` and ``cdm_top`` on their routed netlists, which did not exist yet.
+- Capture: with ``scan_en`` high the D pins are cut, so nothing is said about the functional paths or about ``scan_mode`` holding the stream outputs low.
+- Shift timing and hold, which are the sign-off's ``shift`` mode.
+- Verilator has two states, so the cut pins take random values rather than x. A clock gate whose ``SE`` failed could still pass the clock in simulation when its random ``ENA`` is high, and only the trace's enable check would see it.
+- The kit's behavioural models exist in the R flavour only, so the L cells in use are compared with their R twins.
