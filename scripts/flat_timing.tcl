@@ -1,0 +1,332 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+set with_spef [expr { $::env(FLAT_TOP_SPEF) ne "" }]
+set started [clock seconds]
+file mkdir $out
+set failures 0
+set notes [open $out/notes.txt w]
+
+proc note { text } {
+  puts $::notes $text
+  puts "flat_timing: $text"
+}
+
+proc fail { text } {
+  note "FAIL $text"
+  incr ::failures
+}
+
+# Ends the session before timing once an input has failed, because slack on
+# a wrong netlist or constraint set means nothing.
+proc stop_on_failures { stage } {
+  if { $::failures > 0 } {
+    note "stopped after $stage with $::failures failures"
+    close $::notes
+    exit 1
+  }
+}
+
+# Runs one step with the tool's messages captured. Every warning or error
+# fails the session unless accept, given the message line, returns 1.
+proc step { name body { accept {} } } {
+  sta::redirect_string_begin
+  set code [catch { uplevel 1 $body } result]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  set refused 0
+  foreach line [split $text \n] {
+    if { ![regexp {^(Warning|Error)} $line] } {
+      continue
+    }
+    if { $accept ne "" && [{*}$accept $line] } {
+      note "$name: accepted: $line"
+    } elseif { [incr refused] <= 20 } {
+      fail "$name: $line"
+    }
+  }
+  if { $refused > 20 } {
+    fail "$name: [expr { $refused - 20 }] more messages, see session.log"
+  }
+  if { $code != 0 } {
+    fail "$name: $result"
+  }
+}
+
+# LIBRARIES
+# The kit's Liberty puts timing groups on a few output pins, which OpenSTA
+# skips with warning 1212 on every read. Nothing else from the reads is
+# waived.
+suppress_msg 1212
+set tag [dict get {slow SS typical TT fast FF} $corner]
+set libs $::env(PLATFORM_DIR)/lib/NLDM
+set liberty_files {}
+foreach flavour {L R SL} {
+  foreach {kind date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    set found [glob -nocomplain $libs/asap7sc7p5t_${kind}_${flavour}VT_${tag}_nldm_${date}.lib*]
+    if { [llength $found] != 1 } {
+      fail "liberty: [llength $found] files for ${kind} ${flavour}VT $tag"
+    }
+    lappend liberty_files {*}$found
+  }
+}
+
+# The macros have only a typical view, read at every corner.
+foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
+  lappend liberty_files $libs/$macro.lib
+}
+foreach file $liberty_files {
+  step liberty { read_liberty $file }
+}
+stop_on_failures liberty
+
+# NETLISTS
+# The partitions' modules replace the abstracts that the top was built with.
+step netlist {
+  read_verilog $::env(FLAT_LANE_NETLIST)
+  read_verilog $::env(FLAT_CANCEL_NETLIST)
+  read_verilog $::env(FLAT_TOP_NETLIST)
+}
+stop_on_failures netlist
+step link { link_design cdm_top }
+stop_on_failures link
+
+set partitions {
+  u_lane0 cdm_lane
+  u_lane1 cdm_lane
+  u_lane2 cdm_lane
+  u_lane3 cdm_lane
+  u_cancel cdm_cancel
+}
+dict for {instance module} $partitions {
+  set cell [get_cells -quiet $instance]
+  if { $cell eq "" } {
+    fail "link: no instance $instance"
+    continue
+  }
+  if { ![get_property $cell is_hierarchical] || [get_property $cell ref_name] ne $module } {
+    fail "link: $instance is [get_property $cell ref_name], not the netlist of $module"
+    continue
+  }
+
+  # A port that the top leaves open shows here, since link_design reports
+  # only pins that the module lacks.
+  foreach pin [get_pins $instance/*] {
+    if { [$pin net] ne "NULL" } {
+      continue
+    }
+    if { [get_property $pin direction] eq "output" } {
+      note "link: output [get_full_name $pin] is not used by the top"
+    } else {
+      fail "link: input [get_full_name $pin] is not driven by the top"
+    }
+  }
+}
+stop_on_failures "partition ports"
+
+# PARASITICS
+# A SPEF names its design in the header, which catches a file of the wrong
+# level before read_spef mixes it in.
+proc spef_design { file } {
+  set channel [open $file]
+  set design ""
+  for { set count 0 } { $count < 40 && [gets $channel line] >= 0 } { incr count } {
+    if { [regexp {^\*DESIGN\s+"?([^"\s]+)"?} $line -> design] } {
+      break
+    }
+  }
+  close $channel
+  return $design
+}
+
+# The top reads every partition output that it needs. The lanes run in
+# lockstep, so some outputs are taken from lane 0 alone, and the SPEF of the
+# others then names a port that has no net above it.
+proc unused_partition_output { line } {
+  if { ![regexp {^Warning 1655: .* not connected to net (\S+)\.$} $line -> name] } {
+    return 0
+  }
+  set pin [sta::find_pin $name]
+  return [expr { $pin ne "NULL" && [$pin is_hierarchical] && [$pin net] eq "NULL"
+                 && [get_property $pin direction] eq "output" }]
+}
+
+if { $with_spef } {
+  set spef_files [list \
+    cdm_top "" $::env(FLAT_TOP_SPEF) \
+    cdm_lane u_lane0 $::env(FLAT_LANE_SPEF) \
+    cdm_lane u_lane1 $::env(FLAT_LANE_SPEF) \
+    cdm_lane u_lane2 $::env(FLAT_LANE_SPEF) \
+    cdm_lane u_lane3 $::env(FLAT_LANE_SPEF) \
+    cdm_cancel u_cancel $::env(FLAT_CANCEL_SPEF)]
+  foreach {module instance file} $spef_files {
+    set design [spef_design $file]
+    if { $design ne $module } {
+      fail "spef: $file is for design '$design', not $module"
+    }
+  }
+  stop_on_failures "spef headers"
+
+  foreach {module instance file} $spef_files {
+    if { $instance eq "" } {
+      step "spef $module" { read_spef $file }
+    } else {
+      step "spef $instance" { read_spef -path $instance $file } unused_partition_output
+    }
+  }
+  stop_on_failures spef
+
+  # Only a driver with a load must be annotated. Unread inputs and unused
+  # macro outputs have no wire, so no SPEF net.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set annotation [open $out/annotation.rpt w]
+  puts -nonewline $annotation $text
+  close $annotation
+  set section ""
+  set unannotated 0
+  set unloaded 0
+  foreach line [split $text \n] {
+    if { [regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section] } {
+      if { $section ne "unannotated" && $count > 0 } {
+        fail "annotation: $count partially annotated drivers, see annotation.rpt"
+      }
+      continue
+    }
+    if { $section ne "unannotated" || ![regexp {^ (\S.*)$} $line -> name] } {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" } {
+      fail "annotation: unannotated driver $name not found"
+      continue
+    }
+    set loads 0
+    set connected [$pin connected_pin_iterator]
+    while { [$connected has_next] } {
+      set other [$connected next]
+      if { [$other is_load] && ([$other is_leaf] || [$other is_top_level_port]) } {
+        incr loads
+      }
+    }
+    $connected finish
+    if { $loads == 0 } {
+      incr unloaded
+    } elseif { [incr unannotated] <= 20 } {
+      fail "annotation: $name drives $loads loads and has no parasitics"
+    }
+  }
+  if { $unannotated > 20 } {
+    fail "annotation: [expr { $unannotated - 20 }] more drivers with loads have no parasitics"
+  }
+  stop_on_failures annotation
+  note "annotation: every loaded net annotated, $unloaded drivers without a load have no net"
+} else {
+  note "parasitics: none read (--no-spef), so wires count as zero and this is not a sign-off result"
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+step sdc { read_sdc $::env(FLAT_SDC) }
+stop_on_failures sdc
+
+# An ICG whose SE is held at 1 passes no rising edge in OpenSTA: the kit's
+# Liberty then selects the conditional CLK to GCLK arc, which has a fall
+# only, so every register behind the gate goes untimed in shift. The constant
+# on scan_en is moved onto the scan flip-flops' SE pins instead, and the
+# gates' test enables are left free, which times them as plain buffers.
+set held_gates 0
+set flop_values {0 {} 1 {}}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH* || ref_name =~ ICG*" *]] {
+  if { [$pin port_name] ne "SE" } {
+    continue
+  }
+  set value [sta::pin_sim_logic_value $pin]
+  if { [string match ICG* [get_property [$pin instance] ref_name]] } {
+    if { $value eq "1" } {
+      incr held_gates
+    }
+  } elseif { $value in {0 1} } {
+    dict lappend flop_values $value $pin
+  }
+}
+if { $held_gates > 0 } {
+  unset_case_analysis [get_ports scan_en]
+  foreach value {0 1} {
+    if { [llength [dict get $flop_values $value]] > 0 } {
+      set_case_analysis $value [dict get $flop_values $value]
+    }
+  }
+  note "sdc: scan_en case analysis moved to [llength [dict get $flop_values 1]] scan flip-flop SE pins at 1\
+    and [llength [dict get $flop_values 0]] at 0, so that $held_gates clock gates held open by it pass both edges"
+}
+
+foreach clock [all_clocks] {
+  if { ![$clock is_propagated] } {
+    fail "sdc: clock [get_name $clock] is not propagated"
+  }
+}
+stop_on_failures clocks
+
+# The top's constraints derate only the SRAMs. The register files inside the
+# partitions have a typical view alone too, so they get the partitions' 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
+
+# In a flat design the mean clock arrival counts the partitions' registers
+# too, so the port budgets may count from a later register than at the top.
+foreach name [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $name ,] clock pin
+  lassign [::clock_arrival::measure $clock] - latencies means
+  set own {}
+  dict for {register times} $latencies {
+    if { ![regexp {^u_(lane[0-3]|cancel)/} [get_full_name $register]] } {
+      lappend own {*}[dict values $times]
+    }
+  }
+  set mean [sta::time_sta_ui [lindex [dict values $means] 0]]
+  set own_mean [sta::time_sta_ui [expr { [tcl::mathop::+ 0.0 {*}$own] / max(1, [llength $own]) }]]
+  note [format "port budgets: %s counts from %s, mean arrival %.1f ps over every register, %.1f ps over the top's own" \
+    $clock $pin $mean $own_mean]
+}
+
+# TIMING
+proc slack_figure { value } {
+  if { abs($value) > 1e-3 } {
+    return none
+  }
+  return [format %.1f [sta::time_sta_ui $value]]
+}
+
+set figures [open $out/figures.txt w]
+puts $figures "mode $mode"
+puts $figures "corner $corner"
+puts $figures "parasitics [expr { $with_spef ? "spef" : "none" }]"
+foreach {check min_max} {setup max hold min} {
+  puts $figures "${check}_wns_ps [slack_figure [sta::worst_slack_cmd $min_max]]"
+  puts $figures "${check}_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd $min_max]]]"
+  puts $figures "${check}_violations [sta::endpoint_violation_count $min_max]"
+
+  set options {-format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1}
+  sta::parse_report_path_options report_checks options full 0
+  set ends [find_timing_paths -path_delay $min_max -group_path_count 5 -sort_by_slack]
+  sta::redirect_file_begin $out/$check.rpt
+  sta::report_path_ends [lrange $ends 0 4]
+  sta::redirect_file_end
+}
+
+sta::redirect_string_begin
+check_setup -verbose
+set text [sta::redirect_string_end]
+set report [open $out/check_setup.rpt w]
+puts -nonewline $report $text
+close $report
+set unconstrained 0
+regexp {There are (\d+) unconstrained endpoints} $text -> unconstrained
+puts $figures "unconstrained_endpoints $unconstrained"
+puts $figures "check_setup_warnings [regexp -all -line {^Warning} $text]"
+puts $figures "seconds [expr { [clock seconds] - $started }]"
+puts $figures "complete 1"
+close $figures
+close $notes
