@@ -531,3 +531,55 @@ Not checked by the script:
 - Shift timing and hold, which are the sign-off's ``shift`` mode.
 - Verilator has two states, so the cut pins take random values rather than x. A clock gate whose ``SE`` failed could still pass the clock in simulation when its random ``ENA`` is high, and only the trace's enable check would see it.
 - The kit's behavioural models exist in the R flavour only, so the L cells in use are compared with their R twins.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh REPORT_DIR`` (``make flat-timing``) times ``cdm_top`` flat in OpenSTA, with the lane's ``6_final.v`` linked at ``u_lane0`` to ``u_lane3`` and the cancellation netlist at ``u_cancel``.
+Each level's ``6_final.spef`` is read, the lane's once for each copy with ``-path``, and the top's sign-off SDC of the mode follows with the clock tree taken as built.
+There is one session for each mode and corner, and every folder ``MODE/CORNER`` holds the five worst setup and hold paths, ``check_setup`` and the annotation report. ``summary.txt`` gives one row a session.
+The script exits with 1 on a timing miss or an unclean ``check_setup``, and with 2 on a missing file, any warning from the Liberty, netlist, link, SPEF or SDC steps, a partition input that the top leaves open, a SPEF whose header names another design, a loaded net without parasitics, a crash or a time-out.
+Two cases are accepted and listed in ``notes.txt``: the SPEF warning on ``pwr_valid`` of lanes 1 to 3, which the top does not read, and drivers that have no load.
+
+We depart from a plain reading of the SDC in three places:
+
+- The register files inside the partitions have only a typical view, so they get the partitions' 10% derate on top of the SDC, which derates only ``fakeram_256x128``. Every corner reads those views, so macro paths are estimates.
+- An ICG whose ``SE`` is held at 1 passes no rising edge in OpenSTA, which left 37,268 endpoints unconstrained in ``shift``. The script moves the case analysis of ``scan_en`` onto the scan flip-flops' ``SE`` pins, so the 91 clock gates pass both edges. The SDC has by then chosen its port reference without the gated registers.
+- The mean clock arrival of the port budgets counts the partitions' registers too. ``notes.txt`` gives it beside the mean over the top's own registers.
+
+No routed top exists yet, so only its failure on the default inputs could be seen. The rest ran on netlists written from the placed databases, with the top's built on older partition views, which linked with no port mismatch. The placed top has no clock tree, so every slack of these runs is meaningless:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 8 42
+
+   * - input
+     - exit
+     - first line
+   * - default inputs, no ``6_final`` of the top
+     - 2
+     - missing ``.../cdm_top/base/6_final.v``
+   * - placed netlists without SPEF
+     - 2
+     - missing ``.../6_final.spef`` of every level
+   * - the lane's SPEF given for ``u_cancel``
+     - 2
+     - ``cdm_lane.spef is for design 'cdm_lane', not cdm_cancel``
+   * - the same with its header changed to ``cdm_cancel``
+     - 2
+     - ``Warning 1650 ... net _00_ not found`` and 182,655 more
+   * - the top's SPEF without the net of ``output377/Y``
+     - 2
+     - ``output377/Y drives 1 loads and has no parasitics``
+   * - top netlist naming a port that the lane lacks, or leaving ``u_lane0/cfg_rd`` open
+     - 2
+     - ``Warning 201 ... port cfg_bogus not found``, ``input u_lane0/cfg_rd is not driven by the top``
+   * - ``--no-spef``, all six sessions
+     - 3
+     - 85 to 94 s a session, the summary marked as not a sign-off result
+   * - placement-estimated SPEF of every level, all six sessions
+     - 1
+     - 206 to 257 s a session, 0 unconstrained endpoints, 12 minutes with two at a time
+   * - routed lane and cancellation partition with their extracted SPEF, placed top, ``func`` slow
+     - 1
+     - 348 s, every loaded net annotated
