@@ -6,9 +6,9 @@ CHECK := $(CURDIR)/build/check
 SIGNOFF_CORES ?= 6
 FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: check check-model check-xcheck check-function check-mutants check-early check-floorplan
+.PHONY: check check-model check-xcheck check-function check-mutants check-coverage check-early check-floorplan
 
-check: check-model check-xcheck check-function check-mutants check-early check-floorplan
+check: check-model check-xcheck check-function check-mutants check-coverage check-early check-floorplan
 	@echo "check: every stage passed"
 
 check-model:
@@ -29,6 +29,9 @@ check-mutants:
 	signoff run signoff/cdm_top.toml --only mutants -j $(SIGNOFF_CORES) --out $(CHECK)/cdm_top.mutants
 
 # The lane goes through global placement, the other levels are judged on their netlists.
+# Line and branch coverage of every level (mk/coverage.mk)
+check-coverage: coverage
+
 check-early: place-cdm_lane $(call results,cdm_cancel)/1_2_yosys.v $(call results,cdm_top)/1_2_yosys.v
 	signoff run signoff/cdm_lane.toml --early $(call results,cdm_lane)/3_place.odb --out $(CHECK)/cdm_lane.early
 	signoff run signoff/cdm_cancel.toml --early $(call results,cdm_cancel)/1_2_yosys.v --out $(CHECK)/cdm_cancel.early
