@@ -463,7 +463,7 @@ The script works in four steps:
 
 Every one of the 61 clock gates (10 in each lane, 41 in the cancellation partition, 10 in the top) takes its test enable from ``scan_en`` through buffers only, as ``cdm_clock_gate`` is instantiated everywhere with ``test_enable`` on ``scan_en``. No register is held by its clock gate in shift.
 
-Results with the netlists available when the script was written. Only the lane was routed. The cancellation netlist was written from its placed database, and the top's from a placed database built on older partition views:
+Results with the netlists available when the script was written. Both partitions were routed. The top's netlist was written from its placed database, which was built on older partition views:
 
 .. list-table::
    :header-rows: 1
@@ -480,17 +480,17 @@ Results with the netlists available when the script was written. Only the lane w
      - pass
      - 65 s
    * - ``cdm_cancel``
-     - ``3_place.odb``
+     - ``6_final.v``
      - 0: 2,984, 1: 2,985 i
      - pass
-     - 78 s
+     - 101 s
    * - ``cdm_top``
-     - top ``3_place.odb``, lane ``6_final.v``, cancellation ``3_place.odb``
+     - top ``3_place.odb``, partitions ``6_final.v``
      - 0 and 1: 1,283 i, 2 (``axi_clk``): 185 i, 3 to 10: the lane's, 11 and 12: the cancellation partition's
      - pass
-     - 162 s
+     - 187 s
 
-Chain 2 holds the ``axi_clk`` registers and every other chain the ``clk`` registers. On the routed lane, hold repair has put 666 and 450 buffers on the two chains, in even numbers of inverters, so the chains invert as their register counts say.
+Chain 2 holds the ``axi_clk`` registers and every other chain the ``clk`` registers. Hold repair has put buffers on the routed partitions' chains (666 and 450 in the lane, 1,801 and 2,432 in the cancellation partition), with even numbers of inverters among them, so every chain inverts as its register count says. The times were taken on the shared machine under a load of about 15.
 
 Seen to fail
 ~~~~~~~~~~~~
@@ -502,7 +502,7 @@ Seen to fail
     chain 1: length 2240, 2257 bits compared after 2240 shifts, all match
     SCAN SHIFT FAIL
 
-At the top the same option cut ``u_registers.lane_cfg_rd[0]`` on chain 0, and 2,416 of 4,704 bits differed on that chain alone.
+At the top (with the placed cancellation partition) the same option cut ``u_registers.lane_cfg_rd[0]`` on chain 0, and 2,416 of 4,704 bits differed on that chain alone.
 ``--break trace`` makes the same cut before the trace::
 
     trace: FAIL chain 0: cdm_lane: chain to scan_out[0] reaches the constant 0 after 1120 registers
@@ -526,7 +526,7 @@ The other trace checks were seen to fail on edited copies of the lane's ``6_fina
 
 Not checked by the script:
 
-- ``cdm_cancel`` and ``cdm_top`` on their routed netlists, which did not exist yet.
+- ``cdm_top`` on its routed netlist, which did not exist yet.
 - Capture: with ``scan_en`` high the D pins are cut, so nothing is said about the functional paths or about ``scan_mode`` holding the stream outputs low.
 - Shift timing and hold, which are the sign-off's ``shift`` mode.
 - Verilator has two states, so the cut pins take random values rather than x. A clock gate whose ``SE`` failed could still pass the clock in simulation when its random ``ENA`` is high, and only the trace's enable check would see it.
