@@ -83,6 +83,10 @@ module cdm_top (
   logic [31:0]      cfg_wdata;
 
   // LOADER AND RESIDUAL
+  logic             beat_valid;
+  logic [127:0]     beat_data;
+  logic             beat_last;
+  logic [9:0]       beat_gate;
   logic             load_write;
   logic             load_slot;
   logic [8:0]       load_address;
@@ -218,17 +222,31 @@ module cdm_top (
     .cfg_wdata           (cfg_wdata)
   );
 
-  // CUBE LOADER AND RESIDUAL BUFFER
+  // CUBE INPUT, LOADER AND RESIDUAL BUFFER
+  cdm_top_cube_input u_cube_input (
+    .clk        (clk),
+    .reset_n    (core_reset_n),
+    .cube_valid (cube_valid),
+    .cube_ready (cube_ready),
+    .cube_data  (cube_data),
+    .cube_last  (cube_last),
+    .cube_gate  (cube_gate),
+    .beat_valid (beat_valid),
+    .beat_data  (beat_data),
+    .beat_last  (beat_last),
+    .beat_gate  (beat_gate)
+  );
+
   cdm_top_loader u_loader (
     .clk             (clk),
     .reset_n         (core_reset_n),
     .core_done       (core_done),
     .scan_mode       (scan_mode),
     .enable          (enable),
-    .cube_valid      (cube_valid),
     .cube_ready      (cube_ready),
-    .cube_last       (cube_last),
-    .cube_gate       (cube_gate),
+    .beat_valid      (beat_valid),
+    .beat_last       (beat_last),
+    .beat_gate       (beat_gate),
     .load_write      (load_write),
     .load_slot       (load_slot),
     .load_address    (load_address),
@@ -245,7 +263,7 @@ module cdm_top (
     .load_write   (load_write),
     .load_slot    (load_slot),
     .load_address (load_address),
-    .cube_data    (cube_data),
+    .cube_data    (beat_data),
     .process_slot (process_slot),
     .res_rd       (res_rd),
     .res_wr       (res_wr),

@@ -7,10 +7,10 @@ module cdm_top_loader (
   input  logic             enable,
 
   // CUBE STREAM
-  input  logic             cube_valid,
   output logic             cube_ready,
-  input  logic             cube_last,
-  input  logic [9:0]       cube_gate,
+  input  logic             beat_valid,       // taken at the port one cycle earlier
+  input  logic             beat_last,
+  input  logic [9:0]       beat_gate,
 
   // RESIDUAL WRITES
   output logic             load_write,       // beat written in this cycle's edge
@@ -30,9 +30,7 @@ module cdm_top_loader (
   logic       discard;
   logic [8:0] beat;
   logic       slot;
-  logic       beat_last;
-  logic       complete_q;
-  logic       complete_slot;
+  logic       beat_final;
   logic       frame_error_q;
   logic       free_same;
   logic       free_other;
@@ -43,30 +41,42 @@ module cdm_top_loader (
   logic       next_in_gate;
   logic       next_discard;
   logic       next_slot;
+  logic       next_final;
+  logic       slot_turn;
+  logic       open;
 
   // FRAMING
-  // The state and cube_ready are computed from the port inputs directly, because
-  // cube_ready must fall in the cycle after the beat that closes a gate.
-  assign accept = cube_valid & ready_q;
-  assign gate_end = accept & !discard & (cube_last | beat_last);
-  assign complete = gate_end & cube_last & beat_last;
+  assign accept = beat_valid;
+  assign gate_end = accept & !discard & (beat_last | beat_final);
+  assign complete = gate_end & beat_last & beat_final;
 
   always_comb begin
     next_in_gate = in_gate;
     next_discard = discard;
     next_slot = slot;
+    next_final = beat_final;
     if (accept) begin
       if (discard) begin
-        next_discard = !cube_last;
+        next_discard = !beat_last;
       end else if (gate_end) begin
         next_in_gate = 1'b0;
-        next_discard = !cube_last;
+        next_discard = !beat_last;
         next_slot = slot ^ complete;
+        next_final = 1'b0;
       end else begin
         next_in_gate = 1'b1;
+        next_final = beat == 9'd510;
       end
     end
   end
+
+  // STREAM OPEN
+  // A beat is framed one cycle after the port takes it. While cube_ready is
+  // high, a beat taken in this cycle may end the gate unseen, so the stream
+  // stays open only if the gate after it may start. That beat moves to the
+  // other slot only when it is beat 511.
+  assign slot_turn = complete | (next_in_gate & next_final);
+  assign open = slot_turn ? free_other : free_same;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -74,26 +84,24 @@ module cdm_top_loader (
       in_gate <= 1'b0;
       discard <= 1'b0;
       beat <= '0;
-      beat_last <= 1'b0;
+      beat_final <= 1'b0;
       slot <= 1'b0;
     end else begin
-      ready_q <= next_in_gate | next_discard | (next_slot == slot ? free_same : free_other);
+      ready_q <= open | (!ready_q & (next_in_gate | next_discard));
       in_gate <= next_in_gate;
       discard <= next_discard;
       slot <= next_slot;
-      // beat_last is kept as a flag so the cube inputs do not wait for a 9-bit compare
+      beat_final <= next_final;
       if (gate_end) begin
         beat <= '0;
-        beat_last <= 1'b0;
       end else if (accept && !discard) begin
         beat <= beat + 9'd1;
-        beat_last <= beat == 9'd510;
       end
     end
   end
 
-  // Slot state one cycle old, so that cube_valid meets only a select. A slot
-  // released in this cycle opens the stream one cycle later.
+  // Slot state one cycle old. A slot released in this cycle opens the stream
+  // one cycle later.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       free_same <= 1'b0;
@@ -105,7 +113,7 @@ module cdm_top_loader (
   end
 
   assign cube_ready = ready_q & !scan_mode;
-  assign loading = in_gate | discard;
+  assign loading = in_gate | discard | beat_valid;
 
   assign load_write = accept & !discard;
   assign load_slot = slot;
@@ -115,18 +123,12 @@ module cdm_top_loader (
   // The error takes a second register, because STATUS sits at the far end of the band.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      complete_q <= 1'b0;
       frame_error_q <= 1'b0;
       frame_error_set <= 1'b0;
     end else begin
-      complete_q <= complete;
       frame_error_q <= gate_end & !complete;
       frame_error_set <= frame_error_q;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    complete_slot <= slot;
   end
 
   // SLOTS
@@ -135,7 +137,7 @@ module cdm_top_loader (
       slot_full <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (complete_q && complete_slot == 1'(s)) begin
+        if (complete && slot == 1'(s)) begin
           slot_full[s] <= 1'b1;
         end else if (slot_release[s]) begin
           slot_full[s] <= 1'b0;
@@ -147,7 +149,7 @@ module cdm_top_loader (
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (load_write && beat == 9'd0 && slot == 1'(s)) begin
-        slot_gate[s] <= cube_gate;
+        slot_gate[s] <= beat_gate;
       end
     end
   end
