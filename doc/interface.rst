@@ -144,6 +144,12 @@ The data must stay stable while ``cube_valid`` is high and ``cube_ready`` is low
   The beat after it is beat 0 of a new gate.
 - ``cube_gate`` is read on beat 0 only.
 
+Every ``cube_`` input goes straight into a register, and ``cube_ready`` comes from one, so the block frames a beat only in the cycle after it has taken it.
+``cube_ready`` stays high into the next cycle only if the following gate may start, because the beat of this cycle could end the gate.
+Where the following gate may not start, ``cube_ready`` is therefore low in every second cycle.
+This happens only at beat 511 while the other slot is full, and on every beat of a gate that continues after ``ENABLE`` was cleared, which then loads at half rate.
+Otherwise the block takes one beat a cycle.
+
 Amplitude stream
 ----------------
 
