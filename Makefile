@@ -1,15 +1,15 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 6
 VARIANT ?= base
-# The mended databases that sign-off and the own checks read
-FINAL_VARIANT := eco
+# The finished databases that sign-off and the own checks read
+FINAL_VARIANT := base
 PYTHON ?= /usr/bin/python3
 
 BUILD := $(CURDIR)/build/flow
 space := $(subst ,, )
 comma := ,
 LEVELS := cdm_lane cdm_cancel $(if $(wildcard flow/cdm_top/config.mk),cdm_top)
-STAGES := synth floorplan place cts route finish eco
+STAGES := synth floorplan place cts route finish
 
 # The platform overwrites DONT_USE_CELLS in its own config.mk, so the list is
 # given on the command line. DFFHQx4 and the other registers named here have
@@ -59,8 +59,6 @@ cts_orfs_stages := cts
 cts_variables := LEVEL_SDC
 route_orfs_stages := grt route
 finish_orfs_stages := final
-eco_orfs_stages := final
-eco_variables := LEVEL_SDC ECO_TCL
 
 # Writes the stamp only when its hash changes, so that make sees a new date
 # on it exactly then.
@@ -81,7 +79,7 @@ endef
 # LEVEL RULES
 define level_rules
 .PHONY: $(addsuffix -$(1),$(STAGES)) report-place-$(1) report-final-$(1) check-$(1)
-$(1): eco-$(1)
+$(1): finish-$(1)
 
 $(BUILD)/$(1)/scratch.sdc:
 	@mkdir -p $$(@D)
@@ -121,21 +119,9 @@ finish-$(1): $(call results,$(1))/6_final.gds
 $(call results,$(1))/6_final.gds: $(call results,$(1))/5_route.odb $(stamps)/finish
 	$(call orfs,$(1)) do-finish do-gds
 
-# Post-route ECO into the eco variant, then the final report and GDS there
-eco-$(1): $(BUILD)/$(1)/results/asap7/$(1)/eco/6_final.gds
-$(BUILD)/$(1)/results/asap7/$(1)/eco/6_1_fill.odb: $(call results,$(1))/6_final.gds $(stamps)/eco
-	$(call orfs,$(1)) ECO_DIR=$$(@D) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco run
-$(BUILD)/$(1)/results/asap7/$(1)/eco/6_final.gds: $(BUILD)/$(1)/results/asap7/$(1)/eco/6_1_fill.odb
-	$(call orfs,$(1)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-
-# Timing, congestion and a picture of the placed level
-report-place-$(1): $(call results,$(1))/3_place.odb
-	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) REPORT_DIR=$(BUILD)/$(1)/reports/place \
-	  REPORT_PNG=$(CURDIR)/runs/$(1)-place.png RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl run
-
 # Picture of the finished level for the run records
-report-final-$(1): $(BUILD)/$(1)/results/asap7/$(1)/eco/6_final.gds
-	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) FLOW_VARIANT=eco REPORT_DIR=$(BUILD)/$(1)/reports/final \
+report-final-$(1): $(call results,$(1))/6_final.gds
+	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) REPORT_DIR=$(BUILD)/$(1)/reports/final \
 	  REPORT_PNG=$(CURDIR)/runs/$(1)-final.png RUN_SCRIPT=$(CURDIR)/flow/common/report_final.tcl run
 
 check-$(1): $(call results,$(1))/3_place.odb

@@ -1,5 +1,5 @@
 # SIGN-OFF
-# make signoff builds every level to its mended GDS, runs the sign-off of each
+# make signoff builds every level to its GDS, runs the sign-off of each
 # level with --record, then the project's own checks on the results. Each step
 # runs even when one before it failed, and the target fails at the end if any
 # did. A level whose misses are all in signoff/pending counts as run (OPEN).
@@ -9,7 +9,7 @@ SIGNOFF_STEPS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) scan-shift flat-timing 
 
 .PHONY: signoff signoff-steps $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
-signoff: $(addprefix eco-,$(SIGNOFF_LEVELS))
+signoff: $(addprefix finish-,$(SIGNOFF_LEVELS))
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \

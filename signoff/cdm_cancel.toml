@@ -3,8 +3,8 @@ design = "designs/cdm_cancel.json"
 
 [files]
 synth = "build/flow/cdm_cancel/results/asap7/cdm_cancel/base/1_2_yosys.v"
-odb = "build/flow/cdm_cancel/results/asap7/cdm_cancel/eco/6_final.odb"
-gds = "build/flow/cdm_cancel/results/asap7/cdm_cancel/eco/6_final.gds"
+odb = "build/flow/cdm_cancel/results/asap7/cdm_cancel/base/6_final.odb"
+gds = "build/flow/cdm_cancel/results/asap7/cdm_cancel/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,8 +3,8 @@ design = "designs/cdm_lane.json"
 
 [files]
 synth = "build/flow/cdm_lane/results/asap7/cdm_lane/base/1_2_yosys.v"
-odb = "build/flow/cdm_lane/results/asap7/cdm_lane/eco/6_final.odb"
-gds = "build/flow/cdm_lane/results/asap7/cdm_lane/eco/6_final.gds"
+odb = "build/flow/cdm_lane/results/asap7/cdm_lane/base/6_final.odb"
+gds = "build/flow/cdm_lane/results/asap7/cdm_lane/base/6_final.gds"
 
 [[mode]]
 name = "func"

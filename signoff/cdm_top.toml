@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/cdm_top/results/asap7/cdm_top/base/1_2_yosys.v"
-odb = "build/flow/cdm_top/results/asap7/cdm_top/eco/6_final.odb"
-gds = "build/flow/cdm_top/results/asap7/cdm_top/eco/6_final.gds"
+odb = "build/flow/cdm_top/results/asap7/cdm_top/base/6_final.odb"
+gds = "build/flow/cdm_top/results/asap7/cdm_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -40,13 +40,13 @@ model = ["tb/macros/fakeregfile_32x46.v"]
 [[macro]]
 name = "cdm_lane"
 lef = "build/views/cdm_lane/cdm_lane.lef"
-gds = "build/flow/cdm_lane/results/asap7/cdm_lane/eco/6_final.gds"
+gds = "build/flow/cdm_lane/results/asap7/cdm_lane/base/6_final.gds"
 lib = { slow = "build/views/cdm_lane/cdm_lane_slow.lib", typical = "build/views/cdm_lane/cdm_lane_typical.lib", fast = "build/views/cdm_lane/cdm_lane_fast.lib" }
 
 [[macro]]
 name = "cdm_cancel"
 lef = "build/views/cdm_cancel/cdm_cancel.lef"
-gds = "build/flow/cdm_cancel/results/asap7/cdm_cancel/eco/6_final.gds"
+gds = "build/flow/cdm_cancel/results/asap7/cdm_cancel/base/6_final.gds"
 lib = { slow = "build/views/cdm_cancel/cdm_cancel_slow.lib", typical = "build/views/cdm_cancel/cdm_cancel_typical.lib", fast = "build/views/cdm_cancel/cdm_cancel_fast.lib" }
 
 [[allow]]

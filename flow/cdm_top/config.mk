@@ -97,8 +97,6 @@ export CLOCK_BALANCE_TCL = $(REPO)/flow/cdm_top/clock_balance.tcl
 
 export HOLD_SLACK_MARGIN = 10
 
-# ECO
-export ECO_TCL = $(REPO)/flow/common/eco.tcl
 
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the final report's

@@ -1,19 +1,20 @@
 # PARTITION VIEWS
 # The top reads each partition as a LEF and one Liberty file a corner, each
 # corner written in a session of its own. VIEW_STAGE and VIEW_VARIANT name
-# the partitions' database: 6_final of the eco variant once they are routed
-# and mended, 3_place of base for a first look at the top.
+# the partitions' database: 6_final once they are routed, 3_place for a
+# first look at the top.
 VIEW_STAGE ?= 6_final
-VIEW_VARIANT ?= eco
+VIEW_VARIANT ?= base
 VIEW_CORNERS := slow typical fast
 VIEWS_DIR := $(CURDIR)/build/views
 view_tree = $(if $(filter 4_% 5_% 6_%,$(VIEW_STAGE)),1,0)
+
+view_results = $(BUILD)/$(1)/results/asap7/$(1)/$(VIEW_VARIANT)
 
 define view_rules
 .PHONY: views-$(1)
 views-$(1): $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(1)_$(corner).lib)
 
-view_results = $(BUILD)/$(1)/results/asap7/$(1)/$(VIEW_VARIANT)
 $(VIEWS_DIR)/$(1)/$(1)_%.lib: $(call view_results,$(1))/$(VIEW_STAGE).odb \
     $(CURDIR)/constraints/$(1).sdc $(CURDIR)/flow/cdm_top/views.tcl
 	@mkdir -p $$(@D)

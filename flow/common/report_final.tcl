@@ -1,5 +1,5 @@
 # Picture of a finished level, with its routing and without the supply grid.
-# Runs from the ORFS "run" target of the eco variant.
+# Runs from the ORFS "run" target.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 

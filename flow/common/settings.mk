@@ -75,6 +75,3 @@ export LEVEL_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(REPO)/flow/common/cts_pre.tcl
 export POST_CTS_TCL = $(REPO)/flow/common/cts_post.tcl
 
-# ECO
-# Post-route mending on the finished database (make eco-LEVEL).
-export ECO_TCL = $(REPO)/flow/common/eco.tcl
