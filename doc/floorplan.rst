@@ -274,7 +274,8 @@ Both partitions use one grid, VDD and VSS only:
   about 16.
 
 The partitions may drop 0.5% of the supply between their M6 pins and any cell.
-The drop has not been analysed yet.
+The first sign-off of the routed lane read 1.24% on VDD and 1.22% on VSS, worst at the 32x46 register file on the west edge.
+The memories take 29 of the lane's 45 mW, and their M4 supply bars are fed only through the 5.4 um M5 straps above them, so the grid over the macros needs more straps before the partition can meet its share.
 
 Scan
 ----
@@ -288,6 +289,23 @@ and down in an even number of columns about 5 um wide, so it starts and ends at
 the south edge, where the scan pins are. SDFH has only QN, so each chain inverts
 at every register. Each partition has one clock, so each chain stays in one
 clock domain.
+
+Clock tree
+----------
+
+The tree builder puts SRAMs and register files on a macro tree of their own, which clocks them well ahead of the registers they exchange data with.
+Before the tree is built, ``flow/common/cts_pre.tcl`` therefore takes every memory clock pin off its clock net and notes the register on that net that stands nearest to the pin.
+After the tree, ``flow/common/cts_post.tcl`` joins each pin to the leaf net of that register, so a memory is clocked with its neighbours.
+The hook then reads the SDC again with the tree built, because the port budgets count from the mean clock arrival, and repairs setup and hold.
+
+The flow's SDC leaves ``scan_en`` free so that hold repair covers the shift paths.
+At the functional period its setup has no meaning, since the shift mode times it at 10 ns, so the flow SDC makes it a false path for setup only.
+The first lane tree without that exception showed 3,935 failing ``SE`` endpoints at -221 ps.
+
+In the lane (run ``lane-06``) the registers see a mean insertion delay of 239 ps at the slow corner and 148 ps at the fast one, with 36 ps of skew.
+The clock gates sit about 170 ps earlier than their registers, which the enable paths must absorb.
+Hold repair added 2,452 buffers after the tree and 214 more after global routing.
+The cancellation needed 6,190 and 301, which is far more than its register count suggests, and has not been explained yet.
 
 Checks
 ------
