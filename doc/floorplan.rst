@@ -305,7 +305,10 @@ The first lane tree without that exception showed 3,935 failing ``SE`` endpoints
 In the lane (run ``lane-06``) the registers see a mean insertion delay of 239 ps at the slow corner and 148 ps at the fast one, with 36 ps of skew.
 The clock gates sit about 170 ps earlier than their registers, which the enable paths must absorb.
 Hold repair added 2,452 buffers after the tree and 214 more after global routing.
-The cancellation needed 6,190 and 301, which is far more than its register count suggests, and has not been explained yet.
+The cancellation needed 6,190 and 301.
+Of the 5,950 hold buffers left in its final database, 3,133 drive a scan input directly and 1,921 more drive another hold buffer, so most of them serve the scan links.
+The chains are ordered by location only, and the cancellation's 41 clock gates give neighbouring registers clocks up to about 170 ps apart.
+Ordering each chain by clock gate inside its columns should remove most of these buffers.
 
 Checks
 ------
