@@ -307,7 +307,7 @@ The clock gates sit about 170 ps earlier than their registers, which the enable 
 Hold repair added 2,452 buffers after the tree and 214 more after global routing.
 The cancellation needed 6,190 and 301.
 Of the 5,950 hold buffers left in its final database, 3,133 drive a scan input directly and 1,921 more drive another hold buffer, so most of them serve the scan links.
-The chains are ordered by location only, and the cancellation's 41 clock gates give neighbouring registers clocks up to about 170 ps apart.
+The chains are ordered by location only, so neighbouring registers behind different ones of the cancellation's 41 clock gates follow each other on a chain, with their clock arrivals apart (not measured link by link).
 Ordering each chain by clock gate inside its columns should remove most of these buffers.
 
 Checks
