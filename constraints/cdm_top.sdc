@@ -38,6 +38,13 @@ if {[info exists ::sdc_mode] && $::sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# The flow times scan_en for hold only. Its setup belongs to the shift mode
+# (cdm_top.shift.sdc, 10 ns), and the partitions' views ask about 2.6 ns of
+# it for their own enable trees, which the functional period cannot give.
+if {![info exists ::sdc_mode]} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
