@@ -15,3 +15,5 @@ lane-05,bd1702b,cdm_lane,place,-13.9,-3315.6,-11.4,0,,5709,51.5,39439
 top-01,b58e2ee,cdm_top,place,-87.7,-122.4,-9.1,0,,2089,,14501
 top-02,7b957a6,cdm_top,place,-115.6,-115.6,-3.5,0,,2063,,14257
 top-03,27479e0,cdm_top,place,-48.7,-920.7,-4.9,0,,2078,,14320
+lane-06,dfbb3aa,cdm_lane,signoff,23.9,0.0,1.5,0,0,6024,53.3,42356
+cancel-05,dfbb3aa,cdm_cancel,signoff,-17.2,-125.2,3.2,0,0,7124,61.1,49814

@@ -1,0 +1,20 @@
+name,figure,value
+cdm_cancel,bench_cycles,46769
+cdm_cancel,bench_gate_cycles,14991
+cdm_cancel,bench_gate_port_cycles,14991
+cdm_cancel,bench_generators,4
+cdm_cancel,bench_loop_cycles,29
+cdm_cancel,bench_loop_port_cycles,37
+cdm_cancel,bench_slot_cycles,15508
+cdm_cancel,cell_area_um2,7124.43
+cdm_cancel,core_area_um2,12662.2
+cdm_cancel,die_area_um2,13167.7
+cdm_cancel,excepted_endpoints,0
+cdm_cancel,exceptions,2
+cdm_cancel,hold_slack_ns,0.003169
+cdm_cancel,period_ns,0.943
+cdm_cancel,power_mw,36.795
+cdm_cancel,setup_slack_ns,-0.017171
+cdm_cancel,synth_cells,42600
+cdm_cancel,timed_endpoints,24972
+cdm_cancel,wire_length_um,220085
