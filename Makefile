@@ -119,6 +119,11 @@ finish-$(1): $(call results,$(1))/6_final.gds
 $(call results,$(1))/6_final.gds: $(call results,$(1))/5_route.odb $(stamps)/finish
 	$(call orfs,$(1)) do-finish do-gds
 
+# Timing, congestion and a picture of the placed level
+report-place-$(1): $(call results,$(1))/3_place.odb
+	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) REPORT_DIR=$(BUILD)/$(1)/reports/place \
+	  REPORT_PNG=$(CURDIR)/runs/$(1)-place.png RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl run
+
 # Picture of the finished level for the run records
 report-final-$(1): $(call results,$(1))/6_final.gds
 	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) REPORT_DIR=$(BUILD)/$(1)/reports/final \
