@@ -17,3 +17,4 @@ top-02,7b957a6,cdm_top,place,-115.6,-115.6,-3.5,0,,2063,,14257
 top-03,27479e0,cdm_top,place,-48.7,-920.7,-4.9,0,,2078,,14320
 lane-06,dfbb3aa,cdm_lane,signoff,23.9,0.0,1.5,0,0,6024,53.3,42356
 cancel-05,dfbb3aa,cdm_cancel,signoff,-17.2,-125.2,3.2,0,0,7124,61.1,49814
+top-04,bf345f2,cdm_top,place,53.8,0.0,-21.1,0,,2173,,14776

@@ -47,8 +47,17 @@ We changed the loader twice:
      - -920.7
      - -4.9
      - 0
+   * - ``top-04``
+     - ``bf345f2``
+     - +53.8
+     - 0.0
+     - -21.1
+     - 0
 
-``top-03`` is 1.7 ps beyond the 47 ps (5% of the period) that we allow at placement.
-Its failing endpoints are still ``ready_q`` and the gate-number registers ``slot_gate``, all from ``cube_valid`` and all long in wire.
-The next step is an input register stage with a two-entry skid buffer on the cube port, or a region that holds the loader next to the ``cube_`` pins.
-Timing repair after the clock tree has not been run, nor has hold repair.
+``top-03`` was 1.7 ps beyond the 47 ps (5% of the period) that we allow at placement, still on ``ready_q`` and ``slot_gate`` from ``cube_valid``.
+
+For ``top-04`` every ``cube_`` input goes straight into a register of a new input stage (``d36a2ac``), and ``cube_ready`` comes from a register that looks one beat ahead, so the port meets only flops.
+A two-entry skid buffer was not needed, because the loader never refuses a beat that the registered ready has let in.
+The top was placed on the views of the routed partitions (``lane-06``, ``cancel-05``), with placement repair as in the partitions and ``scan_en`` timed for hold only.
+Its worst path now runs between the register file and the AXI4-Lite front end, with 53.8 ps to spare, and no endpoint fails.
+The hold figure is before the clock tree and its repair.
