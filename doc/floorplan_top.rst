@@ -194,6 +194,18 @@ VDD takes the even straps and VSS the odd ones, and the VSS array is shifted by 
 Each bump is modelled as a 16 um pad, that is five feed points along the strap under it, 3 um apart.
 ``make bumps`` writes them from the top's grid into ``signoff/cdm_top.bumps.toml`` (63 VDD and 54 VSS bumps), which the sign-off configuration includes.
 
+Clock tree
+~~~~~~~~~~
+
+The top uses the partitions' hooks: the four residual SRAMs hang on the register tree, and the SDC is read again once the tree is built.
+The partitions' clock pins stay on the tree builder's macro tree, which allows for the insertion delay in their views (239 ps in the lane and 264 ps in the cancellation at the slow corner).
+To meet the partitions' registers, the tree delays the top's own registers to a mean arrival of 642 ps at the slow corner.
+
+``axi_clk`` reaches only the AXI4-Lite front end and came out of the tree at 141 ps.
+Because the two clocks exchange data every ``axi_clk`` cycle, ``flow/cdm_top/clock_balance.tcl`` adds buffers at its root until its mean arrival is within 25 ps of ``clk``'s.
+In run ``top-05`` that took 16 buffers (662 ps against 642 ps).
+The chain is long, and its 5% derate is part of what the paths between the clocks must absorb, so a later pass should start ``axi_clk`` from a tap of the ``clk`` trunk instead.
+
 Routing layers
 ~~~~~~~~~~~~~~
 

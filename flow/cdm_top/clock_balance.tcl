@@ -2,7 +2,8 @@
 # axi_clk reaches only the AXI4-Lite front end, so its tree comes out far
 # shorter than clk's, while the two clocks exchange data every axi_clk cycle.
 # Buffers at the root of axi_clk bring its mean arrival at the slow corner to
-# within 10 ps of clk's.
+# within 25 ps of clk's. A buffer at the root adds 30 to 50 ps, so a tighter
+# bound would overshoot.
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set block [ord::get_db_block]
@@ -16,13 +17,13 @@ for { set step 0 } { $step < 24 } { incr step } {
   set core [mean_clock_arrival clk slow]
   set axi [mean_clock_arrival axi_clk slow]
   utl::info FLW 970 [format "Mean arrival at the slow corner: clk %.1f ps, axi_clk %.1f ps." $core $axi]
-  if { $core - $axi <= 10.0 } {
+  if { $core - $axi <= 25.0 } {
     break
   }
   set cell [expr { $core - $axi > 40.0 ? "BUFx4_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R" }]
   insert_buffer -buffer_cell $cell -net [$root getName] -location $location \
     -buffer_name axi_clk_balance_$step -net_name axi_clk_balance_$step
 }
-if { abs($core - $axi) > 10.0 } {
+if { abs($core - $axi) > 25.0 } {
   utl::error FLW 971 [format "axi_clk is %.1f ps from clk after %d buffers." [expr { $axi - $core }] $step]
 }
