@@ -204,7 +204,7 @@ To meet the partitions' registers, the tree delays the top's own registers to a 
 ``axi_clk`` reaches only the AXI4-Lite front end and came out of the tree at 141 ps.
 Because the two clocks exchange data every ``axi_clk`` cycle, ``flow/cdm_top/clock_balance.tcl`` adds buffers at its root until its mean arrival is within 25 ps of ``clk``'s.
 In run ``top-05`` that took 16 buffers (662 ps against 642 ps).
-The chain is long, and its 5% derate is part of what the paths between the clocks must absorb, so a later pass should start ``axi_clk`` from a tap of the ``clk`` trunk instead.
+The chain is long, and its 5% derate is part of what the paths between the clocks must absorb, so a later pass should spread that delay along ``axi_clk``'s own tree instead of a chain at its root.
 
 Routing layers
 ~~~~~~~~~~~~~~
