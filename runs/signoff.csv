@@ -18,3 +18,22 @@ cdm_cancel,setup_slack_ns,-0.017171
 cdm_cancel,synth_cells,42600
 cdm_cancel,timed_endpoints,24972
 cdm_cancel,wire_length_um,220085
+cdm_lane,bench_cycles,46769
+cdm_lane,bench_gate_cycles,14991
+cdm_lane,bench_gate_port_cycles,14991
+cdm_lane,bench_generators,4
+cdm_lane,bench_loop_cycles,29
+cdm_lane,bench_loop_port_cycles,37
+cdm_lane,bench_slot_cycles,15508
+cdm_lane,cell_area_um2,6024.18
+cdm_lane,core_area_um2,17880.9
+cdm_lane,die_area_um2,18498.2
+cdm_lane,excepted_endpoints,0
+cdm_lane,exceptions,2
+cdm_lane,hold_slack_ns,0.001467
+cdm_lane,period_ns,0.943
+cdm_lane,power_mw,45.1773
+cdm_lane,setup_slack_ns,0.023895
+cdm_lane,synth_cells,40439
+cdm_lane,timed_endpoints,18972
+cdm_lane,wire_length_um,196136
