@@ -266,6 +266,9 @@ Not checked
 - The port figures rest on our cases, so they bound the counters only for those cases.
 - Exact cycle counts. The bench holds latencies to the specification's bounds only, so a change of a few cycles (such as the gather-start survivor under Mutants) passes.
 - An AXI master that changes ``s_axi_wdata`` while ``s_axi_wvalid`` is high and ``s_axi_wready`` low, which AXI forbids and the specification does not cover.
+- That ``cube_ready`` stays low at a gate boundary while no slot is free. The bench checks the boundary rule only for ``ENABLE``, and a hand-made fault of the other kind showed only as wrong amplitude data.
+- That ``BUSY`` counts a beat still held in the cube input register. A hand-made fault that drops it survives, because one cycle of ``BUSY`` cannot be seen by polling ``STATUS`` over AXI4-Lite.
+- The RTL assertions in the lanes assume a reset has been seen. From a random or all-ones start they fire at the first cycle, so the cancellation's gate-level run, in which the lanes stay RTL, stops there (``signoff/pending``).
 
 Results
 -------
