@@ -99,6 +99,11 @@ export HOLD_SLACK_MARGIN = 10
 
 
 # FINISH
+# The partitions' layouts go into the top's GDS. The SRAMs ship no layout.
+export ADDITIONAL_GDS = $(REPO)/build/flow/cdm_lane/results/asap7/cdm_lane/base/6_final.gds \
+                        $(REPO)/build/flow/cdm_cancel/results/asap7/cdm_cancel/base/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
+
 # The platform gives M8 and M9 no resistance, which stops the final report's
 # drop analysis (PSM-0021).
 export PRE_FINAL_REPORT_TCL = $(REPO)/flow/cdm_top/final_pre.tcl
