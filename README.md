@@ -23,7 +23,7 @@ SRAM timing comes from typical-only views with a 10% derate.
 |---|---|---|---|
 | setup slack, func, slow corner | at least 0 | lane +23.9 ps, cancellation -17.2 ps (12 endpoints), top by its views: no miss | `lane-06`, `cancel-05` at `dfbb3aa`, `top-05` at `8c0fef6` |
 | hold slack, func | at least 0 | lane +1.5 ps, cancellation +3.2 ps, top -8.3 ps (6 endpoints, slow corner) | as above |
-| flat timing, both levels, func slow | at least 0 | setup -26.6 ps, hold -8.3 ps | `scripts/flat_timing.sh` on `top-05` |
+| flat timing, both levels, six modes and corners | at least 0 | setup -26.6 ps (func slow), hold -18.7 ps (func fast, 83 endpoints at the top's input ports) | `scripts/flat_timing.sh` on `top-05` |
 | setup slack at placement | within 47 ps (5% of 943 ps) | lane +45.9 ps, cancellation +21.2 ps, top +53.8 ps | `lane-06`, `cancel-05`, `top-04` at `bf345f2` |
 | static IR drop | partitions 0.5%, top 2.5% | lane 1.24%, cancellation 0.85% | `lane-06`, `cancel-05` |
 | DRC and router markers | none | 0 in lane and cancellation | `lane-06`, `cancel-05` |
