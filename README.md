@@ -25,16 +25,16 @@ SRAM timing comes from typical-only views with a 10% derate.
 | hold slack, func | at least 0 | lane +1.5 ps, cancellation +3.2 ps, top -8.3 ps (6 endpoints, slow corner) | as above |
 | flat timing, both levels, six modes and corners | at least 0 | setup -26.6 ps (func slow), hold -18.7 ps (func fast, 83 endpoints at the top's input ports) | `scripts/flat_timing.sh` on `top-05` |
 | setup slack at placement | within 47 ps (5% of 943 ps) | lane +45.9 ps, cancellation +21.2 ps, top +53.8 ps | `lane-06`, `cancel-05`, `top-04` at `bf345f2` |
-| static IR drop | partitions 0.5%, top 2.5% | lane 1.24%, cancellation 0.85% | `lane-06`, `cancel-05` |
+| static IR drop | partitions 0.5%, top 2.5% | lane 1.24%, cancellation 0.85%, top 3.92% from the bump array | `lane-06`, `cancel-05`, `top-05` |
 | DRC and router markers | none | 0 in lane and cancellation | `lane-06`, `cancel-05` |
 | gate period, worst case (K = 8, three passes) | at most 15,200 cycles | 14,991 cycles | bench `workload`, full sign-off of the lane at `dfbb3aa` |
 | loop, last spectrum write to first corrected sample | at most 200 cycles | 29 cycles | as above |
 | coverage, lines and branches | at least 90% | top's own 100%, 100%; lane 99.6%, 96.9%; cancellation 100%, 99.2% | `make coverage` at `5f442f3` |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants` at `ce20782` |
 | scan shift, every chain | no mismatch | 2 + 2 + 13 chains pass | `scripts/scan_shift.sh` on the routed lane and cancellation and `top-05` |
-| cells at synthesis | lane 25,000, cancellation 21,000, top 9,000 estimated | 40,439, 42,600, top 14,776 placed | `lane-06`, `cancel-05`, `top-04` |
-| utilisation, finished | lane 52%, cancellation 55% at the start | 53.3%, 61.1% | `lane-06`, `cancel-05` |
-| SLVT share | at most 32% of cells | 0.0% in the partitions, 0.3% at the top | `make metrics` on the placed databases |
+| cells | lane 25,000, cancellation 21,000, top 9,000 estimated | 40,439 and 42,600 at synthesis; finished 42,356, 49,814 and top 21,679 | `lane-06`, `cancel-05`, `top-05` |
+| utilisation, finished (cells, taps and macros over the core) | lane 52%, cancellation 55% at the start | 53.3%, 61.1%, top 82.0% with the partitions as macros | `lane-06`, `cancel-05`, `top-05` |
+| SLVT share | at most 32% of cells | lane 0.2%, cancellation 0.4%, top 0.6%, whole block 0.3% | `make metrics` on `lane-06`, `cancel-05`, `top-05` |
 | channels between partitions | at most 12 um | 11.88 um (lanes to band), 2.16 um (between lanes) | top floorplan at `b58e2ee` |
 | outline | about 1.3:1 | 395.928 x 298.62 um, 1.33:1 | top floorplan at `b58e2ee` |
 
