@@ -90,7 +90,7 @@ First review
      - moderate
      - Partitions 0.5% and top 2.5%. Bumps at most 50 um apart per rail, each modelled as its pad on the M9 straps.
      - ``signoff`` ir at every level
-     - fails: lane 1.24%, cancellation 0.85% (``signoff/pending``); top run in progress at the end of this pass
+     - fails: lane 1.24%, cancellation 0.85%, top 3.92% from the bump array (``signoff/pending``)
    * - R13
      - For 4 to 7 generators the worst-case pass is the same, so raising the count could look like logic added for size.
      - moderate
