@@ -1,8 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 6
 VARIANT ?= base
-# The finished databases that sign-off and the own checks read
-FINAL_VARIANT := base
 PYTHON ?= /usr/bin/python3
 
 BUILD := $(CURDIR)/build/flow

@@ -6,5 +6,5 @@ FLAT_TIMING ?= $(CURDIR)/build/flat_timing
 FLAT_JOBS ?= 2
 
 .PHONY: flat-timing
-flat-timing: $(foreach level,cdm_lane cdm_cancel cdm_top,$(BUILD)/$(level)/results/asap7/$(level)/$(FINAL_VARIANT)/6_final.gds)
-	bash scripts/flat_timing.sh --variant $(FINAL_VARIANT) --jobs $(FLAT_JOBS) $(FLAT_TIMING)
+flat-timing: $(foreach level,cdm_lane cdm_cancel cdm_top,$(call results,$(level))/6_final.gds)
+	bash scripts/flat_timing.sh --variant $(VARIANT) --jobs $(FLAT_JOBS) $(FLAT_TIMING)

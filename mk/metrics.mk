@@ -6,4 +6,4 @@ METRICS_BENCH ?= $(CURDIR)/build/signoff/cdm_top/bench/run.test=workload.log
 .PHONY: metrics
 metrics:
 	$(PYTHON) scripts/metrics.py --stage $(METRICS_STAGE) --bench '$(METRICS_BENCH)' \
-	  --build $(BUILD) --variant $(FINAL_VARIANT) --out $(CURDIR)/build/metrics/$(METRICS_STAGE)
+	  --build $(BUILD) --variant $(VARIANT) --out $(CURDIR)/build/metrics/$(METRICS_STAGE)

@@ -5,7 +5,7 @@
 # options, for example --break sim.
 SCAN_LEVELS := cdm_lane cdm_cancel cdm_top
 SCAN_SHIFT_ARGS ?=
-scan_shift = FLOW_HOME=$(FLOW_HOME) VARIANT=$(FINAL_VARIANT) bash scripts/scan_shift.sh $(SCAN_SHIFT_ARGS)
+scan_shift = FLOW_HOME=$(FLOW_HOME) VARIANT=$(VARIANT) bash scripts/scan_shift.sh $(SCAN_SHIFT_ARGS)
 
 .PHONY: scan-shift $(addprefix scan-shift-,$(SCAN_LEVELS))
 

@@ -7,7 +7,7 @@ SIGNOFF_RUNS := $(CURDIR)/build/signoff
 SIGNOFF_LEVELS := cdm_lane cdm_cancel cdm_top
 SIGNOFF_STEPS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) scan-shift flat-timing metrics check-xcheck
 
-.PHONY: signoff signoff-steps $(addprefix signoff-,$(SIGNOFF_LEVELS))
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
 signoff: $(addprefix finish-,$(SIGNOFF_LEVELS))
 	@failed=""; \

@@ -1,24 +1,20 @@
 # PARTITION VIEWS
 # The top reads each partition as a LEF and one Liberty file a corner, each
-# corner written in a session of its own. VIEW_STAGE and VIEW_VARIANT name
-# the partitions' database: 6_final once they are routed, 3_place for a
-# first look at the top.
+# corner written in a session of its own. VIEW_STAGE names the partitions'
+# database: 6_final once they are routed, 3_place for a first look at the top.
 VIEW_STAGE ?= 6_final
-VIEW_VARIANT ?= base
 VIEW_CORNERS := slow typical fast
 VIEWS_DIR := $(CURDIR)/build/views
 view_tree = $(if $(filter 4_% 5_% 6_%,$(VIEW_STAGE)),1,0)
-
-view_results = $(BUILD)/$(1)/results/asap7/$(1)/$(VIEW_VARIANT)
 
 define view_rules
 .PHONY: views-$(1)
 views-$(1): $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(1)_$(corner).lib)
 
-$(VIEWS_DIR)/$(1)/$(1)_%.lib: $(call view_results,$(1))/$(VIEW_STAGE).odb \
+$(VIEWS_DIR)/$(1)/$(1)_%.lib: $(call results,$(1))/$(VIEW_STAGE).odb \
     $(CURDIR)/constraints/$(1).sdc $(CURDIR)/flow/cdm_top/views.tcl
 	@mkdir -p $$(@D)
-	VIEW_ODB=$$< VIEW_SPEF=$$(wildcard $(call view_results,$(1))/$(VIEW_STAGE).spef) \
+	VIEW_ODB=$$< VIEW_SPEF=$$(wildcard $(call results,$(1))/$(VIEW_STAGE).spef) \
 	VIEW_TREE=$(view_tree) VIEW_SDC=$(CURDIR)/constraints/$(1).sdc VIEW_CORNER=$$* \
 	VIEW_DIR=$$(@D) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	openroad -exit -no_splash -threads $(NUM_CORES) $(CURDIR)/flow/cdm_top/views.tcl > $$(@D)/$(1)_$$*.log 2>&1
