@@ -52,10 +52,11 @@ constraints_variables := SDC_FILE
 floorplan_orfs_stages := floorplan
 floorplan_variables := FLOORPLAN_PROCS_TCL
 place_orfs_stages := place
-place_variables := SCAN_CHAINS SCAN_STITCH_TCL
+place_variables := SCAN_CHAINS SCAN_STITCH_TCL SCAN_CHAIN_TCL SLEW_MARGIN
 cts_orfs_stages := cts
-cts_variables := LEVEL_SDC
+cts_variables := LEVEL_SDC SLEW_MARGIN
 route_orfs_stages := grt route
+route_variables := SLEW_MARGIN
 finish_orfs_stages := final
 
 # Writes the stamp only when its hash changes, so that make sees a new date
@@ -116,6 +117,9 @@ $(call results,$(1))/5_route.odb: $(call results,$(1))/4_cts.odb $(stamps)/route
 finish-$(1): $(call results,$(1))/6_final.gds
 $(call results,$(1))/6_final.gds: $(call results,$(1))/5_route.odb $(stamps)/finish
 	$(call orfs,$(1)) do-finish do-gds
+
+# The final database comes with the GDS, so that a parallel make waits for both.
+$(call results,$(1))/6_final.odb: $(call results,$(1))/6_final.gds
 
 # Timing, congestion and a picture of the placed level
 report-place-$(1): $(call results,$(1))/3_place.odb

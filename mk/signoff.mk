@@ -1,21 +1,43 @@
 # SIGN-OFF
-# make signoff builds every level to its GDS, runs the sign-off of each
-# level with --record, then the project's own checks on the results. Each step
-# runs even when one before it failed, and the target fails at the end if any
-# did. A level whose misses are all in signoff/pending counts as run (OPEN).
+# make signoff builds every level to its GDS, runs the sign-off of each level
+# with --record, then the project's own checks on the results. Steps run side
+# by side as soon as their inputs are built (SIGNOFF_JOBS at a time): a
+# partition's sign-off runs while the top is built. Each step runs even when
+# one before it failed, and the target fails at the end if any step failed or
+# did not run. A level whose misses are all in signoff/pending counts as run
+# (OPEN).
 SIGNOFF_RUNS := $(CURDIR)/build/signoff
 SIGNOFF_LEVELS := cdm_lane cdm_cancel cdm_top
 SIGNOFF_STEPS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) scan-shift flat-timing metrics check-xcheck
+SIGNOFF_STEP_TARGETS := $(addprefix step-,$(SIGNOFF_STEPS))
+SIGNOFF_STATUS := $(SIGNOFF_RUNS)/steps
+SIGNOFF_JOBS ?= 3
 
-.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(SIGNOFF_STEP_TARGETS)
 
-signoff: $(addprefix finish-,$(SIGNOFF_LEVELS))
+signoff:
+	@rm -rf $(SIGNOFF_STATUS)
+	-@$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_STEP_TARGETS)
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  status=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo "not run"); \
+	  echo "signoff: $$step: exit status $$status"; \
+	  if [ "$$status" != 0 ]; then failed="$$failed $$step"; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "signoff: failed or not run:$$failed"; exit 1; fi; \
 	echo "signoff: every step ran and passed"
+
+# Each step keeps its exit status in SIGNOFF_STATUS and succeeds, so that the
+# steps after it still run. A step whose inputs failed to build has none.
+step-signoff-cdm_lane: finish-cdm_lane
+step-signoff-cdm_cancel: finish-cdm_cancel
+step-signoff-cdm_top: finish-cdm_top
+step-scan-shift step-flat-timing: $(addprefix finish-,$(SIGNOFF_LEVELS))
+step-metrics: step-signoff-cdm_top
+$(SIGNOFF_STEP_TARGETS): step-%:
+	@mkdir -p $(SIGNOFF_STATUS)
+	@if $(MAKE) --no-print-directory $*; then echo 0 > $(SIGNOFF_STATUS)/$*; \
+	else echo $$? > $(SIGNOFF_STATUS)/$*; fi
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	signoff run signoff/$*.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/$*

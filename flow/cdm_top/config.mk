@@ -73,6 +73,7 @@ export FOOTPRINT_TCL = $(REPO)/flow/cdm_top/pins.tcl
 export PIN_ORDER = $(REPO)/flow/cdm_top/pin_order.txt
 export MACRO_PLACEMENT_TCL = $(REPO)/flow/cdm_top/macros.tcl
 export PDN_TCL = $(REPO)/flow/cdm_top/pdn.tcl
+export PRE_FLOORPLAN_TCL = $(REPO)/flow/common/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(REPO)/flow/common/scan_swap.tcl
 
 export MACRO_ROWS_HALO_X = 1
@@ -83,6 +84,7 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/cdm_top/scan_stitch.tcl
 export SCAN_CHAIN_TCL = $(REPO)/flow/common/scan_chain.tcl
 export POST_RESIZE_TCL = $(REPO)/flow/common/resize_post.tcl
+export SLEW_MARGIN = 20
 
 # CLOCK TREE
 # As in the partitions, the SRAM clock pins hang on the register tree and the

@@ -40,7 +40,6 @@ pin-order:
 # The top's floorplan also reads these files, so that their content joins the
 # floorplan stage's stamp.
 floorplan_variables += TOP_PLAN_TCL PIN_ORDER
-cdm_top_place_variables := SCAN_CHAIN_TCL
 cdm_top_cts_variables := CLOCK_BALANCE_TCL
 
 # BUMPS

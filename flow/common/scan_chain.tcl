@@ -2,7 +2,8 @@
 # Stitches one chain through the given registers, each a list of instance, x
 # and y. The order runs up and down in columns of column_width um, an even
 # number of them, so the chain starts and ends at the south edge, where the
-# scan pins are. QN feeds the next SI, so the chain inverts at every stage.
+# scan pins are. QN feeds the next SI, so the chain inverts at every stage,
+# and a buffer drives the scan_out port.
 proc cdm_stitch_chain { chain registers column_width } {
   set block [ord::get_db_block]
   set column_width [expr { $column_width * [$block getDbUnitsPerMicron] }]
@@ -68,5 +69,25 @@ proc cdm_stitch_chain { chain registers column_width } {
       odb::dbNet_destroy $tied
     }
   }
+
+  # Port buffer. The flow buffers the ports before placement, while this one
+  # is still tied, so without it the chain's last register would drive the
+  # port. It stands at the port, inside the core, until legalisation.
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  if { $master == "NULL" } {
+    utl::error FLW 913 "No BUFx2_ASAP7_75t_L master for the scan_out buffer."
+  }
+  set buffer [odb::dbInst_create $block $master "scan_out_${chain}_buffer"]
+  set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+  $scan_out disconnect
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  set pin [$scan_out getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   utl::info FLW 912 "Scan chain $chain: [llength $order] registers in $columns columns."
 }

@@ -49,6 +49,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 export LAYER_PARASITICS_FILE = $(REPO)/flow/common/parasitics.tcl
+export PRE_FLOORPLAN_TCL = $(REPO)/flow/common/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(REPO)/flow/common/scan_swap.tcl
 export PDN_TCL = $(REPO)/flow/common/pdn.tcl
 export FLOORPLAN_PROCS_TCL = $(REPO)/flow/common/floorplan_procs.tcl
@@ -60,7 +61,12 @@ export MACRO_ROWS_HALO_Y = 1
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/common/global_place_post.tcl
 export SCAN_STITCH_TCL = $(REPO)/flow/common/scan_stitch.tcl
+export SCAN_CHAIN_TCL = $(REPO)/flow/common/scan_chain.tcl
 export POST_RESIZE_TCL = $(REPO)/flow/common/resize_post.tcl
+
+# Repair fixes slew to 80% of the limit: sign-off's extraction read up to
+# 150 ps more than the flow's estimate at some loads of long nets.
+export SLEW_MARGIN = 20
 
 # Flat timing read hold inside a block 4 to 6 ps worse than the block alone.
 export HOLD_SLACK_MARGIN = 10

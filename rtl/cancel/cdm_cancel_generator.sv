@@ -31,9 +31,11 @@ module cdm_cancel_generator
   );
 
   // CODE SIGNS
-  // A negated lane is inverted, and the ones that complete the negations are added to lane 0.
-  // Lanes 0 to 2 then go through one carry-save step here, which leaves the despread sum of the
-  // next stage three terms.
+  // A negated lane is inverted, and the ones that complete the negations make a fourth term.
+  // Lanes 0 to 2 and that term go through two carry-save steps here, which leaves the despread
+  // sum of the next stage three terms. The ones were once added to lane 0 by a carry chain, which
+  // lay on the longest path from the sequencer's cycle select (17 ps short at the slow corner in
+  // the run cancel-05).
   function automatic logic [37:0] carry_save_19(input logic [18:0] a, input logic [18:0] b,
                                                 input logic [18:0] c);
     logic [18:0] sum;
@@ -45,7 +47,7 @@ module cdm_cancel_generator
 
   logic [4:0]  negations;
   logic [15:0] spread [4][2];     // lane, then real and imaginary part
-  logic [18:0] lane_zero [2];
+  logic [37:0] lanes_reduced [2];
   logic [18:0] sum_q [2];
   logic [18:0] carry_q [2];
   logic [15:0] last_q [2];
@@ -60,12 +62,13 @@ module cdm_cancel_generator
 
   always_comb
     for (int part = 0; part < 2; part++)
-      lane_zero[part] = 19'(signed'(spread[0][part])) + 19'(negations);
+      lanes_reduced[part] = carry_save_19(19'(signed'(spread[0][part])), 19'(signed'(spread[1][part])),
+                                          19'(signed'(spread[2][part])));
 
   always_ff @(posedge generator_clk) begin
     for (int part = 0; part < 2; part++) begin
-      {carry_q[part], sum_q[part]} <= carry_save_19(lane_zero[part], 19'(signed'(spread[1][part])),
-                                                    19'(signed'(spread[2][part])));
+      {carry_q[part], sum_q[part]} <= carry_save_19(lanes_reduced[part][18:0], lanes_reduced[part][37:19],
+                                                    19'(negations));
       last_q[part] <= spread[3][part];
     end
     phase_q <= phase;

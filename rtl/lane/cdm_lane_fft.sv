@@ -44,8 +44,18 @@ module cdm_lane_fft (
     end
   end
 
+  // ASSERTION START
+  // Registers hold random values until the first reset. The check below starts four edges after
+  // the first with reset low, so that a look back of up to three cycles sees only reset values.
+  // Only the assertion reads this register, so synthesis removes it.
+  logic [3:0] checked = 4'd0;
+
+  always_ff @(posedge clk)
+    checked <= {checked[2:0], checked[0] | !reset_n};
+
   // Runs follow each other only after the spectrum has been read, long after the flush.
-  no_sample_in_flush: assert property (@(posedge clk) disable iff (!reset_n) !(in_valid && flushing));
+  no_sample_in_flush: assert property (@(posedge clk) disable iff (!reset_n || !checked[3])
+    !(in_valid && flushing));
 
   // INPUT INDEX
   // Flush steps carry on counting from the last chirp. The index travels with the data, and

@@ -197,7 +197,16 @@ module cdm_lane_power (
     end
   end
 
-  one_bin_a_cycle: assert property (@(posedge clk) disable iff (!reset_n)
+  // ASSERTION START
+  // Registers hold random values until the first reset. The check below starts four edges after
+  // the first with reset low, so that a look back of up to three cycles sees only reset values.
+  // Only the assertion reads this register, so synthesis removes it.
+  logic [3:0] checked = 4'd0;
+
+  always_ff @(posedge clk)
+    checked <= {checked[2:0], checked[0] | !reset_n};
+
+  one_bin_a_cycle: assert property (@(posedge clk) disable iff (!reset_n || !checked[3])
     integrate_write == $past(value_valid, 3));
 
 endmodule

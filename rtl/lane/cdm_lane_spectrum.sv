@@ -83,7 +83,16 @@ module cdm_lane_spectrum (
     );
   end
 
-  one_access: assert property (@(posedge clk) disable iff (!reset_n)
+  // ASSERTION START
+  // Registers hold random values until the first reset. The check below starts four edges after
+  // the first with reset low, so that a look back of up to three cycles sees only reset values.
+  // Only the assertion reads this register, so synthesis removes it.
+  logic [3:0] checked = 4'd0;
+
+  always_ff @(posedge clk)
+    checked <= {checked[2:0], checked[0] | !reset_n};
+
+  one_access: assert property (@(posedge clk) disable iff (!reset_n || !checked[3])
     !(write_now && read_now && value_channel[3] == read_channel[3]));
 
   // READ DATA
