@@ -53,6 +53,18 @@ proc step { name body { accept {} } } {
   }
 }
 
+# REPORT TEXT
+# A report goes to a file, and its text back to the caller to be read.
+proc report_text { file script } {
+  sta::redirect_string_begin
+  uplevel 1 $script
+  set text [sta::redirect_string_end]
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+  return $text
+}
+
 # LIBRARIES
 # The kit's Liberty puts timing groups on a few output pins, which OpenSTA
 # skips with warning 1212 on every read. Nothing else from the reads is
@@ -178,12 +190,7 @@ if { $with_spef } {
 
   # Only a driver with a load must be annotated. Unread inputs and unused
   # macro outputs have no wire, so no SPEF net.
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set text [sta::redirect_string_end]
-  set annotation [open $out/annotation.rpt w]
-  puts -nonewline $annotation $text
-  close $annotation
+  set text [report_text $out/annotation.rpt { report_parasitic_annotation -report_unannotated }]
   set section ""
   set unannotated 0
   set unloaded 0
@@ -316,12 +323,7 @@ foreach {check min_max} {setup max hold min} {
   sta::redirect_file_end
 }
 
-sta::redirect_string_begin
-check_setup -verbose
-set text [sta::redirect_string_end]
-set report [open $out/check_setup.rpt w]
-puts -nonewline $report $text
-close $report
+set text [report_text $out/check_setup.rpt { check_setup -verbose }]
 set unconstrained 0
 regexp {There are (\d+) unconstrained endpoints} $text -> unconstrained
 puts $figures "unconstrained_endpoints $unconstrained"

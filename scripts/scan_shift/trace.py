@@ -498,22 +498,27 @@ class Design:
         return table
 
     def source(self, name, bit, through_gates=False):
+        origin, parity, _ = self.walk(name, bit, through_gates)
+        return origin, parity
+
+    def walk(self, name, bit, through_gates=False):
         # Walks back through buffers and inverters to a port or another driver
         table = self.driver_table(name)
         module = self.modules[name]
         parity = False
+        buffers = 0
         seen = set()
         while True:
             if bit[0] == "const":
-                return ("const", bit), parity
+                return ("const", bit), parity, buffers
             if bit in seen:
                 raise TraceError(f"{name}: loop through {show(bit)}")
             seen.add(bit)
             entry = table.get(bit)
             if entry is None:
-                return ("undriven", bit), parity
+                return ("undriven", bit), parity, buffers
             if entry[0] == "port":
-                return ("port", bit), parity
+                return ("port", bit), parity, buffers
             if entry[0] == "assign":
                 bit = entry[1]
                 continue
@@ -522,12 +527,13 @@ class Design:
             kind = self.kind(cell)
             if kind["kind"] in ("buffer", "inverter"):
                 parity ^= kind["kind"] == "inverter"
+                buffers += 1
                 bit = pins[kind["input"]][0]
                 continue
             if through_gates and kind["kind"] == "gate":
                 bit = pins["CLK"][0]
                 continue
-            return ("pin", instance, cell, pin_bit), parity
+            return ("pin", instance, cell, pin_bit), parity, buffers
 
     def scan_instances(self, name):
         module = self.modules[name]
@@ -556,29 +562,25 @@ class Design:
                 raise TraceError(f"{name}: {show(port_bit)} is undriven")
         seen = set()
         while True:
-            if bit in seen:
-                raise TraceError(f"{name}: chain to {show(port_bit)} loops at {show(bit)}")
-            seen.add(bit)
-            if bit[0] == "const":
-                raise TraceError(f"{name}: chain to {show(port_bit)} reaches the constant {bit[1]} "
+            origin, step_parity, step_buffers = self.walk(name, bit)
+            parity ^= step_parity
+            buffers += step_buffers
+            if origin[0] == "const":
+                raise TraceError(f"{name}: chain to {show(port_bit)} reaches the constant {origin[1][1]} "
                                  f"after {length} registers")
-            entry = table.get(bit)
-            if entry is None:
-                raise TraceError(f"{name}: chain to {show(port_bit)} reaches the undriven net {show(bit)} "
-                                 f"after {length} registers")
-            if entry[0] == "port":
+            if origin[0] == "undriven":
+                raise TraceError(f"{name}: chain to {show(port_bit)} reaches the undriven net "
+                                 f"{show(origin[1])} after {length} registers")
+            if origin[0] == "port":
+                bit = origin[1]
                 break
-            if entry[0] == "assign":
-                bit = entry[1]
-                continue
-            _, instance, pin_bit = entry
-            cell, pins = module.instances[instance]
+            if origin in seen:
+                raise TraceError(f"{name}: chain to {show(port_bit)} loops at {origin[1]}")
+            seen.add(origin)
+            _, instance, cell, pin_bit = origin
+            pins = module.instances[instance][1]
             kind = self.kind(cell)
-            if kind["kind"] in ("buffer", "inverter"):
-                parity ^= kind["kind"] == "inverter"
-                buffers += 1
-                bit = pins[kind["input"]][0]
-            elif kind["kind"] == "scan":
+            if kind["kind"] == "scan":
                 length += 1
                 parity ^= kind["outputs"][pin_bit[0]]
                 order.append(instance)
