@@ -42,6 +42,8 @@ Checks in every run
      - Every beat taken equals the next line of ``amp.hex``: data, ``amp_last``, bin, rank, count, run and gate. A beat beyond the expected ones fails. Once ``amp_valid`` is high it stays high, and the beat stays stable, until it is taken.
    * - cube stream
      - ``cube_ready`` is low at a gate boundary from the cycle after the response of a write that clears ``ENABLE``, and after every ``rst_n``. The bench tracks the framing rules of the interface (early and missing ``cube_last``) to know where the boundaries are.
+   * - residual slots
+     - ``cube_ready`` is low at a gate boundary while the two whole gates loaded last both hold a slot, that is until the earlier of them can have ended (see Slot release). A gate dropped by the framing rules holds no slot. The check runs wherever a case of two or more gates is played with its output checked, so not in the random traffic of ``resets``.
    * - resets
      - ``cube_ready`` and ``amp_valid`` are low from the fourth cycle after the first low sample of ``rst_n``, and the AXI readies too. Every AXI ready and valid is low from the second ``axi_clk`` cycle after the first low sample of ``axi_rst_n``.
    * - AXI write
@@ -54,7 +56,7 @@ Checks in every run
 Runs
 ----
 
-Cycles are ``clk`` cycles of the run on the current RTL.
+Cycles are ``clk`` cycles of the run on the current RTL, with the sign-off's seed (``+verilator+seed+1``), which sets the random gaps.
 Review findings R1 to R14 and second-review cases S1 to S6 are those of the design review.
 
 .. list-table::
@@ -72,35 +74,35 @@ Review findings R1 to R14 and second-review cases S1 to S6 are those of the desi
    * - ``targets_k``
      - Eight gates whose run 0 finds ``K`` = 1 to 8 targets, one pass each. Prints ``FIGURE pass_cycles_kK``, the interval between the first beats of run 0 and run 1, and fails it above ``ceil(K / GENERATORS)`` x 2,048 + 143 + 200, with 16 cycles for the output's latency.
      - R13
-     - 45,035
+     - 45,037
    * - ``zero``
      - A gate with no target in run 0, one with none left in run 1, and one with more targets than a run takes. Outputs match, and both short gates must end at once (see Figures).
      - R14
-     - 19,801
+     - 19,803
    * - ``ties``
      - Ties inside the list and between rank 7 and the ninth candidate, with ``cube_valid`` low 20% and ``amp_ready`` low 20% of the time at random. Outputs match.
      -
-     - 14,389
+     - 14,447
    * - ``saturation``
      - Full-scale inputs that saturate the despreading, the rotations, the spectrum and the subtraction, with the same random gaps. Outputs match.
      -
-     - 14,389
+     - 14,447
    * - ``backpressure``
      - The workload with random ``amp_ready`` (70% high), held low for 5,000 cycles from the middle of the third target of the first run. During the stall ``BUSY`` is set with and without ``ENABLE``, configuration writes are refused and change nothing, and ``STATUS`` and ``CONTROL`` writes are taken. A second stall of 3,000 cycles in the final run of gate 0 must not hold up run 0 of gate 1: gate 1 must follow the released beats within 2,048 cycles.
      - R6, S2, S6
-     - 48,547
+     - 48,559
    * - ``stalls_framing``
      - The smoke case with ``cube_valid`` low half the time and ``amp_ready`` low 40% of the time, then the framing case (early ``cube_last`` on beats 510 and 0, a missing one with a 100-beat tail, random ``cube_gate`` after beat 0) with gaps. The whole gates after each fault are exact, ``FRAME_ERROR`` is set, a write of 0 keeps it and a write of 1 clears it.
      - R3, S1
-     - 20,699
+     - 20,709
    * - ``config``
      - Every word of the map after reset. Every word of each lane window written and read back (words 0 to 3 hold and are copied to the cancellation window, 4 and 5 clear, the rest read 0). The 16 codes written again from lane 3 ``CODE3`` down to lane 0 ``CODE0``, then all codes and copies read, so that a write that also lands on another code word shows in either order. Cancellation window writes change nothing, ``GENERATORS`` reads 4 to 8. Field widths, ignored address bits 1:0, unmapped writes, ten partial strobes refused, and the map read again. A write and a read offered together. A ``CONTROL`` write with a partial strobe does not start the stream. The data channel alone and then the address channel alone for 24 cycles: nothing is taken or applied until both are there. Writes refused while ``ENABLE`` is set, during a partial load with ``ENABLE`` clear, and while busy. ``ENABLE`` cleared in the middle of gate 1 of a stream: gate 1 completes and gate 2 stays out. Reconfigured with another case, which must then be exact.
      - R1, R5, S3, S5
-     - 65,953
+     - 66,367
    * - ``resets``
      - Both resets at power-up, ``rst_n`` at beat 300 of a gate, ``rst_n`` while an amplitude beat waits, and ``axi_rst_n`` during a read while a gate runs on. A random start state (random AXI traffic, random framing, random ``amp_ready``) before both resets, ``rst_n`` alone and ``axi_rst_n`` alone. An access in the first cycle after each reset ends (after a reset trial, once the trial's own transfer has finished), and one offered in the middle of ``rst_n``. Then ``rst_n`` with its first low sample on each ``clk`` edge of a write and of a read transfer, then a write and a read driven 1 to 6 edges after the first low sample of ``rst_n``, with that sample on an ``axi_clk`` edge and between two, and ``axi_rst_n`` on each ``axi_clk`` edge of a write and of a read while a gate runs through them. The smoke case must be exact after every reset.
      - R3, R4, R10, S5
-     - 247,399
+     - 247,775
 
 Reset trials
 ~~~~~~~~~~~~
@@ -116,6 +118,21 @@ For a transfer with ``rst_n`` the bench requires:
 The 24 trials with the transfer driven after the first low sample of ``rst_n`` add that such a new transfer is never taken before the first high sample. It must then complete with ``OKAY``, a read returns the reset value, and a write is in place. These trials share one smoke case after the last of them.
 
 For a transfer with ``axi_rst_n`` the master gives up the transfer at the first low sample, as AXI requires. A write completed before the reset must be in place. A write taken before it may be in place or not. A write never taken must not be. The first access after the reset, driven in the first cycle, must be taken within 4 ``axi_clk`` cycles and return the right value.
+
+Slot release
+~~~~~~~~~~~~
+
+A gate holds its residual slot from its first beat until it ends, on a run without targets or once its final gather has issued the channel-0 reads.
+That cycle is not seen at the ports, so the bench bounds it from below with the rules of the specification's schedule, one gate of the case after another:
+
+- run 0 starts after the gate's last beat has been taken and after the gate before it has ended;
+- a run streams 2,048 samples, one a cycle in run 0 and one every ``ceil(K / GENERATORS)`` cycles in a pass, where ``K`` is that of the run before, and its detection comes at least 127 drain steps after the last sample;
+- a gather starts after the detection and after the output has taken the last beat of the run before it, because it waits for a free amplitude store;
+- a pass starts after its gather, and the final gather ends the gate once it has issued its ``K`` channel-0 reads.
+
+``cube_ready`` high at the boundary after whole gate ``n`` is an error while gate ``n - 1`` cannot have ended yet. While the bound rests on a beat that has not been taken yet, the gate cannot have ended.
+Runs that do not read ``GENERATORS`` take 8, which gives the shortest passes.
+Every other latency of the schedule counts as zero, because the specification gives only upper bounds for them. The bound therefore trails the real end by some tens of cycles a run, and each gate of a case inherits the lag of the gate before (``slot_margin_cycles`` under Figures).
 
 Figures
 -------
@@ -148,6 +165,10 @@ Figures
      - first beat of gate 2 less first beat of gate 0 at the cube port, printed only
      - 15,507
      -
+   * - ``slot_margin_cycles``
+     - smallest lead of a reopened gate boundary over the earliest end of the gate before it (see Slot release), over a run
+     - 152 (``workload``), 67, 34, 74, 74, 83, 69, 74 in the order of the runs table, none in ``resets``
+     - above 0
    * - ``pass_cycles_k1`` to ``k8``
      - ``targets_k``, run 0 to run 1 at the output
      - 2,206, 2,191, 2,224, 2,225, 4,273, 4,274, 4,275, 4,260
@@ -171,14 +192,15 @@ The 16-cycle tolerance covers that delay and the output's own latency. The port 
 Cycle budget
 ------------
 
-All runs together take about 523,000 ``clk`` cycles.
-Verilator simulates the block at about 20,000 to 30,000 cycles a second on our shared machine. The nine runs took 20 seconds in a row at a load average of 9, and 16 seconds in the sign-off's own build, against the 40 seconds allowed.
+All runs together take about 524,000 ``clk`` cycles.
+Verilator simulates the block at about 20,000 to 30,000 cycles a second on our shared machine. The nine runs took 20 seconds in a row at a load average of 9, and 16 seconds in the sign-off's own build, against the 40 seconds allowed. With the slot check they took 19 seconds in the sign-off's build at a load average of 15.
 The ``resets`` run is nearly half of it, because it plays 42 smoke gates of about 5,600 cycles, one after each of its first 37 ``rst_n`` events and one after the 24 trials with a transfer driven during ``rst_n``. The ``axi_rst_n`` trials share one smoke gate, since the ``clk`` domain must carry on through them.
 
 Checks seen to fail
 -------------------
 
 Each check was seen to fail once, on a copy of the design in a scratch area with a wrapper between the bench and ``cdm_top`` that spoils one behaviour at a time. The wrapper is not kept.
+The three slot faults were edits of a copy of the RTL in a scratch area instead, since a wrapper cannot free a slot.
 The last three rows were seen to fail on mutants of the sign-off's mutants check, repeated with the current bench.
 
 .. list-table::
@@ -230,6 +252,15 @@ The last three rows were seen to fail on mutants of the sign-off's mutants check
    * - the probe reads a new value after an ``rst_n`` trial
      - ``resets``
      - phantom write check
+   * - the loader keeps ``cube_ready`` high after beat 511 while the other slot is full, so the stream stays open for one cycle at the boundary
+     - ``workload``, ``ties``
+     - slot check, 1,800 cycles before the first wrong beat in ``workload``. In ``ties`` no further gate is offered and the slot check is the only error.
+   * - the slot released when the final pass of its gate starts instead of at the end of the gate
+     - ``workload``, ``ties``
+     - slot check, 4,400 cycles before the first wrong beat in ``workload``
+   * - the slot released when its gate starts
+     - ``zero``, ``workload``
+     - slot check, 1,800 cycles before the first wrong beat in both. In ``zero`` the bound rests on the streams alone (gate 300 cannot end before edge 8,617, the stream opened at 6,955).
    * - the AXI port closed by the last stage of the ``clk`` reset pipeline instead of its first
      - ``resets``
      - quiet check and new transfer taken before the release
@@ -252,6 +283,7 @@ Settled readings of the specification
 - The drain after a run's last sample is taken as 127 to 143 cycles for the port comparisons, and a gate whose final run finds nothing is allowed the specification's final 165 cycles.
 - A transfer whose request is first sampled after the first low sample of ``rst_n`` is a new transfer, which must wait with every ready low until the release. A request already present at the first low sample may still be taken within the 4 cycles above and is then answered ``SLVERR``.
 - The lanes are one partition placed four times and take the same samples in the same cycle, so their ``LOOP_MAX`` and ``GATE_MAX`` must be equal, although the specification gives only the largest as a figure.
+- A residual slot is free once the gate in it has ended, as the schedule defines the end of a gate, and a gate dropped by the framing rules frees its slot at once. A run's detection is taken to follow its last sample by at least the 127 drain steps.
 
 Not checked
 -----------
@@ -261,13 +293,12 @@ Not checked
 - Other values of ``GENERATORS``, because the bench may not override parameters.
 - How the amplitude store orders generator and output reads (S2), which shows only through exact output data.
 - That the readies stay low until the deepest reset stage is done. Only the release deadline and the exactness of the first access are seen at the ports.
-- When a residual slot is released. ``slot_cycles`` is printed but not held to a bound.
+- The exact cycle at which a residual slot is released. The slot check holds ``cube_ready`` only to a lower bound on the end of a gate, so a slot released less than ``slot_margin_cycles`` early passes, which can include one released at the final detection instead of after the final gather's channel-0 reads. A slot released late shows only in ``gate_cycles``, and ``slot_cycles`` is printed but not held to a bound.
 - In RTL simulation the start state is Verilator's initial values. Random and all-ones starts are left to the gate-level runs of the sign-off, which use this bench.
 - The port figures rest on our cases, so they bound the counters only for those cases.
 - Exact cycle counts. The bench holds latencies to the specification's bounds only, so a change of a few cycles (such as the gather-start survivor under Mutants) passes.
 - An AXI master that changes ``s_axi_wdata`` while ``s_axi_wvalid`` is high and ``s_axi_wready`` low, which AXI forbids and the specification does not cover.
-- That ``cube_ready`` stays low at a gate boundary while no slot is free. The bench checks the boundary rule only for ``ENABLE``, and a hand-made fault of the other kind showed only as wrong amplitude data.
-- That ``BUSY`` counts a beat still held in the cube input register. A hand-made fault that drops it survives, because one cycle of ``BUSY`` cannot be seen by polling ``STATUS`` over AXI4-Lite.
+- That ``BUSY`` counts a beat still held in the cube input register. It cannot be seen at the ports. The beat alone keeps ``BUSY`` set only in the one ``clk`` cycle after the first beat of a gate is taken into an idle block, since the loading gate covers every later beat. The specification gives no latency from the acceptance of a beat to ``BUSY``, nor from a ``STATUS`` read's address handshake to the cycle in which ``BUSY`` is sampled, so a ``BUSY`` that rises one cycle late reads exactly like a design that samples one cycle earlier. The refusal of configuration writes while busy has the same open latency. A hand-made fault that drops the beat therefore survives.
 - The RTL assertions in the lanes assume a reset has been seen. From a random or all-ones start they fire at the first cycle, so the cancellation's gate-level run, in which the lanes stay RTL, stops there (``signoff/pending``).
 
 Results
@@ -276,6 +307,7 @@ Results
 All nine runs pass on commit ``215e1d1``, the first build of the committed top level with this bench, so no bench item is open in ``signoff/pending``.
 The runs with random stalls and traffic (``ties``, ``saturation``, ``backpressure``, ``stalls_framing``, ``config``, ``resets``) also passed with seeds 2 to 5.
 With the checks of commit ``30bf849`` (lanes' counters equal, codes rewritten in descending order, transfers driven during ``rst_n``) the sign-off's bench check passes all nine runs in 16 seconds, and ``workload``, ``targets_k``, ``config`` and ``resets`` also pass with seeds 2 to 5.
+With the slot check the sign-off's bench check passes at every level, all nine runs at the top and ``workload`` in each partition's configuration. ``ties``, ``saturation``, ``backpressure``, ``stalls_framing`` and ``config`` also pass with seeds 2 to 5, with the same ``slot_margin_cycles``.
 
 Mutants
 ~~~~~~~

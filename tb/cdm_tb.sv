@@ -148,6 +148,8 @@ module cdm_tb;
       default:          fail($sformatf("unknown run %s", test_name));
     endcase
 
+    if (slot_margin != NEVER)
+      figure("slot_margin_cycles", slot_margin);
     finish_run();
   end
 

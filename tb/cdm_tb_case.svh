@@ -27,6 +27,12 @@ int   group_gate [RUN_LINES];
 longint group_cycle [RUN_LINES];    // clk edge of the group's first beat
 longint amp_cycle [AMP_LINES];      // clk edge of each beat
 
+// gates of the case in the order of runs.hex
+int   case_gates = 0;
+int   gate_first_line [RUN_LINES];  // line of the gate's run 0
+int   gate_run_count [RUN_LINES];
+int   run_group [RUN_LINES];        // output group of each run line, -1 for a run without targets
+
 function automatic bit file_exists(string path);
   int handle;
   handle = $fopen(path, "r");
@@ -48,6 +54,7 @@ endfunction
 task automatic load_case(input string name);
   string folder;
   bit ok;
+  int group;
   folder = {"tests/cases/", name, "/"};
   case_name = name;
   ok = 1'b1;
@@ -122,6 +129,39 @@ task automatic load_case(input string name);
       group_count++;
     end
     amp_group[i] = group_count - 1;
+  end
+
+  // Runs with targets are the output groups in order, and run 0 starts a gate.
+  case_gates = 0;
+  group = 0;
+  for (int i = 0; i < run_lines; i++) begin
+    int run;
+    int targets;
+    run = int'(runs_mem[i][9:8]);
+    targets = int'(runs_mem[i][3:0]);
+    if (run == 0) begin
+      gate_first_line[case_gates] = i;
+      gate_run_count[case_gates] = 0;
+      case_gates++;
+    end
+    if (case_gates == 0 || run != gate_run_count[case_gates - 1])
+      ok = 1'b0;
+    else
+      gate_run_count[case_gates - 1]++;
+    run_group[i] = -1;
+    if (targets != 0) begin
+      if (group >= group_count || group_gate[group] != int'(runs_mem[i][25:16]) || group_run[group] != run
+          || group_targets[group] != targets)
+        ok = 1'b0;
+      run_group[i] = group;
+      group++;
+    end
+  end
+  if (group != group_count)
+    ok = 1'b0;
+  if (!ok) begin
+    fail($sformatf("case %s: runs.hex does not match the runs of amp.hex", name));
+    finish_run();
   end
 
   $display("case %s: %0d writes, %0d cube beats, %0d amplitude beats in %0d runs with targets, %0d runs, frame error %0d",

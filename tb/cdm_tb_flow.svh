@@ -106,6 +106,7 @@ task automatic read_generators(output int generators);
     fail($sformatf("GENERATORS reads %0d, outside 4 to 8", generators));
     generators = 4;
   end
+  slot_generators = generators;
 endtask
 
 // Polls STATUS until BUSY clears.
@@ -236,3 +237,74 @@ task automatic check_loop_consistency(input int loop_max, input int generators);
     fail($sformatf("LOOP_MAX %0d does not fit the ports: runs %0d apart beyond their pass stream, so the loop lies in %0d to %0d",
                    loop_max, span, span - DRAIN_MAX, span - DRAIN_MIN));
 endtask
+
+// SLOT RELEASE
+// The ports do not show when a gate ends and frees its slot, so this is the earliest edge the schedule
+// allows: no latency beyond the streams and the 127-step drains, and no gather before the output has
+// taken the last beat of the run before. It is NEVER while that beat is still to come.
+function automatic longint gate_release_bound(input int last_gate);
+  longint ended;
+  ended = -1;
+  for (int gate = 0; gate <= last_gate; gate++) begin
+    longint start;
+    longint detect;
+    longint gather;
+    int line;
+    int targets;
+    int previous_targets;
+    start = gate_loaded_cycle[gate] + 1;
+    if (ended > start)
+      start = ended;
+    previous_targets = 0;
+    line = gate_first_line[gate];
+    for (int run = 0; run < gate_run_count[gate]; run++) begin
+      targets = int'(runs_mem[line + run][3:0]);
+      detect = start + 2047 * (run == 0 ? 1 : ceil_div(previous_targets, slot_generators)) + DRAIN_MIN;
+      if (targets == 0) begin
+        ended = detect;
+        break;
+      end
+      gather = detect;
+      if (run_group[line + run] > 0) begin
+        int previous_beat;
+        previous_beat = group_first[run_group[line + run]] - 1;
+        if (amp_next <= previous_beat)
+          return NEVER;
+        if (amp_cycle[previous_beat] + 1 > gather)
+          gather = amp_cycle[previous_beat] + 1;
+      end
+      if (run == gate_run_count[gate] - 1) begin
+        ended = gather + targets - 1;
+        break;
+      end
+      start = gather;
+      previous_targets = targets;
+    end
+  end
+  return ended;
+endfunction
+
+// cube_ready is high at a boundary after gates_loaded whole gates: the last but one must have ended.
+function automatic void check_slot_free();
+  longint bound;
+  int held;
+  held = gates_loaded - 2;
+  if (gates_loaded > case_gates) begin
+    slot_check = 1'b0;
+    return;
+  end
+  bound = gate_release_bound(held);
+  if (bound == NEVER) begin
+    fail($sformatf("cube_ready is high at a gate boundary while case gates %0d and %0d hold both slots, gate %0d cannot end before more output beats are taken",
+                   held, held + 1, held));
+  end else if (cycle <= bound) begin
+    fail($sformatf("cube_ready is high at a gate boundary while case gates %0d and %0d hold both slots, gate %0d cannot end before edge %0d",
+                   held, held + 1, held, bound));
+  end else begin
+    note($sformatf("the boundary after case gate %0d opens %0d cycles after the earliest end of gate %0d",
+                   held + 1, cycle - bound, held));
+    if (cycle - bound < slot_margin)
+      slot_margin = cycle - bound;
+  end
+  slot_opened = gates_loaded;
+endfunction

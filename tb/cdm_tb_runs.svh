@@ -147,8 +147,10 @@ endtask
 
 // random gaps on both streams, since these cases give no timing figures
 task automatic run_plain(input string name);
+  int generators;
   watchdog_cycles = 60000;
   power_up();
+  read_generators(generators);
   play_case(name, 20, 80);
 endtask
 
@@ -163,9 +165,11 @@ task automatic run_backpressure();
   int final_run;
   int next_gate;
   longint gap;
+  int generators;
 
   watchdog_cycles = 150000;
   power_up();
+  read_generators(generators);
   load_case("workload");
   configure_case();
   amp_ready_percent = 70;

@@ -29,6 +29,14 @@ longint gate_start_cycle [256];
 longint gate_end_cycle [256];       // edge of the beat with cube_last that closed a whole gate
 longint enable_off_since = 0;       // ENABLE is known to be clear from this edge on
 
+// RESIDUAL SLOTS
+int     gates_loaded = 0;           // whole gates taken since the case began
+longint gate_loaded_cycle [RUN_LINES];  // edge of each whole gate's last beat
+bit     slot_check = 1'b0;          // whole gates map onto the case's gates in order
+int     slot_opened = 0;            // boundaries after this many gates have been seen open legally
+int     slot_generators = 8;        // the shortest pass until GENERATORS is read
+longint slot_margin = NEVER;        // smallest lead of an opening over its bound
+
 // AMPLITUDE CHECKER
 int  amp_next = 0;                  // next expected line of amp_mem
 int  amp_end = 0;
@@ -89,8 +97,13 @@ function automatic void track_frame(input logic last);
   end else begin
     if (!last)
       frame_discard = 1'b1;
-    else if (gates_started <= 256)
-      gate_end_cycle[gates_started - 1] = cycle;
+    else begin
+      if (gates_started <= 256)
+        gate_end_cycle[gates_started - 1] = cycle;
+      if (gates_loaded < RUN_LINES)
+        gate_loaded_cycle[gates_loaded] = cycle;
+      gates_loaded++;
+    end
     frame_position = 0;
   end
 endfunction
@@ -122,6 +135,13 @@ always @(posedge clk) begin : clk_side
   if (monitors_armed && age == 0 && cube_ready === 1'b1 && cycle >= enable_off_since
       && frame_position == 0 && !frame_discard)
     fail("cube_ready is high at a gate boundary while ENABLE is clear");
+
+  // no slot free while the two gates loaded last are both held
+  if (age != 0 || cube_random || cube_random_close || !amp_check)
+    slot_check = 1'b0;
+  if (slot_check && monitors_armed && cube_ready === 1'b1 && frame_position == 0 && !frame_discard
+      && gates_loaded >= 2 && gates_loaded > slot_opened)
+    check_slot_free();
   if (monitors_armed && age == 0 && $isunknown({cube_ready, amp_valid}))
     fail($sformatf("cube_ready %b amp_valid %b unknown", cube_ready, amp_valid));
 
@@ -256,4 +276,7 @@ task automatic clear_frame_tracking();
   frame_position = 0;
   frame_discard = 1'b0;
   gates_started = 0;
+  gates_loaded = 0;
+  slot_opened = 1;
+  slot_check = 1'b1;
 endtask
