@@ -37,3 +37,34 @@ cdm_lane,setup_slack_ns,0.023895
 cdm_lane,synth_cells,40439
 cdm_lane,timed_endpoints,18972
 cdm_lane,wire_length_um,196136
+cdm_top,bench_cycles,46769
+cdm_top,bench_gate_cycles,14991
+cdm_top,bench_gate_port_cycles,14991
+cdm_top,bench_generators,4
+cdm_top,bench_loop_cycles,29
+cdm_top,bench_loop_cycles_targets_k,29
+cdm_top,bench_loop_port_cycles,37
+cdm_top,bench_pass_cycles_k1,2206
+cdm_top,bench_pass_cycles_k2,2191
+cdm_top,bench_pass_cycles_k3,2224
+cdm_top,bench_pass_cycles_k4,2225
+cdm_top,bench_pass_cycles_k5,4273
+cdm_top,bench_pass_cycles_k6,4274
+cdm_top,bench_pass_cycles_k7,4275
+cdm_top,bench_pass_cycles_k8,4260
+cdm_top,bench_slot_cycles,15508
+cdm_top,bench_stalled_gate_gap_cycles,141
+cdm_top,bench_zero_gate_cycles,4506
+cdm_top,bench_zero_run0_gate_cycles,2187
+cdm_top,cell_area_um2,2800
+cdm_top,core_area_um2,116736
+cdm_top,die_area_um2,118232
+cdm_top,excepted_endpoints,0
+cdm_top,exceptions,3
+cdm_top,hold_slack_ns,-0.008312
+cdm_top,period_ns,0.943
+cdm_top,power_mw,251.207
+cdm_top,setup_slack_ns,0.037907
+cdm_top,synth_cells,12544
+cdm_top,timed_endpoints,14635
+cdm_top,wire_length_um,229437
