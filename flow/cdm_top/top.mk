@@ -24,11 +24,12 @@ endef
 $(foreach partition,cdm_lane cdm_cancel,$(eval $(call view_rules,$(partition))))
 
 # TOP
-# The top's floorplan needs the views, its synthesis does not. The pin order
-# is generated from the top's RTL and committed; pin-order rewrites it.
+# Yosys needs no views, but reading its netlist into a database does (the
+# partitions' LEF), and so does the floorplan. The pin order is generated
+# from the top's RTL and committed; pin-order rewrites it.
 TOP_VIEWS := $(foreach partition,cdm_lane cdm_cancel,\
   $(VIEWS_DIR)/$(partition)/$(partition).lef $(VIEWS_DIR)/$(partition)/$(partition)_fast.lib)
-$(call results,cdm_top)/2_floorplan.odb: $(TOP_VIEWS)
+$(call results,cdm_top)/1_synth.odb $(call results,cdm_top)/2_floorplan.odb: $(TOP_VIEWS)
 
 .PHONY: views pin-order
 views: views-cdm_lane views-cdm_cancel
