@@ -27,11 +27,14 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed or not run:$$failed"; exit 1; fi; \
 	echo "signoff: every step ran and passed"
 
-# Each step keeps its exit status in SIGNOFF_STATUS and succeeds, so that the
-# steps after it still run. A step whose inputs failed to build has none.
+# Each step keeps the exit status of its own make in SIGNOFF_STATUS (2 for any
+# failure) and succeeds, so that the steps after it still run. A step whose
+# inputs failed to build has none.
 step-signoff-cdm_lane: finish-cdm_lane
 step-signoff-cdm_cancel: finish-cdm_cancel
-step-signoff-cdm_top: finish-cdm_top
+# The top's sign-off reads the partitions' views at every corner, and the
+# flow builds only the slow and fast ones.
+step-signoff-cdm_top: finish-cdm_top views
 step-scan-shift step-flat-timing: $(addprefix finish-,$(SIGNOFF_LEVELS))
 step-metrics: step-signoff-cdm_top
 $(SIGNOFF_STEP_TARGETS): step-%:
