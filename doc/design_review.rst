@@ -2,7 +2,7 @@ Design review
 =============
 
 The architecture was reviewed twice before design work, by readers who had only the requirements and the plan.
-Each finding below came with a failing case. The fix went into the plan and into our specification, the fifth column names the test or run that must show it holds, and the last one gives its result in the first full pass.
+Each finding below came with a failing case. The fix went into the plan and into our specification, the fifth column names the test or run that must show it holds, and the last one gives its result in the runs of ``make signoff`` (``lane-07``, ``cancel-06``, ``top-06``).
 Run names are those of the testbench (``+test=NAME``), described in the verification plan.
 Where a test has not yet passed on the design, the verification plan and ``signoff/pending`` say so.
 
@@ -24,7 +24,7 @@ First review
      - serious
      - ``ENABLE`` (0 after reset) lets gates in. ``BUSY`` stays high until the gates inside have left. Configuration writes are refused with ``SLVERR`` while either is set.
      - ``config``
-     - passes in the bench of every level (full sign-off of ``lane-06`` and ``cancel-05``, ``--only bench`` at ``ce20782``)
+     - passes in the bench of every level (full sign-off of ``lane-07``, ``cancel-06`` and ``top-06`` by ``make signoff`` at ``e7d0acd``)
    * - R2
      - A synchronous reset never reaches registers behind a closed clock gate, so pass count, list valid bits and FFT control keep their power-up values.
      - serious
@@ -72,7 +72,7 @@ First review
      - serious
      - Lane about 78 x 156 um, die about 357 x 271 um, utilisation as cells, taps and macros over the core, derived again from the first synthesis.
      - floorplan check in CI
-     - floorplan check passes in CI; lane 53.3% after routing (``lane-06``)
+     - floorplan check passes in CI; lane 53.3% after routing (``lane-07``)
    * - R10
      - A write in the first cycles after reset can reach lane 0 while its reset pipeline still holds it, and ``cube_ready`` cannot drop in time on assertion.
      - serious
@@ -84,19 +84,19 @@ First review
      - moderate
      - Each lane port group takes its maximum delay from the farthest placement and its minimum from the nearest.
      - flat timing at the fast corner, all four lanes
-     - flat timing on ``top-05`` at the fast corner: hold -18.7 ps on 83 endpoints, the worst on the top's own input ports (``amp_ready``, ``cube_gate``); lane ports were not among the five worst paths, and the rest were not read
+     - flat timing on ``top-06`` at the fast corner: hold -26.0 ps on 312 endpoints, the five worst on the top's own input ports (``cube_data``, ``cube_gate``); lane ports were not among them, and the rest were not read
    * - R12
      - A 2% top share of IR drop is too thin for the lane row, while most of the partitions' 1% goes unused.
      - moderate
      - Partitions 0.5% and top 2.5%. Bumps at most 50 um apart per rail, each modelled as its pad on the M9 straps.
      - ``signoff`` ir at every level
-     - fails: lane 1.24%, cancellation 0.85%, top 3.92% from the bump array (``signoff/pending``)
+     - top 1.93% from the bump array passes; lane 1.24% and cancellation 0.61% fail (``signoff/pending``)
    * - R13
      - For 4 to 7 generators the worst-case pass is the same, so raising the count could look like logic added for size.
      - moderate
      - None. The sizing rule stays, because a run with ``K`` targets takes ``ceil(K / GENERATORS)`` cycles a sample, so every generator shortens runs of fewer than eight targets.
      - cell count at the first synthesis; ``targets_k`` (pass cycles for ``K`` from 1 to 8)
-     - cells 42,600 at 4 generators; ``targets_k`` passes
+     - cells 41,901 at synthesis at 4 generators (``cancel-06``); ``targets_k`` passes
    * - R14
      - A final run that finds no target has no gather, so the rule for when the next gate may enter is undefined.
      - minor
@@ -140,7 +140,7 @@ Second review
      - moderate
      - The interface states a maximum port skew of 20 ps, and the constraints add it to the uncertainty of paths between the two clocks.
      - ``signoff`` timing of ``cdm_top`` in ``func``
-     - top sign-off on ``top-05``: setup met; hold -8.3 ps on clk to axi_clk paths (``signoff/pending``)
+     - top sign-off on ``top-06``: setup met; hold -18.1 ps on clk to axi_clk paths at the slow corner (``signoff/pending``)
    * - S5
      - A core reset between the AW and W handshakes makes the front end answer before the W handshake, and the old data is later paired with the next address.
      - serious

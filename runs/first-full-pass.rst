@@ -58,8 +58,8 @@ Own checks
 - Design metrics (``make metrics``) on the finished databases: all 14 limits met. Utilisation is 53.3% in the lane, 61.1% in the cancellation and 82.0% at the top with the partitions counted as macros, and SLVT is 0.3% of the block's 240,917 cells.
 - ``make check`` passed from a clean clone at ``7fe8661`` in 27 minutes on a loaded machine.
 
-Not run
--------
+The run finished later with ``drc`` passed on its 240 windows after 90 minutes, so ``electrical``, ``slack``, ``clocks``, ``gatesim``, ``ir`` and ``levels`` were its only misses.
+It also failed ``port_buffers`` on the top's own ``scan_out[1]`` and ``scan_out[2]``, which the record above does not list.
 
-``make signoff`` has not been run from a clean checkout as one command.
-Its steps ran one by one in this pass, in the order that the target gives.
+``make signoff`` was not run from a clean checkout in this pass. Its steps ran one by one, in the order that the target gives.
+The next pass did run it (``runs/clean-signoff.rst``).

@@ -10,8 +10,8 @@ It has three levels: `cdm_top`, the hardened lane `cdm_lane` placed four times, 
 
 ![cdm_top routed](runs/cdm_top-final.png)
 
-The design is not signed off. Every level has been routed to GDS and has had a full `signoff` run, and `signoff/pending` lists what those runs failed.
-The main open items are static IR drop in both partitions, a few slew and hold misses, and 12 setup endpoints in the cancellation partition.
+The design is not signed off. `make signoff` has built every level from a clean checkout to GDS and run `signoff` on each, and `signoff/pending` lists what those runs failed.
+The main open items are static IR drop in both partitions, hold misses of a few picoseconds at memory pins and between the top's two clocks, slew and port skew at the top, and 5 setup endpoints in the cancellation partition.
 
 ## Targets and results
 
@@ -21,31 +21,32 @@ SRAM timing comes from typical-only views with a 10% derate.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup slack, func, slow corner | at least 0 | lane +23.9 ps, cancellation -17.2 ps (12 endpoints), top by its views: no miss | `lane-06`, `cancel-05` at `dfbb3aa`, `top-05` at `8c0fef6` |
-| hold slack, func | at least 0 | lane +1.5 ps, cancellation +3.2 ps, top -8.3 ps (6 endpoints, slow corner) | as above |
-| flat timing, both levels, six modes and corners | at least 0 | setup -26.6 ps (func slow), hold -18.7 ps (func fast, 83 endpoints at the top's input ports) | `scripts/flat_timing.sh` on `top-05` |
+| setup slack, func, slow corner | at least 0 | lane +62.1 ps, cancellation -12.0 ps (5 endpoints), top by its views +10.4 ps | `lane-07`, `cancel-06`, `top-06` from `make signoff` at `e7d0acd` |
+| hold slack, func | at least 0 | lane -6.9 ps (31 endpoints), cancellation +0.05 ps, top -18.1 ps (9 endpoints, slow corner) | as above |
+| flat timing, both levels, six modes and corners | at least 0 | setup -21.1 ps (func slow), hold -26.0 ps (func fast, 312 endpoints, worst at the top's input ports) | `scripts/flat_timing.sh` on `top-06` |
 | setup slack at placement | within 47 ps (5% of 943 ps) | lane +45.9 ps, cancellation +21.2 ps, top +53.8 ps | `lane-06`, `cancel-05`, `top-04` at `bf345f2` |
-| static IR drop | partitions 0.5%, top 2.5% | lane 1.24%, cancellation 0.85%, top 3.92% from the bump array | `lane-06`, `cancel-05`, `top-05` |
-| DRC and router markers | none | 0 in lane and cancellation | `lane-06`, `cancel-05` |
-| gate period, worst case (K = 8, three passes) | at most 15,200 cycles | 14,991 cycles | bench `workload`, full sign-off of the lane at `dfbb3aa` |
+| static IR drop | partitions 0.5%, top 2.5% | lane 1.24%, cancellation 0.61%, top 1.93% from the bump array | `lane-07`, `cancel-06`, `top-06` |
+| DRC and router markers | none | 0 in every level's sign-off DRC and detailed route; the top's DRC of `top-06` was still running at this commit (`top-05`: 0) | `lane-07`, `cancel-06`, `top-05` |
+| gate period, worst case (K = 8, three passes) | at most 15,200 cycles | 14,991 cycles | bench `workload`, full sign-off at `e7d0acd` |
 | loop, last spectrum write to first corrected sample | at most 200 cycles | 29 cycles | as above |
 | coverage, lines and branches | at least 90% | top's own 100%, 100%; lane 99.6%, 96.9%; cancellation 100%, 99.2% | `make coverage` at `5f442f3` |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants` at `ce20782` |
-| scan shift, every chain | no mismatch | 2 + 2 + 13 chains pass | `scripts/scan_shift.sh` on the routed lane and cancellation and `top-05` |
-| cells | lane 25,000, cancellation 21,000, top 9,000 estimated | 40,439 and 42,600 at synthesis; finished 42,356, 49,814 and top 21,679 | `lane-06`, `cancel-05`, `top-05` |
-| utilisation, finished (cells, taps and macros over the core) | lane 52%, cancellation 55% at the start | 53.3%, 61.1%, top 82.0% with the partitions as macros | `lane-06`, `cancel-05`, `top-05` |
-| SLVT share | at most 32% of cells | lane 0.2%, cancellation 0.4%, top 0.6%, whole block 0.3% | `make metrics` on `lane-06`, `cancel-05`, `top-05` |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants` at `476eb34` |
+| gate-level runs, random and all-ones starts | every run passes | pass at every level | `lane-07`, `cancel-06`, `top-06` |
+| scan shift, every chain | no mismatch | 2 + 2 + 13 chains pass | `scripts/scan_shift.sh` in `make signoff` at `e7d0acd` |
+| cells | lane 25,000, cancellation 21,000, top 9,000 estimated | 40,341 and 41,901 at synthesis; finished 42,763, 50,229 and top 22,938 | `lane-07`, `cancel-06`, `top-06` |
+| utilisation, finished (cells, taps and macros over the core) | lane 52%, cancellation 55% at the start | 53.3%, 61.4%, top 82.1% with the partitions as macros | `lane-07`, `cancel-06`, `top-06` |
+| SLVT share | at most 32% of cells | lane 0.2%, cancellation 0.3%, top 0.9%, whole block 0.3% | `scripts/metrics.py` on `lane-07`, `cancel-06`, `top-06` |
 | channels between partitions | at most 12 um | 11.88 um (lanes to band), 2.16 um (between lanes) | top floorplan at `b58e2ee` |
 | outline | about 1.3:1 | 395.928 x 298.62 um, 1.33:1 | top floorplan at `b58e2ee` |
 
-What is closed: the RTL of every level, the testbench (nine runs, all passing), the reference model and cases, the constraints of every level and mode, every level placed within the bound at 943 ps and routed to GDS, scan shift on every chain, and flat timing across both levels.
+What is closed: the RTL of every level, the testbench (nine runs, all passing), the reference model and cases, the constraints of every level and mode, every level routed to GDS by `make signoff` from a clean checkout, gate-level runs, scan shift on every chain, and flat timing across both levels.
 What is open, each with its figure in `signoff/pending`:
 
 - Static drop in both partitions, above their 0.5% share. The grid over the memories needs more straps.
-- In the cancellation, 12 setup endpoints from its sequencer into the generator sums, up to -17.2 ps alone and -26.6 ps flat.
-- Hold at the top on the register file to AXI4-Lite paths (-8.3 ps) and slew over 150 ps on a few top nets and the partitions' clock and scan pins.
-- `scan_out` of each partition is driven straight from a register, and the lane has 69 pins over its slew limit and 4 clock pins at 67 ps.
-- The gate-level benches stop at the first cycle on an RTL assertion of the lanes that assumes a reset has been seen.
+- In the cancellation, 5 setup endpoints from its sequencer's cycle select through the generators' twiddle lookup, up to -12.0 ps alone and -21.1 ps flat.
+- Hold of 7 ps at memory pins in the lane and at the top, and -18.1 ps on the top's clk to `axi_clk` paths.
+- Slew over 150 ps on 49 top pins (the partitions' `scan_out` wires and the cancellation's clock pin), clock-pin slew at TT in both partitions, and port skew in the cancellation and at the top's cube input register.
+- Flat timing counts port budgets from every register's mean arrival, partitions included, and misses hold at the top's input ports by up to 26 ps.
 - The lane and the cancellation partition are 1.6 and 2.0 times their cell estimates. `GENERATORS` stays at 4, the lowest legal value.
 
 ## Layout of the repository
@@ -80,8 +81,10 @@ make check                  # the test command, as run by CI
 
 `build/` holds every result. Stages rerun when the content of their inputs changes.
 `make signoff` runs `signoff run --record` on each level, then the project's own checks: scan shift (`scripts/scan_shift.sh`), flat timing across both levels (`scripts/flat_timing.sh`), the design metrics (`scripts/metrics.py`) and the four-state reset simulation.
+Its steps run side by side as soon as their inputs are built (`SIGNOFF_JOBS`, default 3), each keeps the exit status of its own make in `build/signoff/steps/`, and the target lists every step that failed.
+From a clean checkout, with `NUM_CORES=6 SIGNOFF_CORES=4 SIGNOFF_JOBS=4`, the partitions took about two and a half hours to GDS and the top another hour and a half, and the top's sign-off, most of it DRC, is the longest step (`runs/clean-signoff.rst`).
 
 ## Test command
 
 `make check` runs the reference-model tests, `signoff run --only lock,design,bench,mutants` on the three levels, `signoff run --only coverage` on each level, the flow of `cdm_lane` through global placement, `signoff run --early` on every level, the floorplan and scan check of the placed lane, and the four-state reset simulation.
-It took 27 minutes from a clean clone on a loaded machine at `7fe8661`.
+`.ci/run` passed from a clean clone with an empty `HOME` in 22 minutes at `e248d8d`.
