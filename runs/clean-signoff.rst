@@ -3,7 +3,7 @@ Sign-off from a clean checkout
 
 ``make signoff`` was started in a fresh clone with an empty ``build/`` and ran every level from RTL to GDS, the sign-off of each level, scan shift, flat timing and the design metrics.
 It ran with ``NUM_CORES=6``, ``SIGNOFF_CORES=4`` and ``SIGNOFF_JOBS=4``, so the partitions' sign-off ran beside the top's build.
-The runs are ``lane-07``, ``cancel-06`` and ``top-06``. In a clone elsewhere there is no locked limits folder beside the checkout, so ``lock`` had nothing to compare there; it passes in the working tree.
+The runs are ``lane-07``, ``cancel-06`` and ``top-06``. ``lock`` reported N/A in the clone, because it found no locked limits to compare there; it passes in the working tree.
 
 The first start, at ``c9be7c9``, stopped when the top's netlist was read into a database (ORD-2013), because the partitions' LEF was a prerequisite of the floorplan only.
 The second, at ``35fa7ae``, built the top, but its sign-off had no typical view of the partitions, which the flow does not make, and equiv, rtl and gatesim stopped on it.
