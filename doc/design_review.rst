@@ -30,7 +30,7 @@ First review
      - serious
      - Every clock-gate enable is forced on while its level's reset is asserted.
      - gate-level simulation from random and all-ones starts; four-state reset simulation
-     - four-state reset check passes; gate-level runs pass in the lane, and stop at a lane assertion from random starts in the cancellation (``signoff/pending``)
+     - four-state reset check passes; gate-level runs pass at every level (``lane-07``, ``cancel-06``, ``top-06``)
    * - R3
      - A reset in mid-gate, or a short or missing ``cube_last``, shifts the gate framing for good.
      - serious

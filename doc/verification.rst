@@ -299,7 +299,7 @@ Not checked
 - Exact cycle counts. The bench holds latencies to the specification's bounds only, so a change of a few cycles (such as the gather-start survivor under Mutants) passes.
 - An AXI master that changes ``s_axi_wdata`` while ``s_axi_wvalid`` is high and ``s_axi_wready`` low, which AXI forbids and the specification does not cover.
 - That ``BUSY`` counts a beat still held in the cube input register. It cannot be seen at the ports. The beat alone keeps ``BUSY`` set only in the one ``clk`` cycle after the first beat of a gate is taken into an idle block, since the loading gate covers every later beat. The specification gives no latency from the acceptance of a beat to ``BUSY``, nor from a ``STATUS`` read's address handshake to the cycle in which ``BUSY`` is sampled, so a ``BUSY`` that rises one cycle late reads exactly like a design that samples one cycle earlier. The refusal of configuration writes while busy has the same open latency. A hand-made fault that drops the beat therefore survives.
-- The three RTL assertions in the lanes before the first reset. Each starts four ``clk`` edges after the first cycle with reset low, because registers start at random in the gate-level runs and the checks look up to three cycles back. The lane's gate-level run passes with them since ``lane-07``.
+- The three RTL assertions in the lanes before the first reset. Each starts four ``clk`` edges after the first cycle with reset low, because registers start at random in the gate-level runs and the checks look up to three cycles back. The gate-level runs of every level pass with them since ``lane-07``, ``cancel-06`` and ``top-06``.
 
 Results
 -------
