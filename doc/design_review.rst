@@ -90,7 +90,7 @@ First review
      - moderate
      - Partitions 0.5% and top 2.5%. Bumps at most 50 um apart per rail, each modelled as its pad on the M9 straps.
      - ``signoff`` ir at every level
-     - top 1.93% from the bump array passes; lane 1.24% and cancellation 0.61% fail (``signoff/pending``)
+     - fails: lane 1.24%, cancellation 0.61%, top 3.81% from the bump array (``signoff/pending``)
    * - R13
      - For 4 to 7 generators the worst-case pass is the same, so raising the count could look like logic added for size.
      - moderate

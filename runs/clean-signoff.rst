@@ -3,7 +3,7 @@ Sign-off from a clean checkout
 
 ``make signoff`` was started in a fresh clone with an empty ``build/`` and ran every level from RTL to GDS, the sign-off of each level, scan shift, flat timing and the design metrics.
 It ran with ``NUM_CORES=6``, ``SIGNOFF_CORES=4`` and ``SIGNOFF_JOBS=4``, so the partitions' sign-off ran beside the top's build.
-The runs are ``lane-07``, ``cancel-06`` and ``top-06``. ``lock`` reported N/A in the clone, because it found no locked limits to compare there; it passes in the working tree.
+The runs are ``lane-07``, ``cancel-06`` and ``top-06``, and the whole run ended at 13:50 with every step run; ``signoff-cdm_top`` and ``flat-timing`` failed on their misses. ``lock`` reported N/A in the clone, because it found no locked limits to compare there; it passes in the working tree.
 
 The first start, at ``c9be7c9``, stopped when the top's netlist was read into a database (ORD-2013), because the partitions' LEF was a prerequisite of the floorplan only.
 The second, at ``35fa7ae``, built the top, but its sign-off had no typical view of the partitions, which the flow does not make, and equiv, rtl and gatesim stopped on it.
@@ -36,7 +36,7 @@ Results
      - -6.9 / +0.05 / -18.1 (slow) ps
    * - static drop, VDD
      - 1.24 / 0.85 / 3.83%
-     - 1.24 / 0.61 / 1.93%
+     - 1.24 / 0.61 / 3.81%
    * - slew pins over the limit, slow corner
      - 69 / 0 / 51
      - 0 / 0 / 49
@@ -45,7 +45,7 @@ Results
      - pass / pass / pass
    * - DRC
      - pass / pass / pass
-     - pass / pass / running at this commit
+     - pass / pass / pass
 
 Sign-off lines of the partitions::
 
@@ -72,7 +72,10 @@ Sign-off lines of the top::
     fail port_skew/func/SS/clk: 0.057578 ns (at most 0.04715), u_cube_input.beat_data[64]/CLK at 0.722, mean 0.6644; 23 of 316 port registers over
 
 The gate-level runs pass, now that the lanes' assertions wait for a reset.
-The drop from the bump array fell from 3.83% to 1.93% on VDD (13.5 mV) and 1.94% on VSS, inside the 2.5% limit. The worst point is now among the top's own cells near (27, 74), at the west end of the band, where the first pass had it inside the cancellation. The cancellation's own drop fell from 0.85 to 0.61% with an unchanged grid, and which change moved the top's figure was not traced.
+The top's sign-off ran beside the partitions' second runs, which emptied their folders as they started, so it counted the partitions' power from their Liberty views only (33.9 mW for the whole top) and read a drop of 1.93%.
+``power`` and ``ir`` were run again alone once the partitions' runs had finished (``--only power,ir,levels``): 251.4 mW and a drop of 3.81% on VDD and 3.90% on VSS, worst inside the cancellation near (169, 49) as in the first pass. That is the figure in the tables. ``runs/signoff.csv`` keeps the 33.9 mW that the full run recorded.
+``step-signoff-cdm_top`` in ``mk/signoff.mk`` now waits for both partitions' runs.
+DRC passed on its 240 windows in 7,301 s on four jobs.
 The ``scan_out`` ports of the top's own chains now have their buffers, but the partitions' chains still reach the top's ports over long wires (``scan_out[3]`` at 209 ps).
 The hold miss between the two clocks doubled. ``axi_clk`` is balanced by one chain of buffers at its root, which tracks ``clk``'s tree at the slow corner only roughly.
 

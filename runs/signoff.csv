@@ -6,18 +6,19 @@ cdm_cancel,bench_generators,4
 cdm_cancel,bench_loop_cycles,29
 cdm_cancel,bench_loop_port_cycles,37
 cdm_cancel,bench_slot_cycles,15508
-cdm_cancel,cell_area_um2,7124.43
+cdm_cancel,bench_slot_margin_cycles,152
+cdm_cancel,cell_area_um2,7160.14
 cdm_cancel,core_area_um2,12662.2
 cdm_cancel,die_area_um2,13167.7
 cdm_cancel,excepted_endpoints,0
 cdm_cancel,exceptions,2
-cdm_cancel,hold_slack_ns,0.003169
+cdm_cancel,hold_slack_ns,5.1e-05
 cdm_cancel,period_ns,0.943
-cdm_cancel,power_mw,36.795
-cdm_cancel,setup_slack_ns,-0.017171
-cdm_cancel,synth_cells,42600
+cdm_cancel,power_mw,36.586
+cdm_cancel,setup_slack_ns,-0.011964
+cdm_cancel,synth_cells,41901
 cdm_cancel,timed_endpoints,24972
-cdm_cancel,wire_length_um,220085
+cdm_cancel,wire_length_um,226073
 cdm_lane,bench_cycles,46769
 cdm_lane,bench_gate_cycles,14991
 cdm_lane,bench_gate_port_cycles,14991
@@ -25,18 +26,19 @@ cdm_lane,bench_generators,4
 cdm_lane,bench_loop_cycles,29
 cdm_lane,bench_loop_port_cycles,37
 cdm_lane,bench_slot_cycles,15508
-cdm_lane,cell_area_um2,6024.18
+cdm_lane,bench_slot_margin_cycles,152
+cdm_lane,cell_area_um2,6041.15
 cdm_lane,core_area_um2,17880.9
 cdm_lane,die_area_um2,18498.2
 cdm_lane,excepted_endpoints,0
 cdm_lane,exceptions,2
-cdm_lane,hold_slack_ns,0.001467
+cdm_lane,hold_slack_ns,-0.006888
 cdm_lane,period_ns,0.943
-cdm_lane,power_mw,45.1773
-cdm_lane,setup_slack_ns,0.023895
-cdm_lane,synth_cells,40439
+cdm_lane,power_mw,45.232
+cdm_lane,setup_slack_ns,0.062063
+cdm_lane,synth_cells,40341
 cdm_lane,timed_endpoints,18972
-cdm_lane,wire_length_um,196136
+cdm_lane,wire_length_um,195114
 cdm_top,bench_cycles,46769
 cdm_top,bench_gate_cycles,14991
 cdm_top,bench_gate_port_cycles,14991
@@ -53,18 +55,19 @@ cdm_top,bench_pass_cycles_k6,4274
 cdm_top,bench_pass_cycles_k7,4275
 cdm_top,bench_pass_cycles_k8,4260
 cdm_top,bench_slot_cycles,15508
+cdm_top,bench_slot_margin_cycles,152
 cdm_top,bench_stalled_gate_gap_cycles,141
 cdm_top,bench_zero_gate_cycles,4506
 cdm_top,bench_zero_run0_gate_cycles,2187
-cdm_top,cell_area_um2,2800
+cdm_top,cell_area_um2,2910.36
 cdm_top,core_area_um2,116736
 cdm_top,die_area_um2,118232
 cdm_top,excepted_endpoints,0
 cdm_top,exceptions,3
-cdm_top,hold_slack_ns,-0.008312
+cdm_top,hold_slack_ns,-0.018126
 cdm_top,period_ns,0.943
-cdm_top,power_mw,251.207
-cdm_top,setup_slack_ns,0.037907
+cdm_top,power_mw,33.8736
+cdm_top,setup_slack_ns,0.010351
 cdm_top,synth_cells,12544
 cdm_top,timed_endpoints,14635
-cdm_top,wire_length_um,229437
+cdm_top,wire_length_um,229613

@@ -25,12 +25,12 @@ SRAM timing comes from typical-only views with a 10% derate.
 | hold slack, func | at least 0 | lane -6.9 ps (31 endpoints), cancellation +0.05 ps, top -18.1 ps (9 endpoints, slow corner) | as above |
 | flat timing, both levels, six modes and corners | at least 0 | setup -21.1 ps (func slow), hold -26.0 ps (func fast, 312 endpoints, worst at the top's input ports) | `scripts/flat_timing.sh` on `top-06` |
 | setup slack at placement | within 47 ps (5% of 943 ps) | lane +45.9 ps, cancellation +21.2 ps, top +53.8 ps | `lane-06`, `cancel-05`, `top-04` at `bf345f2` |
-| static IR drop | partitions 0.5%, top 2.5% | lane 1.24%, cancellation 0.61%, top 1.93% from the bump array | `lane-07`, `cancel-06`, `top-06` |
-| DRC and router markers | none | 0 in every level's sign-off DRC and detailed route; the top's DRC of `top-06` was still running at this commit (`top-05`: 0) | `lane-07`, `cancel-06`, `top-05` |
+| static IR drop | partitions 0.5%, top 2.5% | lane 1.24%, cancellation 0.61%, top 3.81% from the bump array | `lane-07`, `cancel-06`, `top-06` (the top's drop rerun alone, see its record) |
+| DRC and router markers | none | 0 in every level's sign-off DRC and detailed route | `lane-07`, `cancel-06`, `top-06` |
 | gate period, worst case (K = 8, three passes) | at most 15,200 cycles | 14,991 cycles | bench `workload`, full sign-off at `e7d0acd` |
 | loop, last spectrum write to first corrected sample | at most 200 cycles | 29 cycles | as above |
 | coverage, lines and branches | at least 90% | top's own 100%, 100%; lane 99.6%, 96.9%; cancellation 100%, 99.2% | `make coverage` at `5f442f3` |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants` at `476eb34` |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 at the top | `top-06` at `e7d0acd` |
 | gate-level runs, random and all-ones starts | every run passes | pass at every level | `lane-07`, `cancel-06`, `top-06` |
 | scan shift, every chain | no mismatch | 2 + 2 + 13 chains pass | `scripts/scan_shift.sh` in `make signoff` at `e7d0acd` |
 | cells | lane 25,000, cancellation 21,000, top 9,000 estimated | 40,341 and 41,901 at synthesis; finished 42,763, 50,229 and top 22,938 | `lane-07`, `cancel-06`, `top-06` |
@@ -42,7 +42,7 @@ SRAM timing comes from typical-only views with a 10% derate.
 What is closed: the RTL of every level, the testbench (nine runs, all passing), the reference model and cases, the constraints of every level and mode, every level routed to GDS by `make signoff` from a clean checkout, gate-level runs, scan shift on every chain, and flat timing across both levels.
 What is open, each with its figure in `signoff/pending`:
 
-- Static drop in both partitions, above their 0.5% share. The grid over the memories needs more straps.
+- Static drop in both partitions, above their 0.5% share, and 3.81% at the top against 2.5%, worst inside the cancellation. The grid over the memories needs more straps.
 - In the cancellation, 5 setup endpoints from its sequencer's cycle select through the generators' twiddle lookup, up to -12.0 ps alone and -21.1 ps flat.
 - Hold of 7 ps at memory pins in the lane and at the top, and -18.1 ps on the top's clk to `axi_clk` paths.
 - Slew over 150 ps on 49 top pins (the partitions' `scan_out` wires and the cancellation's clock pin), clock-pin slew at TT in both partitions, and port skew in the cancellation and at the top's cube input register.
