@@ -11,7 +11,7 @@ It has three levels: `cdm_top`, the hardened lane `cdm_lane` placed four times, 
 ![cdm_top routed](runs/cdm_top-final.png)
 
 The design is not signed off. `make signoff` has built every level from a clean checkout to GDS and run `signoff` on each, and `signoff/pending` lists what those runs failed.
-The main open items are static IR drop in both partitions, hold misses of a few picoseconds at memory pins and between the top's two clocks, slew and port skew at the top, and 5 setup endpoints in the cancellation partition.
+The main open items are static IR drop at every level, hold misses of a few picoseconds at memory pins and between the top's two clocks, slew and port skew at the top, and 5 setup endpoints in the cancellation partition.
 
 ## Targets and results
 
