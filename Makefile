@@ -1,4 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
+# Threads of each flow run. A level may have its own count (NUM_CORES_cdm_cancel
+# = 8, say); results repeat exactly only at the same count.
 NUM_CORES ?= 6
 VARIANT ?= base
 PYTHON ?= /usr/bin/python3
@@ -25,7 +27,7 @@ all: $(addprefix place-,$(LEVELS))
 # ORFS CALLS
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_VARIANT=$(VARIANT) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(or $(2),$(DONT_USE))'
+  NUM_CORES=$(or $(NUM_CORES_$(1)),$(NUM_CORES)) DONT_USE_CELLS='$(or $(2),$(DONT_USE))'
 results = $(BUILD)/$(1)/results/asap7/$(1)/$(VARIANT)
 stamps = $(BUILD)/$(1)/stamps/$(VARIANT)
 

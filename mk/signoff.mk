@@ -5,7 +5,8 @@
 # partition's sign-off runs while the top is built. Each step runs even when
 # one before it failed, and the target fails at the end if any step failed or
 # did not run. A level whose misses are all in signoff/pending counts as run
-# (OPEN).
+# (OPEN). SIGNOFF_CORES_cdm_top, say, gives one level's run its own thread
+# count; the top's runs after the partitions', so it can take the most.
 SIGNOFF_RUNS := $(CURDIR)/build/signoff
 SIGNOFF_LEVELS := cdm_lane cdm_cancel cdm_top
 SIGNOFF_STEPS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) scan-shift flat-timing metrics check-xcheck
@@ -44,4 +45,4 @@ $(SIGNOFF_STEP_TARGETS): step-%:
 	else echo $$? > $(SIGNOFF_STATUS)/$*; fi
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
-	signoff run signoff/$*.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/$*
+	signoff run signoff/$*.toml --record -j $(or $(SIGNOFF_CORES_$*),$(SIGNOFF_CORES)) --out $(SIGNOFF_RUNS)/$*

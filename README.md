@@ -83,6 +83,7 @@ make check                  # the test command, as run by CI
 `make signoff` runs `signoff run --record` on each level, then the project's own checks: scan shift (`scripts/scan_shift.sh`), flat timing across both levels (`scripts/flat_timing.sh`), the design metrics (`scripts/metrics.py`) and the four-state reset simulation.
 Its steps run side by side as soon as their inputs are built (`SIGNOFF_JOBS`, default 3), each keeps the exit status of its own make in `build/signoff/steps/`, and the target lists every step that failed.
 From a clean checkout, with `NUM_CORES=6 SIGNOFF_CORES=4 SIGNOFF_JOBS=4`, the partitions took about two and a half hours to GDS and the top another hour and a half, and the top's sign-off, most of it DRC, is the longest step (`runs/clean-signoff.rst`).
+`NUM_CORES_LEVEL` and `SIGNOFF_CORES_LEVEL` (for example `NUM_CORES_cdm_cancel`, the longest flow run, or `SIGNOFF_CORES_cdm_top`, which runs after the partitions' sign-off) give one level its own thread count. A flow run repeats exactly only at the same count, so a record names the counts it used.
 
 ## Test command
 
