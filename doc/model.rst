@@ -83,6 +83,11 @@ Gate numbers are in hexadecimal. The K column gives the targets found in each ru
      - 3072
      - 288
      - 011, 012, 013: 3, 3
+   * - ``boundary``
+     - One gate that ends the ``workload`` run, ``P`` = 2. The fourth strongest bin of run 0 has ``T >> 6`` exactly equal to ``THRESHOLD0``, so run 0 finds three targets and its pass sends one sample a cycle. The residual of run 1 holds a stage-2 rotation whose real part lies one below a rounding step, and the seed is one where a rounding one step off there reaches an amplitude of run 1.
+     - 512
+     - 304
+     - 0b5: 3, 8, 8
 
 Every case writes all 16 code words, ``PASSES`` and the four thresholds, 21 writes. Thresholds of runs beyond ``P`` are ``0xFFFFFFFF``.
 

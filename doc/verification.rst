@@ -68,9 +68,9 @@ Review findings R1 to R14 and second-review cases S1 to S6 are those of the desi
      - covers
      - cycles
    * - ``workload``
-     - The worst case: three gates of eight targets in every run, three passes, beats back to back, ``amp_ready`` high. After the gates it reads ``LOOP_MAX`` and ``GATE_MAX`` of every lane, prints ``FIGURE gate_cycles`` and ``FIGURE loop_cycles`` (largest over the lanes) and fails above 15,200 or 200. Both counters are then written and must read 0.
+     - The worst case: three gates of eight targets in every run, three passes, beats back to back, ``amp_ready`` high. After the gates it reads ``LOOP_MAX`` and ``GATE_MAX`` of every lane, prints ``FIGURE gate_cycles`` and ``FIGURE loop_cycles`` (largest over the lanes) and fails above 15,200 or 200. Both counters are then written and must read 0. The run ends with the ``boundary`` gate, ``amp_ready`` high 20% of the time (see End of the workload run).
      - R7, S6, R5
-     - 46,769
+     - 57,197
    * - ``targets_k``
      - Eight gates whose run 0 finds ``K`` = 1 to 8 targets, one pass each. Prints ``FIGURE pass_cycles_kK``, the interval between the first beats of run 0 and run 1, and fails it above ``ceil(K / GENERATORS)`` x 2,048 + 143 + 200, with 16 cycles for the output's latency.
      - R13
@@ -103,6 +103,19 @@ Review findings R1 to R14 and second-review cases S1 to S6 are those of the desi
      - Both resets at power-up, ``rst_n`` at beat 300 of a gate, ``rst_n`` while an amplitude beat waits, and ``axi_rst_n`` during a read while a gate runs on. A random start state (random AXI traffic, random framing, random ``amp_ready``) before both resets, ``rst_n`` alone and ``axi_rst_n`` alone. An access in the first cycle after each reset ends (after a reset trial, once the trial's own transfer has finished), and one offered in the middle of ``rst_n``. Then ``rst_n`` with its first low sample on each ``clk`` edge of a write and of a read transfer, then a write and a read driven 1 to 6 edges after the first low sample of ``rst_n``, with that sample on an ``axi_clk`` edge and between two, and ``axi_rst_n`` on each ``axi_clk`` edge of a write and of a read while a gate runs through them. The smoke case must be exact after every reset.
      - R3, R4, R10, S5
      - 247,775
+
+End of the workload run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions' own sign-off plays ``workload`` alone, so what a partition's mutants can show must happen in this run.
+After its figures it plays the ``boundary`` case, one gate with ``P`` = 2 (see the reference model notes, Cases), which adds what the worst case never drives:
+
+- Run 0 finds three targets, so its pass sends one sample a cycle, with one generator cycle a sample.
+- The fourth strongest bin of run 0 has ``T >> 6`` exactly on ``THRESHOLD0``. A ``T`` a few LSB high, or a large offset on every power value, shows as a fourth target or as eight.
+- The residual of run 1 holds a stage-2 rotation whose real part lies one below a rounding step, where a rounding one step off reaches an amplitude of run 1.
+- ``amp_ready`` is high 20% of the time, so the output reads of runs 0 and 1 come one at a time while the next pass streams, and some of them meet a generator read of the amplitude store.
+
+The gate adds about 10,400 cycles and moves no figure of the run except ``cycles``.
 
 Reset trials
 ~~~~~~~~~~~~
@@ -192,8 +205,8 @@ The 16-cycle tolerance covers that delay and the output's own latency. The port 
 Cycle budget
 ------------
 
-All runs together take about 524,000 ``clk`` cycles.
-Verilator simulates the block at about 20,000 to 30,000 cycles a second on our shared machine. The nine runs took 20 seconds in a row at a load average of 9, and 16 seconds in the sign-off's own build, against the 40 seconds allowed. With the slot check they took 19 seconds in the sign-off's build at a load average of 15.
+All runs together take about 534,000 ``clk`` cycles.
+Verilator simulates the block at about 20,000 to 30,000 cycles a second on our shared machine. The nine runs took 20 seconds in a row at a load average of 9, and 16 seconds in the sign-off's own build, against the 40 seconds allowed. With the slot check they took 19 seconds in the sign-off's build at a load average of 15. With the ``boundary`` gate at the end of ``workload`` they took 21 seconds in the sign-off's build at a load average of 19.
 The ``resets`` run is nearly half of it, because it plays 42 smoke gates of about 5,600 cycles, one after each of its first 37 ``rst_n`` events and one after the 24 trials with a transfer driven during ``rst_n``. The ``axi_rst_n`` trials share one smoke gate, since the ``clk`` domain must carry on through them.
 
 Checks seen to fail
@@ -201,7 +214,7 @@ Checks seen to fail
 
 Each check was seen to fail once, on a copy of the design in a scratch area with a wrapper between the bench and ``cdm_top`` that spoils one behaviour at a time. The wrapper is not kept.
 The three slot faults were edits of a copy of the RTL in a scratch area instead, since a wrapper cannot free a slot.
-The last three rows were seen to fail on mutants of the sign-off's mutants check, repeated with the current bench.
+Three rows were seen to fail on mutants of the sign-off's mutants check, repeated with the current bench. The last six rows, for the ``boundary`` gate of ``workload``, were edits of a scratch copy of the RTL that repeat surviving mutants of the partitions, each switched on by a plusarg of that copy.
 
 .. list-table::
    :header-rows: 1
@@ -270,6 +283,24 @@ The last three rows were seen to fail on mutants of the sign-off's mutants check
    * - ``LOOP_MAX`` of lane 2 stuck
      - ``workload``, ``targets_k``, ``config``
      - lanes' counters differ
+   * - the real part of every stage-2 rotation rounded from its sum plus 1
+     - ``workload``
+     - ``boundary`` beat 106 (run 1, bin 30) differs by 1 in the I part of lane 1
+   * - bit 6 of a partial sum of the power tree inverted, 64 more or less on every ``p``
+     - ``workload``
+     - ``boundary`` beat 0 has ``amp_count`` 4 instead of 3
+   * - bit 30 of a partial sum of the power tree inverted, 2^30 more on every ``p``
+     - ``workload``
+     - ``boundary`` beat 0 has ``amp_count`` 8 instead of 3
+   * - the amplitude store's read queue taken as empty whenever head and tail differ only in bit 0 of the tail
+     - ``workload``
+     - ``boundary`` beat 16 carries the amplitudes of another entry
+   * - the generator cycle toggling on every sample when a pass has four targets or fewer
+     - ``workload``
+     - ``boundary`` beat 48, bin 62 where 126 was expected in run 1
+   * - a sample never ending when a pass has four targets or fewer
+     - ``workload``
+     - watchdog at 120,000 cycles, the pass of run 0 never ends
 
 Settled readings of the specification
 --------------------------------------
@@ -296,9 +327,34 @@ Not checked
 - The exact cycle at which a residual slot is released. The slot check holds ``cube_ready`` only to a lower bound on the end of a gate, so a slot released less than ``slot_margin_cycles`` early passes, which can include one released at the final detection instead of after the final gather's channel-0 reads. A slot released late shows only in ``gate_cycles``, and ``slot_cycles`` is printed but not held to a bound.
 - In RTL simulation the start state is Verilator's initial values. Random and all-ones starts are left to the gate-level runs of the sign-off, which use this bench.
 - The port figures rest on our cases, so they bound the counters only for those cases.
-- Exact cycle counts. The bench holds latencies to the specification's bounds only, so a change of a few cycles (such as the gather-start survivor under Mutants) passes.
+- Exact cycle counts. The bench holds latencies to the specification's bounds only, so a change of a few cycles (such as the gather-start survivor below) passes.
 - An AXI master that changes ``s_axi_wdata`` while ``s_axi_wvalid`` is high and ``s_axi_wready`` low, which AXI forbids and the specification does not cover.
 - That ``BUSY`` counts a beat still held in the cube input register. It cannot be seen at the ports. The beat alone keeps ``BUSY`` set only in the one ``clk`` cycle after the first beat of a gate is taken into an idle block, since the loading gate covers every later beat. The specification gives no latency from the acceptance of a beat to ``BUSY``, nor from a ``STATUS`` read's address handshake to the cycle in which ``BUSY`` is sampled, so a ``BUSY`` that rises one cycle late reads exactly like a design that samples one cycle earlier. The refusal of configuration writes while busy has the same open latency. A hand-made fault that drops the beat therefore survives.
+- Eight surviving mutants of the sign-off, which no legal input shows at the ports or which move a latency only within the specification's bounds:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 34 66
+
+     * - survivor
+       - why the bench does not catch it
+     * - ``cdm_lane_config``, the read strobe register stuck high
+       - ``cfg_rdata`` then follows the addressed word in every cycle instead of holding it. The top's register file takes a lane's read data only at the read's fixed latency, from the same address, and nothing else reads ``cfg_rdata``, so the ports never differ.
+     * - ``cdm_cancel_accumulate``, the target test of generator 0 stuck true
+       - Generator 0 always has a target. Its first cycle needs ``K`` of at least 1, which holds in every pass, and its second cycle comes only when ``K`` exceeds ``GENERATORS``, which is its own condition. The comparison is constant for every ``GENERATORS`` from 4 to 8.
+     * - ``cdm_top_sequencer``, ``state == RUN`` inverted in the gather start
+       - With the store free when detection ends, the gather and the next pass start one cycle later, through the hold state. ``loop_cycles`` reads 30 instead of 29 and ``gate_cycles`` 14,995 instead of 14,991. The specification bounds these latencies but does not fix them, so the bench does not pin them to the current RTL. This one is a miss.
+     * - ``cdm_cancel_bank``, reset forcing of the clock gate of bank 1 slot 5
+       - The slot is a datapath register without a reset value. During ``rst_n`` it loads whatever the bank's write data holds. A slot of a listed target is written by the gather or the prefetch before a generator reads it, and the sums leave out a generator whose target is not listed.
+     * - ``cdm_top_reset``, ``core_done`` stuck high
+       - The AXI port still closes at once through the first reset stage, and ``ENABLE`` keeps the cube stream closed after the release. Only the release moves: a waiting transfer is taken 5 or 6 cycles after the first high sample instead of 8 or 9, once every partition has left reset, which the specification allows, because it gives only an upper bound. This one is a miss.
+     * - ``cdm_top_axi``, the load condition of the request data inverted
+       - The data register is loaded on the edge that sees both valids, one ``axi_clk`` cycle before the handshake edge, and again while the transfer waits. The first load takes data sampled while ``s_axi_wvalid`` was already high, and the register file takes the request one ``clk`` cycle after its toggle, before the data register changes again. Both loads see the same data as long as the master holds it stable while ``s_axi_wvalid`` is high, which AXI requires.
+     * - ``cdm_cancel_sequencer``, the end of the last channel never ending the pass
+       - The pass stays armed until the next run starts. Issue stops anyway at the end of channel 15, because no bank fills again, so only the generators' clock gates stay open and the final gather's channel 0 is copied into a bank that the next pass overwrites.
+     * - ``cdm_top_loader``, the reset of ``free_same`` lost
+       - ``free_same`` is computed in every cycle from ``ENABLE``, which the same reset clears, so within the first three cycles of any reset it is 0 with or without its own reset, and the minimum reset is 16 cycles long.
+
 - The three RTL assertions in the lanes before the first reset. Each starts four ``clk`` edges after the first cycle with reset low, because registers start at random in the gate-level runs and the checks look up to three cycles back. The gate-level runs of every level pass with them since ``lane-07``, ``cancel-06`` and ``top-06``.
 
 Results
@@ -312,46 +368,55 @@ With the slot check the sign-off's bench check passes at every level, all nine r
 Mutants
 ~~~~~~~
 
-The sign-off's mutants check (``--only mutants``) on commit ``30bf849`` took 581 seconds:
+The sign-off's mutants check draws 30 mutants over all modules and 20 more in control logic at each level, and the bars are 85% and 70%.
+The partitions' configurations play ``workload`` alone, and the top's all nine runs.
+Before the ``boundary`` gate was added to ``workload``, the full sign-off of commit ``e7d0acd`` left 14 survivors. With the gate, ``--only lock,design,bench,mutants`` at every level gives these counts:
 
 .. list-table::
    :header-rows: 1
 
-   * - draw
-     - caught
-     - bar
-     - survivors
-   * - all
-     - 26 of 30 (86.7%)
-     - 85%
+   * - level
+     - draw
+     - caught at ``e7d0acd``
+     - caught now
+     - survivors now
+   * - ``cdm_lane``
+     - all
+     - 27 of 30
+     - 30 of 30
+     - 0
+   * - ``cdm_lane``
+     - control
+     - 19 of 20
+     - 19 of 20
+     - 1
+   * - ``cdm_cancel``
+     - all
+     - 28 of 30
+     - 30 of 30
+     - 0
+   * - ``cdm_cancel``
+     - control
+     - 19 of 20
+     - 20 of 20
+     - 0
+   * - ``cdm_top``
+     - all
+     - 26 of 30
+     - 26 of 30
      - 4
-   * - control
-     - 18 of 20 (90%)
-     - 70%
-     - 2
+   * - ``cdm_top``
+     - control
+     - 17 of 20
+     - 17 of 20
+     - 3
 
-The bench before these checks caught 24 and 17. The three added checks catch the mutants that closed the AXI port by the last stage of the ``clk`` reset pipeline (``resets``), that wrote lane 1 ``CODE0`` also into the copy of ``CODE2`` (``config``), and that stopped lane 2's loop counter (``workload``).
+The checks took 337, 392 and 1,520 seconds at a load average of about 19.
+``workload`` with the gate also passes with seeds 2 to 5, and the queue fault of Checks seen to fail is caught with seeds 1 to 5 and with an ``amp_ready`` share of 10% to 40%, though not at 50%, where the reads that meet a generator read come in pairs.
 
-The six survivors change nothing that the specification lets us see at the ports:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - survivor
-     - why no port shows it
-   * - ``cdm_cancel_accumulate``, the target test of generator 0 stuck true
-     - Generator 0 always has a target. Its first cycle needs ``K`` of at least 1, which holds in every pass, and its second cycle comes only when ``K`` exceeds ``GENERATORS``, which is its own condition. The comparison is constant for every ``GENERATORS`` from 4 to 8.
-   * - ``cdm_top_sequencer``, ``state == RUN`` inverted in the gather start
-     - With the store free when detection ends, the gather and the next pass start one cycle later, through the hold state. ``loop_cycles`` reads 30 instead of 29 and ``gate_cycles`` 14,995 instead of 14,991. The specification bounds these latencies but does not fix them, so the bench does not pin them to the current RTL.
-   * - ``cdm_cancel_bank``, reset forcing of the clock gate of bank 1 slot 5
-     - The slot is a datapath register without a reset value. During ``rst_n`` it loads whatever the bank's write data holds. A slot of a listed target is written by the gather or the prefetch before a generator reads it, and the sums leave out a generator whose target is not listed.
-   * - ``cdm_top_reset``, ``core_done`` stuck high
-     - The AXI port still closes at once through the first reset stage, and ``ENABLE`` keeps the cube stream closed after the release. Only the release moves: a waiting transfer is taken 5 or 6 cycles after the first high sample instead of 8 or 9, once every partition has left reset, which the specification allows.
-   * - ``cdm_top_axi``, the load condition of the request data inverted
-     - The data register is loaded one ``axi_clk`` cycle before the handshake edge instead of on it, and again while the transfer waits. Both loads see the same write data as long as the master holds it stable while ``s_axi_wvalid`` is high, which AXI requires, and the register file has taken it before the later loads.
-   * - ``cdm_cancel_sequencer``, the end of the last channel never ending the pass
-     - The pass stays armed until the next run starts. Issue stops anyway at the end of channel 15, because no bank fills again, so only the generators' clock gates stay open and the final gather's channel 0 is copied into a bank that the next pass overwrites.
+The ``boundary`` gate catches the six partition survivors that reach the ports: a stage-2 rounding one step off, two inverted bits of the power tree, the read queue of the amplitude store, and two faults of the generator cycle with four targets or fewer (rows of Checks seen to fail).
+Every mutant of the top's draw that survives, and the lane's configuration read, is listed with its reason under Not checked.
+The earlier bench, on commit ``30bf849``, caught 24 and 17 at the top before the checks of that commit, and 26 and 18 after.
 
 Coverage
 ~~~~~~~~

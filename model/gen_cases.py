@@ -207,6 +207,47 @@ def case_saturation():
     return config, beats
 
 
+def stage2_steps(config, real, imag):
+    """Stage-2 rotations whose real part lies exactly one below a rounding step, over lanes and channels."""
+    y_real, y_imag = cdm.Model(config).despread(real, imag)
+    for stage in (1, 2):
+        span = 1 << (7 - stage)
+        blocks = y_real.shape[:-1] + (cdm.POINTS // (2 * span), 2, span)
+        block_real = y_real.reshape(blocks)
+        block_imag = y_imag.reshape(blocks)
+        diff_real = block_real[..., 0, :] - block_real[..., 1, :]
+        diff_imag = block_imag[..., 0, :] - block_imag[..., 1, :]
+        index = np.arange(span) << (stage - 1)
+        if stage == 2:
+            numerator = diff_real * cdm.COSINE[index] + diff_imag * cdm.SINE[index] + 8192
+            return int(np.count_nonzero(numerator % 16384 == 16383))
+        rotated_real = (diff_real * cdm.COSINE[index] + diff_imag * cdm.SINE[index] + 8192) >> 14
+        rotated_imag = (diff_imag * cdm.COSINE[index] - diff_real * cdm.SINE[index] + 8192) >> 14
+        y_real = np.stack([block_real[..., 0, :] + block_real[..., 1, :], rotated_real], axis=-2).reshape(y_real.shape)
+        y_imag = np.stack([block_imag[..., 0, :] + block_imag[..., 1, :], rotated_imag], axis=-2).reshape(y_imag.shape)
+    return 0
+
+
+def case_boundary():
+    rng = np.random.default_rng(370)
+    config = cdm.Config(random_codes(rng), 2, [NEVER, NEVER, NEVER, NEVER])
+    real, imag = scene(rng, config.codes, random_targets(rng, 3, (1500, 2500)), 30)
+
+    # the fourth strongest bin lies exactly on the run-0 threshold, so it is left out
+    runs, _ = run_gate(config, real, imag)
+    totals = runs[0].totals
+    ranked = sorted(range(cdm.POINTS), key=lambda v: (-int(totals[v]), v))
+    config.thresholds[:3] = [int(totals[ranked[3]]) >> 6, 0, 0]
+    runs, _ = run_gate(config, real, imag)
+    assert counts(runs) == [3, 8, 8], counts(runs)
+
+    # the residual of run 1 has a stage-2 rotation one below a rounding step
+    first_pass = cdm.Config(config.codes, 1, config.thresholds)
+    _, _, residual_real, residual_imag = cdm.Model(first_pass).process_gate(real, imag, 0)
+    assert stage2_steps(config, residual_real, residual_imag) > 0
+    return config, cdm.pack_gate(real, imag, 0x0B5)
+
+
 def case_framing():
     rng = np.random.default_rng(707)
     config = cdm.Config(random_codes(rng), 1, [600000, 100000, NEVER, NEVER])
@@ -245,6 +286,7 @@ CASES = {
     "ties": case_ties,
     "saturation": case_saturation,
     "framing": case_framing,
+    "boundary": case_boundary,
 }
 
 

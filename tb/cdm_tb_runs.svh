@@ -38,6 +38,11 @@ task automatic run_workload();
     axi_check(lane_word(lane, 4), 32'h0, "LOOP_MAX after a write");
     axi_check(lane_word(lane, 5), 32'h0, "GATE_MAX after a write");
   end
+
+  // The partitions' own sign-off plays this run alone, so it ends with a gate that the worst case
+  // lacks: a pass of three targets, a bin on the threshold and sparse output reads during passes,
+  // which meet single generator reads of the amplitude store.
+  play_case("boundary", 0, 20);
 endtask
 
 // Every interval between the first amplitude beats of consecutive gates is a gate period at the lane
