@@ -30,6 +30,16 @@ if {![info exists ::sdc_mode] && !([info exists ::sdc_views] && $::sdc_views)} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
+# FLOW HOLD MARGINS
+# Hold at the memories' pins came out of routing up to 17 ps short of the
+# flow's estimate after global routing (lane-07, -6.9 ps at the spectrum
+# SRAMs' write data against +10 ps of flow margin). The flow alone therefore
+# adds 20 ps of hold uncertainty at the memories' clock pins.
+if {![info exists ::sdc_mode] && !([info exists ::sdc_views] && $::sdc_views)} {
+  set memory_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "name =~ *clk"]
+  set_clock_uncertainty -hold 28 $memory_clock_pins
+}
+
 # DRIVERS AND LOADS
 # The timing views for the top are read with sdc_views set and have no
 # drivers, because write_timing_model folds a port's driver into every arc

@@ -45,6 +45,19 @@ if {![info exists ::sdc_mode]} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
+# FLOW HOLD MARGINS
+# Hold at the residual SRAMs' pins and between the two clocks came out of
+# routing short of the flow's estimate after global routing (top-06, -7.6 ps
+# at an SRAM write enable and -18.1 ps from clk to axi_clk, against +10 ps of
+# flow margin). The flow alone therefore adds 20 ps of hold uncertainty at the
+# SRAMs' clock pins and 25 ps between the clocks.
+if {![info exists ::sdc_mode]} {
+  set memory_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "name =~ *clk"]
+  set_clock_uncertainty -hold 28 $memory_clock_pins
+  set_clock_uncertainty -from clk -to axi_clk -hold 53
+  set_clock_uncertainty -from axi_clk -to clk -hold 53
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

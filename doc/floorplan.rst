@@ -215,17 +215,21 @@ Pins
      - 267
      - 19.0 to 71.2
    * - north, west to east
-     - ``smp_valid``, ``smp_gate``, ``smp_channel``, ``smp_chirp``, ``smp_data``
-     - 45
-     - 68.8 to 77.2
+     - ``smp_valid``, ``smp_gate``, ``smp_channel``, ``smp_chirp``, ``smp_data``; ``clk``
+     - 46
+     - 68.8 to 77.2 (without ``clk``)
    * - east, south to north
      - ``tgt_start``, ``tgt_count``, ``tgt_bins``; ``amp_wr_valid``, ``amp_wr_addr``, ``amp_wr_data``; ``amp_rd_req``, ``amp_rd_addr``, ``amp_rd_valid``, ``amp_rd_data``
      - 334
      - 12.5 to 77.6
    * - south, west to east
-     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``; ``cfg_wr``, ``cfg_rd``, ``cfg_addr``, ``cfg_wdata``, ``cfg_rdata``
-     - 78
-     - 65.3 to 80.7
+     - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``; ``cfg_wr``, ``cfg_rd``, ``cfg_addr``, ``cfg_wdata``, ``cfg_rdata``
+     - 77
+     - 65.3 to 80.7 (with ``clk``)
+
+The spans are those of ``cancel-06``, which had ``clk`` on the south edge.
+There the top's tree drove it from a leaf buffer in the channel below the lanes, 131 um of wire away, and the pin saw 185 ps of slew at the slow corner (``top-06``, limit 150 ps).
+On the north edge it faces the same channel as the lanes' clock pins.
 
 The residual slots of the top stand west of the partition, the lanes north of
 it, and the top's detection, gather and output logic east of it. The
@@ -266,16 +270,50 @@ Power grid
 Both partitions use one grid, VDD and VSS only:
 
 - M1 and M2 rails, 0.018 um wide, on every row boundary (0.54 um pitch per net).
-- M5 straps, 0.12 um wide, and M6 straps, 0.288 um wide, each net every 5.4 um.
-- Vias M1 to M2, M2 to M5 and M5 to M6. The macros' M4 supply bars are joined to
-  the M5 straps that run over them.
+- M5 straps, 0.12 um wide, each net every 2.7 um, and M6 straps, 0.288 um wide,
+  each net every 5.4 um.
+- Over each macro, M5 straps 0.216 um wide, each net every 1.35 um, in place of
+  the core's.
+- Vias M1 to M2, M2 to M5 and M5 to M6, and M4 to M5 onto the macros' M4 supply
+  bars.
 - The M6 straps are the block's supply pins. The top's M7 straps cross them,
   so a lane offers about 35 joins a net along its height and the cancellation
   about 16.
 
 The partitions may drop 0.5% of the supply between their M6 pins and any cell.
-The first sign-off of the routed lane read 1.24% on VDD and 1.22% on VSS, worst at the 32x46 register file on the west edge.
-The memories take 29 of the lane's 45 mW, and their M4 supply bars are fed only through the 5.4 um M5 straps above them, so the grid over the macros needs more straps before the partition can meet its share.
+The first sign-off of the routed lane, on a grid with M5 straps every 5.4 um everywhere, read 1.24% on VDD and 1.22% on VSS, worst at the 32x46 register file on the west edge (``lane-07``).
+The memories take 29 of the lane's 45 mW there, and their M4 supply bars were fed only through the M5 straps above them.
+
+We compared grids with OpenROAD's own analysis (``analyze_power_grid``, power from its default activity, so about three times sign-off's) on the routed ``lane-07`` and ``cancel-06`` databases with their grids rebuilt.
+These are relative figures, not sign-off results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - lane, worst macro
+     - lane, worst cell
+     - cancellation, worst macro
+     - cancellation, worst cell
+   * - M5 every 5.4 um (``lane-07``, ``cancel-06``)
+     - 1.50%
+     - 2.51%
+     - 1.14%
+     - 5.30%
+   * - M5 every 2.7 um
+     - 0.74%
+     - 1.32%
+     -
+     -
+   * - M5 every 2.7 um, over macros 0.216 um every 1.35 um
+     - 0.36%
+     - 1.32%
+     - 0.16%
+     - 2.44%
+
+The worst macro is the same in both analyses for the lane, so we expect sign-off's 1.24% to fall to about 0.3%.
+The denser straps take about a fifth of the M5 tracks in the core and a third over the macros.
+The grid has not yet been through a routed run.
 
 Scan
 ----
@@ -294,8 +332,10 @@ Clock tree
 ----------
 
 The tree builder puts SRAMs and register files on a macro tree of their own, which clocks them well ahead of the registers they exchange data with.
-Before the tree is built, ``flow/common/cts_pre.tcl`` therefore takes every memory clock pin off its clock net and notes the register on that net that stands nearest to the pin.
-After the tree, ``flow/common/cts_post.tcl`` joins each pin to the leaf net of that register, so a memory is clocked with its neighbours.
+Before the tree is built, ``flow/common/cts_pre.tcl`` therefore takes every memory clock pin off its clock net and notes the registers on that net.
+After the tree, ``flow/common/cts_post.tcl`` joins each pin to the leaf net, among those of these registers, whose buffer stands nearest to the pin, so a memory is clocked with its neighbours.
+Up to ``lane-07`` the pin joined the leaf of the nearest register instead.
+That leaf's buffer could stand 30 um from the memory's west edge, and the extra wire took the 28 registers of one first-stage leaf to 112 ps of clock slew at TT (``lane-07``, limit 60 ps).
 The hook then reads the SDC again with the tree built, because the port budgets count from the mean clock arrival, and repairs setup and hold.
 
 The flow's SDC leaves ``scan_en`` free so that hold repair covers the shift paths.

@@ -165,8 +165,12 @@ The top's grid reaches them and its own cells as follows:
      - rails of the top's rows
    * - M5
      - 0.12 um
-     - 5.4 um
-     - the top's cells, and the SRAMs' M4 supply bars from above
+     - 2.7 um
+     - the top's cells
+   * - M5, over the SRAMs
+     - 0.216 um
+     - 1.35 um
+     - the SRAMs' M4 supply bars, as in the partitions
    * - M6
      - 0.288 um
      - 5.4 um

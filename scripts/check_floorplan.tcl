@@ -24,9 +24,9 @@ set targets {
     chains 2
     sides {
       west {res_*}
-      north {smp_*}
+      north {smp_* clk}
       east {tgt_* amp_*}
-      south {cfg_* clk rst_n scan_*}
+      south {cfg_* rst_n scan_*}
     }
   }
 }

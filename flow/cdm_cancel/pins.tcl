@@ -9,9 +9,11 @@ place_pin_groups west {
 }
 
 # NORTH EDGE, WEST TO EAST
-# The sample stream goes up to the four lanes.
+# The sample stream goes up to the four lanes. The clock comes from the top's
+# tree in the channel below the lanes, like the lanes' own clocks.
 place_pin_groups north {
   {smp_valid smp_gate smp_channel smp_chirp smp_data}
+  {clk}
 }
 
 # EAST EDGE, SOUTH TO NORTH
@@ -25,7 +27,7 @@ place_pin_groups east {
 
 # SOUTH EDGE, WEST TO EAST
 place_pin_groups south {
-  {clk rst_n scan_en scan_in scan_out}
+  {rst_n scan_en scan_in scan_out}
   {cfg_wr cfg_rd cfg_addr cfg_wdata cfg_rdata}
 }
 

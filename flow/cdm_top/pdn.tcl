@@ -14,7 +14,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.16
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.32
@@ -38,8 +38,10 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {cdm_lane c
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAM GRID
-# The SRAMs' supply pins are M4 bars across the macro, reached by the M5
-# straps that run over them.
+# The SRAMs' supply pins are M4 bars across the macro, reached by M5 straps
+# of their own, as in the partitions.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram_256x128 \
   -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}

@@ -1,14 +1,40 @@
 # AFTER THE TREE
-# 1. Macro clock pins go back on the register tree (see cts_pre.tcl): each
-#    joins the leaf net of the register that was nearest to it on its clock
-#    net, or its old net where no register shared it.
+# 1. Macro clock pins go back on the register tree (see cts_pre.tcl). Each
+#    joins the leaf, among those of the registers that shared its clock net,
+#    whose buffer is nearest to it. A leaf chosen by its nearest register
+#    could lie 40 um away, and that wire broke the clock slew limit on the
+#    leaf's registers.
 set block [ord::get_db_block]
 foreach entry $::cdm_macro_clock_pins {
-  lassign $entry inst_name pin net_name nearest
+  lassign $entry inst_name pin net_name registers
   set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  if { !$found } {
+    set pin_x [[$inst getBBox] xMin]
+    set pin_y [[$inst getBBox] yMin]
+  }
+  set leaves [dict create]
+  foreach register $registers {
+    set net [[[$block findInst $register] findITerm CLK] getNet]
+    if { $net != "NULL" } {
+      dict set leaves [$net getName] $net
+    }
+  }
   set net "NULL"
-  if { $nearest != "" } {
-    set net [[[$block findInst $nearest] findITerm CLK] getNet]
+  set best 0
+  foreach leaf [dict values $leaves] {
+    foreach driver [$leaf getITerms] {
+      if { ![$driver isOutputSignal] } {
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $net == "NULL" || $distance < $best } {
+        set net $leaf
+        set best $distance
+      }
+    }
   }
   if { $net == "NULL" } {
     set net [$block findNet $net_name]
@@ -16,7 +42,7 @@ foreach entry $::cdm_macro_clock_pins {
   if { $net == "NULL" } {
     utl::error FLW 961 "No clock net for $inst_name/$pin."
   }
-  [$inst findITerm $pin] connect $net
+  $iterm connect $net
 }
 utl::info FLW 962 "[llength $::cdm_macro_clock_pins] macro clock pins joined the register tree."
 

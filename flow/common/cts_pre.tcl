@@ -2,8 +2,8 @@
 # The tree builder puts SRAMs and register files on a macro tree of their own,
 # which clocks them well before the registers that they talk to. Their clock
 # pins therefore leave the clock nets while the tree is built, and the hook
-# after the tree hangs each of them on the register tree, at the leaf of the
-# nearest register that shared its clock net. See the floorplan document,
+# after the tree hangs each of them on the register tree, at the nearest leaf
+# of the registers that shared its clock net. See the floorplan document,
 # section Clock tree.
 set block [ord::get_db_block]
 set ::cdm_macro_clock_pins {}
@@ -22,14 +22,9 @@ foreach inst [$block getInsts] {
     if { [lsearch -exact {clk rclk wclk} $pin] < 0 } {
       continue
     }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    if { !$found } {
-      lassign [[$inst getBBox] xMin] pin_x
-      set pin_y [[$inst getBBox] yMin]
-    }
-    # The nearest register on the same net stands for the pin's place on the tree.
-    set nearest ""
-    set best 0
+    # The registers on the same net tell which leaves of the tree may take the
+    # pin once it is built.
+    set registers {}
     foreach sink [$net getITerms] {
       set sink_inst [$sink getInst]
       set master [$sink_inst getMaster]
@@ -39,14 +34,9 @@ foreach inst [$block getInsts] {
       if { [[$sink getMTerm] getName] != "CLK" || [string match ICG* [$master getName]] } {
         continue
       }
-      lassign [$sink_inst getLocation] x y
-      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-      if { $nearest == "" || $distance < $best } {
-        set nearest [$sink_inst getName]
-        set best $distance
-      }
+      lappend registers [$sink_inst getName]
     }
-    lappend ::cdm_macro_clock_pins [list [$inst getName] $pin [$net getName] $nearest]
+    lappend ::cdm_macro_clock_pins [list [$inst getName] $pin [$net getName] $registers]
     $iterm disconnect
   }
 }

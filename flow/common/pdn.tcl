@@ -12,7 +12,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -20,8 +20,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
-# Macro supply pins are M4 bars across the whole macro. The core grid's M5
-# straps run over the macros, so only the vias are added here.
+# Macro supply pins are M4 bars across the whole macro. Each macro's current
+# enters where M5 straps cross its bars, so the macros get wider M5 straps
+# at half the core's pitch. With the core's straps alone, at 5.4 um, the
+# lane's register files dropped 1.24% (lane-07).
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
