@@ -108,7 +108,7 @@ module cdm_cancel #(
   logic                        select_cycle;
   logic [3:0]                  code_bits;
   logic [GENERATORS-1:0]       generator_enable;
-  logic [GENERATORS-1:0][6:0]  generator_phase;
+  logic [GENERATORS-1:0][1:0][6:0] generator_phases;
   logic                        part_valid;
   logic                        part_cycle;
   logic                        group_first;
@@ -140,7 +140,7 @@ module cdm_cancel #(
     .code_lookup      (code_lookup),
     .code_bits        (code_bits),
     .generator_enable (generator_enable),
-    .generator_phase  (generator_phase),
+    .generator_phases (generator_phases),
     .part_valid       (part_valid),
     .part_cycle       (part_cycle),
     .group_first      (group_first),
@@ -179,7 +179,8 @@ module cdm_cancel #(
       .enable    (generator_enable[g]),
       .amplitude (operand[g]),
       .code_bits (code_bits),
-      .phase     (generator_phase[g]),
+      .phases    (generator_phases[g]),
+      .cycle     (select_cycle),
       .part_real (part_real[g]),
       .part_imag (part_imag[g])
     );

@@ -8,7 +8,8 @@ module cdm_cancel_generator
   input  logic         enable,
   input  logic [127:0] amplitude,    // lane l in bits 32l+31:32l
   input  logic [3:0]   code_bits,
-  input  logic [6:0]   phase,
+  input  logic [1:0][6:0] phases,  // targets of the sample's first and second cycle
+  input  logic         cycle,     // cycle of the sample
   output logic [18:0]  part_real,
   output logic [18:0]  part_imag
 );
@@ -51,7 +52,8 @@ module cdm_cancel_generator
   logic [18:0] sum_q [2];
   logic [18:0] carry_q [2];
   logic [15:0] last_q [2];
-  logic [6:0]  phase_q;
+  logic [1:0][6:0] phases_q;
+  logic        cycle_q;
 
   assign negations = 5'(code_bits[0]) + 5'(code_bits[1]) + 5'(code_bits[2]) + 5'(code_bits[3]);
 
@@ -71,7 +73,8 @@ module cdm_cancel_generator
                                                     19'(negations));
       last_q[part] <= spread[3][part];
     end
-    phase_q <= phase;
+    phases_q <= phases;
+    cycle_q <= cycle;
   end
 
   // DESPREAD SUM
@@ -101,8 +104,14 @@ module cdm_cancel_generator
   logic [16:0] cos_window;
   logic [16:0] sin_window;
 
-  assign cosine = twiddle_cos(phase_q);
-  assign sine = twiddle_sin(phase_q);
+  // The phase is chosen after its registers. Synthesis moves a register that feeds the table
+  // straight to the table's output, which put the sequencer's cycle select, the choice and the
+  // table on one path (12 ps short at the slow corner in the run cancel-06).
+  logic [6:0] phase;
+
+  assign phase = cycle_q ? phases_q[1] : phases_q[0];
+  assign cosine = twiddle_cos(phase);
+  assign sine = twiddle_sin(phase);
   assign cos_window = {cosine, 1'b0};
   assign sin_window = {sine, 1'b0};
 

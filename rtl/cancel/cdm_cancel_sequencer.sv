@@ -25,7 +25,7 @@ module cdm_cancel_sequencer #(
   input  logic [3:0]                  code_lookup,       // code bits at code_chirp
   output logic [3:0]                  code_bits,
   output logic [GENERATORS-1:0]       generator_enable,
-  output logic [GENERATORS-1:0][6:0]  generator_phase,
+  output logic [GENERATORS-1:0][1:0][6:0] generator_phases,  // targets of the first and second cycle
   output logic                        part_valid,
   output logic                        part_cycle,
   output logic                        group_first,
@@ -248,7 +248,7 @@ module cdm_cancel_sequencer #(
     localparam int SECOND = g + GENERATORS < 8 ? g + GENERATORS : g;
 
     assign generator_enable[g] = pass_armed && 4'(g) < targets;
-    assign generator_phase[g] = issue_cycle ? phase[SECOND] : phase[g];
+    assign generator_phases[g] = {phase[SECOND], phase[g]};
   end
 
   // CONTROL PIPELINE
