@@ -84,6 +84,7 @@ That estimate reads about half of what extraction gives on this leaf, so it rank
      - ``u_fft/u_stage2/g_general.u_rotator/imag_partial[1][20]/CLK``
 
 The first-stage leaf left the top of the list.
+The cancellation's worst clock pin at TT (87.3 ps, 13 pins over) and its port skew (72 ps at ``u_store/write_data[39]``) sit on a leaf of the same kind: ``clknet_leaf_28_clk_regs`` also carries ``rclk`` and ``wclk`` of the upper amplitude-store register file (``cancel-07``).
 A tree with a 20 um sink clustering limit (``CTS_CLUSTER_DIAMETER``) was also built. It gave fewer, larger leaves of 30 registers and trunk nets up to 79 um, and was not taken.
 
 Cancellation clock pin
