@@ -32,9 +32,13 @@ check-mutants:
 # Line and branch coverage of every level (mk/coverage.mk)
 check-coverage: coverage
 
-check-early: place-cdm_lane $(call results,cdm_cancel)/1_2_yosys.v $(call results,cdm_top)/1_2_yosys.v
+# The top is synthesized without views, as its own early variant.
+EARLY_TOP_NETLIST := $(BUILD)/cdm_top/results/asap7/cdm_top/early/1_2_yosys.v
+
+check-early: place-cdm_lane $(call results,cdm_cancel)/1_2_yosys.v
+	$(MAKE) --no-print-directory VARIANT=early VIEWS=$(CHECK)/no-views $(EARLY_TOP_NETLIST)
 	signoff run signoff/cdm_lane.toml --early $(call results,cdm_lane)/3_place.odb --out $(CHECK)/cdm_lane.early
 	signoff run signoff/cdm_cancel.toml --early $(call results,cdm_cancel)/1_2_yosys.v --out $(CHECK)/cdm_cancel.early
-	signoff run signoff/cdm_top.toml --early $(call results,cdm_top)/1_2_yosys.v --out $(CHECK)/cdm_top.early
+	signoff run signoff/cdm_top.toml --early $(EARLY_TOP_NETLIST) --out $(CHECK)/cdm_top.early
 
 check-floorplan: check-cdm_lane

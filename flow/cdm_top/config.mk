@@ -6,8 +6,8 @@ REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 
 # PARTITION VIEWS
 # The lanes and the cancellation enter as abstracts, a LEF and one Liberty
-# file a corner. VIEWS points at another set for an early run. Synthesis needs
-# none of them, so the top can be synthesized before the partitions exist.
+# file a corner. VIEWS points at another set for an early run. Without views,
+# synthesis reads the partitions' RTL for their ports alone.
 VIEWS ?= $(REPO)/build/views
 PARTITIONS = cdm_lane cdm_cancel
 view_files = $(wildcard $(foreach partition,$(or $(2),$(PARTITIONS)),$(VIEWS)/$(partition)/$(partition)$(1)))

@@ -24,12 +24,22 @@ endef
 $(foreach partition,cdm_lane cdm_cancel,$(eval $(call view_rules,$(partition))))
 
 # TOP
-# Yosys needs no views, but reading its netlist into a database does (the
-# partitions' LEF), and so does the floorplan. The pin order is generated
-# from the top's RTL and committed; pin-order rewrites it.
+# Reading the top's netlist into a database needs the partitions' LEF, and
+# the floorplan needs their views. Yosys can run without them (the early
+# variant that make check synthesizes), but the top's settings name the
+# files that each stage reads, and those differ once the views exist. A top
+# whose stamps were taken before the views was therefore built a second time
+# by the next make. Outside the early variant, every stamp of the top, and
+# so every stage, waits for the views. The pin order is generated from the
+# top's RTL and committed; pin-order rewrites it.
 TOP_VIEWS := $(foreach partition,cdm_lane cdm_cancel,\
-  $(VIEWS_DIR)/$(partition)/$(partition).lef $(VIEWS_DIR)/$(partition)/$(partition)_fast.lib)
+  $(VIEWS_DIR)/$(partition)/$(partition).lef $(VIEWS_DIR)/$(partition)/$(partition)_slow.lib \
+  $(VIEWS_DIR)/$(partition)/$(partition)_fast.lib)
 $(call results,cdm_top)/1_synth.odb $(call results,cdm_top)/2_floorplan.odb: $(TOP_VIEWS)
+ifneq ($(VARIANT),early)
+$(foreach stage,$(STAGES) constraints,$(call stamps,cdm_top)/$(stage)): $(TOP_VIEWS)
+$(call results,cdm_top)/1_2_yosys.v: $(TOP_VIEWS)
+endif
 
 .PHONY: views pin-order
 views: views-cdm_lane views-cdm_cancel
