@@ -59,15 +59,15 @@ cdm_top,bench_slot_margin_cycles,152
 cdm_top,bench_stalled_gate_gap_cycles,141
 cdm_top,bench_zero_gate_cycles,4506
 cdm_top,bench_zero_run0_gate_cycles,2187
-cdm_top,cell_area_um2,2910.36
+cdm_top,cell_area_um2,2946.56
 cdm_top,core_area_um2,116736
 cdm_top,die_area_um2,118232
 cdm_top,excepted_endpoints,0
 cdm_top,exceptions,3
-cdm_top,hold_slack_ns,-0.018126
+cdm_top,hold_slack_ns,-0.001026
 cdm_top,period_ns,0.943
-cdm_top,power_mw,33.8736
-cdm_top,setup_slack_ns,0.010351
-cdm_top,synth_cells,12544
+cdm_top,power_mw,251.414
+cdm_top,setup_slack_ns,0.019293
+cdm_top,synth_cells,12581
 cdm_top,timed_endpoints,14635
-cdm_top,wire_length_um,229613
+cdm_top,wire_length_um,225621

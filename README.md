@@ -11,7 +11,8 @@ It has three levels: `cdm_top`, the hardened lane `cdm_lane` placed four times, 
 ![cdm_top routed](runs/cdm_top-final.png)
 
 The design is not signed off. `make signoff` has built every level from a clean checkout to GDS and run `signoff` on each, and `signoff/pending` lists what those runs failed.
-The main open items are static IR drop at every level, hold misses of a few picoseconds at memory pins and between the top's two clocks, slew and port skew at the top, and 5 setup endpoints in the cancellation partition.
+The main open items are static IR drop at every level, hold misses of a few picoseconds at memory pins, clock slew at TT and port skew in the partitions, slew on the top's `scan_mode` net, and 5 setup endpoints in the cancellation partition.
+The commits after `2bec3ac` change the power grid, the memory clock pins, the cancellation's clock pin, the flow's hold margins and the cancellation's generators to close these, and have not yet been through a routed run (`runs/next-pass-trials.rst`).
 
 ## Targets and results
 
@@ -21,32 +22,33 @@ SRAM timing comes from typical-only views with a 10% derate.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup slack, func, slow corner | at least 0 | lane +62.1 ps, cancellation -12.0 ps (5 endpoints), top by its views +10.4 ps | `lane-07`, `cancel-06`, `top-06` from `make signoff` at `e7d0acd` |
-| hold slack, func | at least 0 | lane -6.9 ps (31 endpoints), cancellation +0.05 ps, top -18.1 ps (9 endpoints, slow corner) | as above |
-| flat timing, both levels, six modes and corners | at least 0 | setup -21.1 ps (func slow), hold -26.0 ps (func fast, 312 endpoints, worst at the top's input ports) | `scripts/flat_timing.sh` on `top-06` |
+| setup slack, func, slow corner | at least 0 | lane +62.1 ps, cancellation -12.0 ps (5 endpoints), top by its views +19.3 ps | `lane-08`, `cancel-07`, `top-07` from `make signoff` at `2bec3ac` |
+| hold slack, func | at least 0 | lane -6.9 ps (31 endpoints), cancellation +0.05 ps, top -1.0 ps (1 endpoint, fast corner) | as above |
+| flat timing, both levels, six modes and corners | at least 0 | setup -8.2 ps (func slow), hold -33.2 ps (func slow), -31.4 ps (func fast, 327 endpoints), worst at the top's input ports | `scripts/flat_timing.sh` on `top-07` |
 | setup slack at placement | within 47 ps (5% of 943 ps) | lane +45.9 ps, cancellation +21.2 ps, top +53.8 ps | `lane-06`, `cancel-05`, `top-04` at `bf345f2` |
-| static IR drop | partitions 0.5%, top 2.5% | lane 1.24%, cancellation 0.61%, top 3.81% from the bump array | `lane-07`, `cancel-06`, `top-06` (the top's drop rerun alone, see its record) |
-| DRC and router markers | none | 0 in every level's sign-off DRC and detailed route | `lane-07`, `cancel-06`, `top-06` |
-| gate period, worst case (K = 8, three passes) | at most 15,200 cycles | 14,991 cycles | bench `workload`, full sign-off at `e7d0acd` |
+| static IR drop | partitions 0.5%, top 2.5% | lane 1.24%, cancellation 0.61%, top 3.81% from the bump array | `lane-08`, `cancel-07`, `top-07` |
+| DRC and router markers | none | 0 in every level's sign-off DRC and detailed route | `lane-08`, `cancel-07`, `top-07` |
+| gate period, worst case (K = 8, three passes) | at most 15,200 cycles | 14,991 cycles | bench `workload`, full sign-off at `2bec3ac` |
 | loop, last spectrum write to first corrected sample | at most 200 cycles | 29 cycles | as above |
 | coverage, lines and branches | at least 90% | top's own 100%, 100%; lane 99.6%, 96.9%; cancellation 100%, 99.2% | `make coverage` at `5f442f3` |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 at the top | `top-06` at `e7d0acd` |
-| gate-level runs, random and all-ones starts | every run passes | pass at every level | `lane-07`, `cancel-06`, `top-06` |
-| scan shift, every chain | no mismatch | 2 + 2 + 13 chains pass | `scripts/scan_shift.sh` in `make signoff` at `e7d0acd` |
-| cells | lane 25,000, cancellation 21,000, top 9,000 estimated | 40,341 and 41,901 at synthesis; finished 42,763, 50,229 and top 22,938 | `lane-07`, `cancel-06`, `top-06` |
-| utilisation, finished (cells, taps and macros over the core) | lane 52%, cancellation 55% at the start | 53.3%, 61.4%, top 82.1% with the partitions as macros | `lane-07`, `cancel-06`, `top-06` |
-| SLVT share | at most 32% of cells | lane 0.2%, cancellation 0.3%, top 0.9%, whole block 0.3% | `scripts/metrics.py` on `lane-07`, `cancel-06`, `top-06` |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 at the top; cancellation's draw 30 of 30, 20 of 20 | `top-07` at `2bec3ac`; cancellation at `2390f57` (`signoff run --only mutants`) |
+| gate-level runs, random and all-ones starts | every run passes | pass at every level | `lane-08`, `cancel-07`, `top-07` |
+| scan shift, every chain | no mismatch | 2 + 2 + 13 chains pass | `scripts/scan_shift.sh` in `make signoff` at `2bec3ac` |
+| cells | lane 25,000, cancellation 21,000, top 9,000 estimated | 40,341 and 41,901 at synthesis; finished 42,763, 50,229 and top 23,411 | `lane-08`, `cancel-07`, `top-07` |
+| utilisation, finished (cells, taps and macros over the core) | lane 52%, cancellation 55% at the start | 53.3%, 61.4%, top 82.1% with the partitions as macros | `lane-08`, `cancel-07`, `top-07` |
+| SLVT share | at most 32% of cells | lane 0.2%, cancellation 0.3%, top 0.8%, whole block 0.3% of 244,692 cells | `scripts/metrics.py` on `lane-08`, `cancel-07`, `top-07` |
 | channels between partitions | at most 12 um | 11.88 um (lanes to band), 2.16 um (between lanes) | top floorplan at `b58e2ee` |
 | outline | about 1.3:1 | 395.928 x 298.62 um, 1.33:1 | top floorplan at `b58e2ee` |
 
 What is closed: the RTL of every level, the testbench (nine runs, all passing), the reference model and cases, the constraints of every level and mode, every level routed to GDS by `make signoff` from a clean checkout, gate-level runs, scan shift on every chain, and flat timing across both levels.
 What is open, each with its figure in `signoff/pending`:
 
-- Static drop in both partitions, above their 0.5% share, and 3.81% at the top against 2.5%, worst inside the cancellation. The grid over the memories needs more straps.
-- In the cancellation, 5 setup endpoints from its sequencer's cycle select through the generators' twiddle lookup, up to -12.0 ps alone and -21.1 ps flat.
-- Hold of 7 ps at memory pins in the lane and at the top, and -18.1 ps on the top's clk to `axi_clk` paths.
-- Slew over 150 ps on 49 top pins (the partitions' `scan_out` wires and the cancellation's clock pin), clock-pin slew at TT in both partitions, and port skew in the cancellation and at the top's cube input register.
-- Flat timing counts port budgets from every register's mean arrival, partitions included, and misses hold at the top's input ports by up to 26 ps.
+- Static drop in both partitions, above their 0.5% share, and 3.81% at the top against 2.5%, worst inside the cancellation. The next pass has denser M5 straps over the memories and in the core.
+- In the cancellation, 5 setup endpoints from its sequencer's cycle select through the generators' twiddle lookup, up to -12.0 ps alone and -8.2 ps flat. The generators now choose their phase after its registers (`2390f57`).
+- Hold of 7 ps at the lane's spectrum memories and 1 ps at a residual memory of the top. The flow now adds 20 ps of hold margin at memory clock pins.
+- Clock-pin slew at TT and port skew in both partitions, on leaves that also carry a memory's clock pins, and one clock pin at the top. Memory clock pins now join the nearest leaf buffer.
+- Slew over 150 ps on 14 top pins, worst 530 ps on the `scan_mode` net, which repair leaves unbuffered because the SDC holds it by case analysis. Not yet mended.
+- Flat timing counts port budgets from every register's mean arrival, partitions included (514 ps where the top's own registers have 578 ps), and misses hold at the top's input ports by up to 33 ps. Which reference is right is still open.
 - The lane and the cancellation partition are 1.6 and 2.0 times their cell estimates. `GENERATORS` stays at 4, the lowest legal value.
 
 ## Layout of the repository
@@ -82,10 +84,10 @@ make check                  # the test command, as run by CI
 `build/` holds every result. Stages rerun when the content of their inputs changes.
 `make signoff` runs `signoff run --record` on each level, then the project's own checks: scan shift (`scripts/scan_shift.sh`), flat timing across both levels (`scripts/flat_timing.sh`), the design metrics (`scripts/metrics.py`) and the four-state reset simulation.
 Its steps run side by side as soon as their inputs are built (`SIGNOFF_JOBS`, default 3), each keeps the exit status of its own make in `build/signoff/steps/`, and the target lists every step that failed.
-From a clean checkout, with `NUM_CORES=6 SIGNOFF_CORES=4 SIGNOFF_JOBS=4`, the partitions took about two and a half hours to GDS and the top another hour and a half, and the top's sign-off, most of it DRC, is the longest step (`runs/clean-signoff.rst`).
-`NUM_CORES_LEVEL` and `SIGNOFF_CORES_LEVEL` (for example `NUM_CORES_cdm_cancel`, the longest flow run, or `SIGNOFF_CORES_cdm_top`, which runs after the partitions' sign-off) give one level its own thread count. A flow run repeats exactly only at the same count, so a record names the counts it used.
+From a clean checkout, with `NUM_CORES=6 NUM_CORES_cdm_cancel=8 SIGNOFF_CORES=4 SIGNOFF_CORES_cdm_top=11 SIGNOFF_JOBS=4`, the whole run took 5 h 09 min at `2bec3ac`; the top's sign-off, most of it DRC, is the longest step (`runs/second-clean-signoff.rst`). That run also showed that the top's stamps must wait for the partitions' views, which `908a3bb` makes them do; that fix has not yet run in a whole `make signoff`.
+`NUM_CORES_LEVEL` and `SIGNOFF_CORES_LEVEL` (for example `NUM_CORES_cdm_cancel`, the longest flow run, or `SIGNOFF_CORES_cdm_top`, which runs after the partitions' sign-off) give one level its own thread count. The cancellation routed to the same result at eight threads as at six (`cancel-06`, `cancel-07`), but a record still names the counts it used.
 
 ## Test command
 
 `make check` runs the reference-model tests, `signoff run --only lock,design,bench,mutants` on the three levels, `signoff run --only coverage` on each level, the flow of `cdm_lane` through global placement, `signoff run --early` on every level, the floorplan and scan check of the placed lane, and the four-state reset simulation.
-`.ci/run` passed from a clean clone with an empty `HOME` in 22 minutes at `e248d8d`.
+`.ci/run` passed from a clean clone with an empty `HOME` in 26 minutes at `908a3bb`, on a machine busy with other runs.
