@@ -3,7 +3,7 @@ Trials for the next pass
 
 These trials ran on copies of the routed databases of ``lane-07`` and ``cancel-06`` (commit ``e7d0acd``), beside the clean ``make signoff`` at ``2bec3ac``.
 None of them is a sign-off figure.
-Each change below went into the flow after its trial, and none has yet been through a routed run.
+Each change below went into the flow after its trial. The lane has since been through a routed run with all of them (``lane-09``, last section); the cancellation and the top have not.
 
 Power grid
 ----------
@@ -120,3 +120,34 @@ A repair run on a database read back from disk behaved the same.
 The flow's SDCs now add hold uncertainty where the estimate fell short, for the flow only (sign-off's modes and the partitions' views do not see it): 20 ps at the memories' clock pins in every level, and 25 ps between ``clk`` and ``axi_clk`` at the top.
 In sign-off's own setting, 20 ps at the memory pins moves the lane's worst hold from -6.9 to -26.9 ps, which is what repair will then have to cover.
 A timing repair on the routed database stays available for the last misses, as a stage of its own.
+
+The lane routed with these changes
+----------------------------------
+
+``lane-09`` is the lane built from RTL to GDS at ``7828271`` in the working tree (``make finish-cdm_lane NUM_CORES=4``, global route without overflow), with one full ``signoff run``.
+It has the new grid, the memory clock pins on their nearest leaf buffer and the flow's 20 ps of hold margin at memory clock pins. The lane's RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``lane-08``
+     - ``lane-09``
+   * - setup, func, slow corner
+     - +62.1 ps
+     - +65.4 ps
+   * - hold, worst corner
+     - -6.9 ps, 31 memory data pins
+     - -1.0 ps, 1 scan input (``u_power/pwr_sum[12]/SI``)
+   * - static drop, VDD and VSS
+     - 1.24%, 1.22%
+     - 0.31%, 0.26%
+   * - clock pins over 60 ps at TT
+     - 24, worst 111.9 ps
+     - 1, 69.9 ps (``u_fft/u_stage1/g_general.difference_i[5]/CLK``)
+   * - hold buffers added after the tree
+     - 2,452 (``lane-06``)
+     - 2,996
+
+The drop came out close to the 0.3% that the comparison above gave, and DRC passed.
+The run's verdict was FAIL on two items that are not misses of the design: the pending drop row, which no longer matched a miss, and the record check, because the bench's workload now runs 57,197 cycles where ``runs/signoff.csv`` holds 46,769.

@@ -25,3 +25,4 @@ top-06,e7d0acd,cdm_top,signoff,10.4,0.0,-18.1,0,0,2910,82.1,22938
 lane-08,2bec3ac,cdm_lane,signoff,62.1,0.0,-6.9,0,0,6041,53.3,42763
 cancel-07,2bec3ac,cdm_cancel,signoff,-12.0,-29.5,0.1,0,0,7160,61.4,50229
 top-07,2bec3ac,cdm_top,signoff,19.3,0.0,-1.0,0,0,2947,82.1,23411
+lane-09,7828271,cdm_lane,signoff,65.4,0.0,-1.0,0,0,6070,53.5,43218

@@ -43,9 +43,9 @@ SRAM timing comes from typical-only views with a 10% derate.
 What is closed: the RTL of every level, the testbench (nine runs, all passing), the reference model and cases, the constraints of every level and mode, every level routed to GDS by `make signoff` from a clean checkout, gate-level runs, scan shift on every chain, and flat timing across both levels.
 What is open, each with its figure in `signoff/pending`:
 
-- Static drop in both partitions, above their 0.5% share, and 3.81% at the top against 2.5%, worst inside the cancellation. The next pass has denser M5 straps over the memories and in the core.
+- Static drop in the cancellation (0.61% against 0.5%) and at the top (3.81% against 2.5%, worst inside the cancellation). The lane met its share at 0.31% with denser M5 straps over the memories and in the core (`lane-09`); the other levels have not yet been routed with them.
 - In the cancellation, 5 setup endpoints from its sequencer's cycle select through the generators' twiddle lookup, up to -12.0 ps alone and -8.2 ps flat. The generators now choose their phase after its registers (`2390f57`).
-- Hold of 7 ps at the lane's spectrum memories and 1 ps at a residual memory of the top. The flow now adds 20 ps of hold margin at memory clock pins.
+- Hold of 1 ps at a residual memory of the top and on one scan link of the lane (`lane-09`, where the 31 memory pins now pass). The flow adds 20 ps of hold margin at memory clock pins.
 - Clock-pin slew at TT and port skew in both partitions, on leaves that also carry a memory's clock pins, and one clock pin at the top. Memory clock pins now join the nearest leaf buffer.
 - Slew over 150 ps on 14 top pins, worst 530 ps on the `scan_mode` net, which repair leaves unbuffered because the SDC holds it by case analysis. Not yet mended.
 - Flat timing counts port budgets from every register's mean arrival, partitions included (514 ps where the top's own registers have 578 ps), and misses hold at the top's input ports by up to 33 ps. Which reference is right is still open.
