@@ -27,16 +27,13 @@ if {[info exists ::sdc_mode] && $::sdc_mode eq "func"} {
 # The flow times scan_en for hold only. Its setup belongs to the shift mode
 # (cdm_cancel.shift.sdc, 10 ns), and at the functional period its budget would
 # have repair build a needlessly fast enable tree to every register.
-if {![info exists ::sdc_mode] && !([info exists ::sdc_views] && $::sdc_views)} {
-  set_false_path -setup -from [get_ports scan_en]
-}
-
-# FLOW HOLD MARGINS
+#
 # Hold at the memories' pins came out of routing up to 17 ps short of the
 # flow's estimate after global routing (lane-07, -6.9 ps at the spectrum
 # SRAMs' write data against +10 ps of flow margin). The flow alone therefore
 # adds 20 ps of hold uncertainty at the memories' clock pins.
 if {![info exists ::sdc_mode] && !([info exists ::sdc_views] && $::sdc_views)} {
+  set_false_path -setup -from [get_ports scan_en]
   set memory_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "name =~ *clk"]
   set_clock_uncertainty -hold 28 $memory_clock_pins
 }

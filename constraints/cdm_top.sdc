@@ -41,17 +41,14 @@ if {[info exists ::sdc_mode] && $::sdc_mode eq "func"} {
 # The flow times scan_en for hold only. Its setup belongs to the shift mode
 # (cdm_top.shift.sdc, 10 ns), and the partitions' views ask about 2.6 ns of
 # it for their own enable trees, which the functional period cannot give.
-if {![info exists ::sdc_mode]} {
-  set_false_path -setup -from [get_ports scan_en]
-}
-
-# FLOW HOLD MARGINS
+#
 # Hold at the residual SRAMs' pins and between the two clocks came out of
 # routing short of the flow's estimate after global routing (top-06, -7.6 ps
 # at an SRAM write enable and -18.1 ps from clk to axi_clk, against +10 ps of
 # flow margin). The flow alone therefore adds 20 ps of hold uncertainty at the
 # SRAMs' clock pins and 25 ps between the clocks.
 if {![info exists ::sdc_mode]} {
+  set_false_path -setup -from [get_ports scan_en]
   set memory_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "name =~ *clk"]
   set_clock_uncertainty -hold 28 $memory_clock_pins
   set_clock_uncertainty -from clk -to axi_clk -hold 53

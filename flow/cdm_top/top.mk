@@ -38,7 +38,6 @@ TOP_VIEWS := $(foreach partition,cdm_lane cdm_cancel,\
 $(call results,cdm_top)/1_synth.odb $(call results,cdm_top)/2_floorplan.odb: $(TOP_VIEWS)
 ifneq ($(VARIANT),early)
 $(foreach stage,$(STAGES) constraints,$(call stamps,cdm_top)/$(stage)): $(TOP_VIEWS)
-$(call results,cdm_top)/1_2_yosys.v: $(TOP_VIEWS)
 endif
 
 .PHONY: views pin-order
