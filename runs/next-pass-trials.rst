@@ -150,4 +150,5 @@ It has the new grid, the memory clock pins on their nearest leaf buffer and the 
      - 2,996
 
 The drop came out close to the 0.3% that the comparison above gave, and DRC passed.
+``runs/cdm_lane-final.png`` shows ``lane-09``.
 The run's verdict was FAIL on two items that are not misses of the design: the pending drop row, which no longer matched a miss, and the record check, because the bench's workload now runs 57,197 cycles where ``runs/signoff.csv`` holds 46,769.
