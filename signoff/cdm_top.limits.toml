@@ -70,3 +70,13 @@ max = 15200
 [[goal]]
 figure = "bench_loop_cycles"
 max = 200
+
+[[goal]]
+figure = "die_area_um2"
+max = 118240
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.25
+max = 1.35
