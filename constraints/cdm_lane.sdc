@@ -44,7 +44,21 @@ if {![info exists ::sdc_mode] && !([info exists ::sdc_views] && $::sdc_views)} {
 if {!([info exists ::sdc_views] && $::sdc_views)} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 5 [all_outputs]
+# Each output group is loaded with the largest net capacitance that it
+# drives at the top in any of the four placements (signoff's SS extraction of
+# top-10, wire and pins, rounded up to the next 2 fF or more): spec_data 7.9,
+# cfg_rdata 16.9, pwr_* 9.8 and scan_out 9.4 fF. See the port budgets
+# document, section Loads at the partition pins.
+set_load 10 [get_ports {spec_data[*]}]
+set_load 20 [get_ports {cfg_rdata[*]}]
+set_load 12 [get_ports pwr_*]
+set_load 12 [get_ports {scan_out[*]}]
+
+# The top holds every pin to 150 ps of slew, the partition pins among them.
+# Inside the lane, the Liberty limits apply. In lane-11 the spectrum outputs
+# left the lane at up to 254 ps, through 120 um of wire from their output
+# buffers to the pins, and broke the top's limit.
+set_max_transition 150 [all_outputs]
 
 # PORT BUDGETS
 # Each group takes its largest delay from the farthest of the four placements

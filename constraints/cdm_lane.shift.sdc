@@ -22,7 +22,13 @@ set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+# The same loads and pin slew limit as the functional constraints
+# (cdm_lane.sdc, DRIVERS AND LOADS, where their source is given).
+set_load 10 [get_ports {spec_data[*]}]
+set_load 20 [get_ports {cfg_rdata[*]}]
+set_load 12 [get_ports pwr_*]
+set_load 12 [get_ports {scan_out[*]}]
+set_max_transition 150 [all_outputs]
 
 # PORT BUDGETS
 # The functional ports keep their functional budgets, which are wire delays
