@@ -51,6 +51,126 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 utl::info FLW 972 "[cdm_far_sinks $block [expr { 40.0 * $units }]] registers moved to a nearer leaf."
 
+# LEAF GROUPS
+# The tree builder drives the leaf buffers of each register region straight
+# from the region's last H-tree buffer. In top-10 one such net reached 12
+# leaf buffers over 147 um, and the farthest read 222 ps of slew at SS. Every
+# net of the register tree that drives only leaf buffers now drives one
+# buffer for each group of nearby leaf buffers instead, so that every leaf
+# keeps the same depth. The tree builder's dummy loads stay where they are.
+proc cdm_leaf_groups { block radius size } {
+  set groups 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set loads {}
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+        continue
+      }
+      set name [[$iterm getInst] getName]
+      if { [string match clkload* $name] } {
+        continue
+      }
+      if { ![regexp {^clkbuf_(leaf_\d+_clk_regs|macro_\d+)$} $name] } {
+        set loads {}
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    if { $driver == "NULL" || [llength $loads] == 0 } {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+
+    # Farthest leaf first, with its nearest neighbours
+    while { [llength $loads] > 0 } {
+      set far [lindex [lsort -real -decreasing -index 3 [lmap load $loads {
+        lassign $load pin x y
+        list $pin $x $y [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+      }]] 0]
+      lassign $far seed seed_x seed_y
+      set near [lsort -real -index 3 [lmap load $loads {
+        lassign $load pin x y
+        list $pin $x $y [expr { abs($x - $seed_x) + abs($y - $seed_y) }]
+      }]]
+      set group {}
+      set rest {}
+      foreach load $near {
+        if { [llength $group] < $size && [lindex $load 3] <= $radius } {
+          lappend group $load
+        } else {
+          lappend rest [lrange $load 0 2]
+        }
+      }
+      set loads $rest
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        set sum_x [expr { $sum_x + [lindex $load 1] }]
+        set sum_y [expr { $sum_y + [lindex $load 2] }]
+      }
+      set units [$block getDbUnitsPerMicron]
+      set location [list [expr { $sum_x / [llength $group] / $units }] [expr { $sum_y / [llength $group] / $units }]]
+      set pins [lmap load $group { set iterm [lindex $load 0]; string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $pins] \
+        -location $location -buffer_name clkbuf_group -net_name clknet_group
+      [[lindex $group 0 0] getNet] setSigType CLOCK
+      incr groups
+    }
+  }
+  return $groups
+}
+utl::info FLW 973 "[cdm_leaf_groups $block [expr { 30.0 * $units }] 4] leaf group buffers inserted."
+
+# PARTITION CLOCK PINS
+# The macro tree reaches some partitions' clock pins over long single wires:
+# 136 um of M4 to u_lane0/clk gave it 173 ps of slew at SS in top-10. Such a
+# wire gets a repeater every 60 um, counted back from the pin.
+set repeaters 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] || [string match fake* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set step [expr { 60.0 * $units }]
+  while { 1 } {
+    set driver [[$pin getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr { abs($driver_x - $pin_x) + abs($driver_y - $pin_y) }]
+    if { $distance <= $step } {
+      break
+    }
+    # The repeater goes 60 um along the wire's L, vertical leg next to the pin.
+    set rise [expr { abs($driver_y - $pin_y) }]
+    if { $rise >= $step } {
+      set x $pin_x
+      set y [expr { $pin_y + ($driver_y > $pin_y ? $step : -$step) }]
+    } else {
+      set x [expr { $pin_x + ($driver_x > $pin_x ? 1 : -1) * ($step - $rise) }]
+      set y $driver_y
+    }
+    set pin_name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $pin_name] \
+      -location [list [expr { $x / $units }] [expr { $y / $units }]] \
+      -buffer_name clkbuf_repeat -net_name clknet_repeat
+    [$pin getNet] setSigType CLOCK
+    set pin [[[[$pin getNet] getFirstOutput] getInst] findITerm A]
+    set pin_x $x
+    set pin_y $y
+    incr repeaters
+  }
+}
+utl::info FLW 974 "$repeaters repeaters inserted on partition clock wires."
+
 # AXI_CLK BALANCE
 # axi_clk reaches only the AXI4-Lite front end, so its tree comes out far
 # shorter than clk's, while the two clocks exchange data every axi_clk cycle.

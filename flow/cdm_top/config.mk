@@ -84,7 +84,10 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/cdm_top/scan_stitch.tcl
 export SCAN_CHAIN_TCL = $(REPO)/flow/common/scan_chain.tcl
 export POST_RESIZE_TCL = $(REPO)/flow/common/resize_post.tcl
-export SLEW_MARGIN = 20
+# The top's own long nets read more slew at sign-off than the partitions'
+# (top-10: 204 ps on scan_out[3], 140 um of M2 from its last buffer), so
+# repair aims at 70% of the limit.
+export SLEW_MARGIN = 30
 
 # CLOCK TREE
 # As in the partitions, the SRAM clock pins hang on the register tree and the
