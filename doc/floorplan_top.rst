@@ -10,9 +10,10 @@ A horizontal channel between the band and the lanes carries the sample broadcast
 Outline
 ~~~~~~~
 
-The lanes set the outline.
-Their first outline is 96.336 x 191.7 um, against the plan's 78 x 156, so the die grows from about 357 x 271 um to 394.2 x 299.16 um.
-Nothing passes between two lanes, because the top crosses them on M7, so the gaps between lanes shrink from the plan's 10 um to 2.16 um and the outline stays at 1.32 to 1.
+The partitions set the outline, each from its own floorplan (Floorplan of the partitions, sections Lane and Cancellation).
+The lane is 96.768 x 191.16 um, against the plan's 78 x 156 um, so the die grows from about 357 x 271 um to 395.928 x 298.62 um.
+Nothing passes between two lanes, because the top crosses them on M7, so the gaps between lanes shrink from the plan's 10 um to 2.16 um and the outline stays at 1.33 to 1.
+The row of lanes fixes the die's width, and the cancellation partition (146.016 x 90.18 um) with the channel above it fixes the band's height.
 
 .. list-table::
    :header-rows: 1
@@ -20,19 +21,46 @@ Nothing passes between two lanes, because the top crosses them on M7, so the gap
 
    * - dimension
      - sum
-   * - die width, 394.2 um
-     - core margin 1.08 + offset to the 0.432 um grid 0.216 + four lanes 4 x 96.336 + three gaps 3 x 2.16 + core margin 1.08
-   * - die height, 299.16 um
-     - core margin 1.08 + routing below the cancellation 3.24 + cancellation 90.18 + channel 11.88 + lane 191.7 + core margin 1.08
+   * - die width, 395.928 um
+     - core margin 1.08 + offset to the 0.432 um grid 0.216 + four lanes 4 x 96.768 + three gaps 3 x 2.16 + core margin 1.08
+   * - die height, 298.62 um
+     - core margin 1.08 + routing below the cancellation 3.24 + cancellation 90.18 + channel 11.88 + lane 191.16 + core margin 1.08
    * - core
-     - 1.08 um inside the die on every side
+     - 1.08 um inside the die on every side, 393.768 x 296.46 um
 
-Partition corners lie on a 0.432 um grid, the common grid of the sites, the M4 rows and the M5 tracks, so that every partition pin lands on a track of the top.
-The cancellation partition's outline is not settled: its first synthesis (43,000 cells and 6,370 um2 of cells) does not fit the planned 60 x 90 um.
-The figures here use 135.216 x 90.18 um, which keeps the band's height, until the partition's own floorplan gives its outline.
+Partition corners lie on a 0.432 um grid in x, the common grid of the sites, the M4 rows and the M5 tracks, so that every partition pin lands on a track of the top.
+In y every term of the height is a whole number of 0.27 um rows, so the partitions' edges fall on the top's rows.
+
+The outline has no slack.
+The row of lanes ends exactly at the core's east edge (394.848 um), and the cancellation leaves 3.24 um below it, where ``plan.tcl`` needs 3 um for the partition's south pins.
+The script stops with an error if either no longer fits, so a wider lane or a taller partition needs a new die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - size (um)
+     - area (um2)
+     - specification's goal
+   * - die
+     - 395.928 x 298.62, aspect 1.326
+     - 118,232
+     - at most 118,240 um2, aspect 1.25 to 1.35
+   * - lane
+     - 96.768 x 191.16
+     - 18,498
+     - at most 18,500 um2
+   * - cancellation
+     - 146.016 x 90.18
+     - 13,168
+     - at most 13,170 um2
+
+Every outline meets its goal with less than 8 um2 to spare, so none of them can grow by a single grid step (0.432 um in x or 0.27 um in y) without missing it.
 
 Placements
 ~~~~~~~~~~
+
+``plan.tcl`` gives these positions from the committed outlines, and the placed database of ``top-10`` at ``0c8eece`` holds the same.
 
 .. list-table::
    :header-rows: 1
@@ -47,27 +75,27 @@ Placements
      - 1.296
      - 106.38
      - R0
-     - 96.336 x 191.7
+     - 96.768 x 191.16
    * - ``u_lane1``
-     - 99.792
+     - 100.224
      - 106.38
      - R0
-     - 96.336 x 191.7
+     - 96.768 x 191.16
    * - ``u_lane2``
-     - 198.288
+     - 199.152
      - 106.38
      - R0
-     - 96.336 x 191.7
+     - 96.768 x 191.16
    * - ``u_lane3``
-     - 296.784
+     - 298.08
      - 106.38
      - R0
-     - 96.336 x 191.7
+     - 96.768 x 191.16
    * - ``u_cancel``
      - 96.336
      - 4.32
      - R0
-     - 135.216 x 90.18
+     - 146.016 x 90.18
    * - residual SRAM, slot 0, channels 0 to 7
      - 1.296
      - 4.32
@@ -92,6 +120,7 @@ Placements
 Each gate slot is a pair of SRAMs with their pins facing a shared channel of 10.8 um, the left one in MY and the right one in R0.
 The slot's input registers and the SRAMs' hold buffers sit in that channel, right above the ``cube_`` pins.
 The residual's read register sits in the 5.48 um between the last SRAM and the cancellation's west pins.
+East of the cancellation the top's own logic has the remaining 152.496 um of the band, up to the core's east edge.
 
 Gaps and channels
 ~~~~~~~~~~~~~~~~~
@@ -116,9 +145,9 @@ Gaps and channels
 
 Both gaps between partitions are within the 12 um that the specification allows.
 The channel is the only way east for the lanes' buses over the cancellation, which blocks M1 to M6.
-At the cancellation's east edge it carries about 360 wires: the private groups of ``u_lane0`` and ``u_lane1`` (115 and 107), part of ``u_lane2``'s, the shared configuration and spectrum-request buses, and the sample stream going east.
-Its M2, M4 and M6 tracks give about 600.
-The top's own cells cover under 2% of the core, so the channel needs no placement blockage.
+At the cancellation's east edge (242.352 um) it carries the private groups of ``u_lane0`` and ``u_lane1``, part of ``u_lane2``'s, the shared configuration and spectrum-request buses, and the sample stream going east.
+In the routed database of ``top-10`` at ``0c8eece``, 301 nets cross the channel at that edge, against about 600 tracks on M2, M4 and M6.
+The top's own cells, taps included, take 2,982 um2 in the routed database of ``top-10``, about 2.6% of the core, so the channel needs no placement blockage.
 A partial blockage would also be wrong there: the detailed placer treats it as a full one, and cells that global placement puts in the channel then find no legal site.
 
 Pins
@@ -140,8 +169,8 @@ All 436 signal pins are on the south edge, on M5, in the cube memory's port orde
      - 0.624 um (13 tracks)
    * - everything else, east of the cancellation
      - 295
-     - 235.79 to 391.02 um
-     - 0.528 um (11 tracks)
+     - 249.08 to 390.20 um
+     - 0.48 um (10 tracks)
 
 No pin lies below the cancellation, whose own south pins (clock, reset, scan and configuration) leave downwards into the 3.24 um below it.
 
@@ -222,7 +251,8 @@ Top signals use M2 to M7, and cross the partitions on M7 only. M8 and M9 carry t
 First placement
 ~~~~~~~~~~~~~~~
 
-The top has been taken through floorplan and global and detailed placement with early views of the partitions: the lane from its first synthesis in its own floorplan, the cancellation from its first synthesis in the provisional outline above.
+The top has been taken through floorplan and global and detailed placement with early views of the partitions: the lane from its first synthesis in its own floorplan, the cancellation from its first synthesis in a provisional outline of 135.216 x 90.18 um.
+The die was then 394.2 x 299.16 um, from the lane's first outline of 96.336 x 191.7 um, and the placements differed from those above.
 Those views carry no wire delay and no clock tree inside the partitions, and the SRAMs have only a typical view, so every figure here is an estimate.
 
 .. list-table::
