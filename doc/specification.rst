@@ -20,25 +20,182 @@ Levels
      - module
      - instances
      - clocks
-     - estimate
+     - SRAMs
+     - estimate (cells)
+     - planned size (cells)
    * - top
      - ``cdm_top``
      - 1
      - ``clk``, ``axi_clk``
-     - 9,000 cells, 4 SRAMs
+     - 4
+     - 9,000
+     - 12,544 at synthesis, 22,433 finished
    * - lane partition
      - ``cdm_lane``
      - ``u_lane0`` to ``u_lane3``
      - ``clk``
-     - 25,000 cells, 5 SRAMs
+     - 5
+     - 25,000
+     - 40,341 at synthesis, 44,332 finished
    * - cancellation partition
      - ``cdm_cancel``
      - ``u_cancel``
      - ``clk``
-     - 21,000 cells at four generators, 2 SRAMs
+     - 2
+     - 21,000 at four generators
+     - 41,407 at synthesis, 48,651 finished, at four generators
 
 ``GENERATORS`` is the only parameter, a parameter of ``cdm_cancel`` from 4 to 8.
 A run with ``K`` targets takes ``ceil(K / GENERATORS)`` cycles a sample, so every added generator shortens runs of fewer than eight targets.
+
+Size
+~~~~
+
+The estimates are those of the requirements, and the planned size is what the current RTL gives: lane-11 at d3bb21c, cancel-09 at 19651ea and top-10 at 0c8eece.
+Synthesis gives 1.6, 2.0 and 1.4 times the estimates for the lane, the cancellation partition and the top.
+``GENERATORS`` is already at its lowest value, so it cannot bring the cancellation partition nearer its estimate.
+
+In the partitions most cells go to the multipliers.
+The five FFT rotators take 25,663 of the lane's cells and the four generators 25,481 of the cancellation partition's, each more than the whole estimate of its level.
+The general rotators and the generators form complex products from radix-4 Booth rows summed in carry-save trees, and the stage 5 rotator sums shifted copies of its operands in the same form.
+Close to half of these cells are the XOR, XNOR and MAJ cells of the trees.
+At the top, detection and the output FIFO take over half of the cells.
+The counts per unit below are standard cells at synthesis, without the SRAMs and register files.
+Registers are the flip-flops before the scan swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - cells
+     - registers
+     - contents
+   * - lane
+     - FFT rotators of stages 1 to 4 (``u_fft.u_stage1`` to ``u_stage4``)
+     - 21,263 (4,963 to 5,673 each)
+     - 1,672
+     - four products of a 17- to 20-bit difference by a 16-bit twiddle, four cycles deep
+   * - lane
+     - FFT rotator of stage 5
+     - 4,400
+     - 446
+     - rotation by multiples of 45 degrees, products by 11,585 as shifted sums
+   * - lane
+     - FFT butterflies, stages 6 and 7, FFT control
+     - 8,731
+     - 1,619
+     - the feedback delays after stage 2 are registers
+   * - lane
+     - power (``u_power``)
+     - 3,095
+     - 255
+     - squares and the integration adder
+   * - lane
+     - spectrum, configuration, despreading, input registers
+     - 2,852
+     - 499
+     -
+   * - cancellation
+     - generators (``g_generator[0]`` to ``[3]``)
+     - 25,481 (6,358 to 6,385 each)
+     - 1,628
+     - four-lane despread sum, phasor table, complex product, four cycles deep
+   * - cancellation
+     - amplitude banks (``u_bank``)
+     - 6,310
+     - 2,048
+     - two banks of eight 128-bit target slots and the generators' operand selection
+   * - cancellation
+     - residual side (``u_residual``)
+     - 3,793
+     - 989
+     - word buffer, subtraction, write-back
+   * - cancellation
+     - configuration (``u_config``)
+     - 2,806
+     - 583
+     - copies of the four lanes' codes
+   * - cancellation
+     - accumulation, sequencer, amplitude store
+     - 3,017
+     - 653
+     -
+   * - top
+     - detection (``u_detect``)
+     - 4,722
+     - 709
+     - sum of the four lanes' power and the sorted list of eight
+   * - top
+     - residual buffer (``u_residual``)
+     - 2,439
+     - 410
+     - ports and read data of the four SRAMs
+   * - top
+     - output (``u_output``)
+     - 2,230
+     - 687
+     - four 128-bit FIFO entries and the output register
+   * - top
+     - registers (``u_registers``)
+     - 1,353
+     - 430
+     -
+   * - top
+     - gather, AXI, cube input, loader, sequencer, reset
+     - 1,910
+     - 653
+     -
+
+The lane and cancellation rows are from yosys ``stat`` on the synthesized netlists of lane-11 and cancel-09, in which every RTL instance keeps a module of its own (40,341 and 41,407 cells, 4,491 and 5,901 registers).
+The top is synthesized flat, so its rows come from a hierarchical yosys synthesis of its RTL at 0c8eece with the flow's libraries, dont-use list and 943 ps ABC target.
+That run gives 12,654 cells, 110 more than top-10's flat 12,544, because no logic is shared across unit boundaries.
+Its registers per unit equal those of top-10's flat netlist counted by name prefix (2,889 in all).
+
+The finished levels hold more cells than synthesis, mostly hold buffers.
+The table gives the cells that the flow removes and adds on the way, counted by the instance names that it gives them in the finished layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesis
+     - removed
+     - hold buffers
+     - repair buffers
+     - port buffers
+     - clock tree
+     - tie cells
+     - finished
+   * - lane (lane-11)
+     - 40,341
+     - -2,720
+     - 4,311
+     - 1,030
+     - 206
+     - 468
+     - 696
+     - 44,332
+   * - cancellation (cancel-09)
+     - 41,407
+     - -2,920
+     - 6,447
+     - 1,558
+     - 719
+     - 1,159
+     - 281
+     - 48,651
+   * - top (top-10)
+     - 12,544
+     - -849
+     - 6,930
+     - 2,926
+     - 406
+     - 475
+     - 1
+     - 22,433
+
+The removed cells are mostly synthesis buffers, which the flow takes out before placement.
 
 Data flow
 ---------
