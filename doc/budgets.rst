@@ -392,6 +392,36 @@ We take 0, so that the partition's hold repair never counts on the top.
 An output's minimum delay of -20 ps asks the partition to hold each output at least 20 ps after its mean clock arrival.
 That covers a top register clocked ``M`` late, since its hold time at the fast corner is below zero (-3 ps for ``SDFHx4``) and the nearest wire adds nothing worth counting.
 
+Loads at the partition pins
+---------------------------
+
+The top holds every pin to 150 ps of slew, and that includes the partition pins, whose drivers lie inside the partitions.
+Each lane output group therefore carries the load of the largest net that it drives at the top in any of the four placements, and the lane's constraints hold its output pins to the same 150 ps.
+The loads come from sign-off's extraction of ``top-10`` at ``0c8eece`` at the slow corner, wire and pins together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane outputs
+     - largest net at the top
+     - ``set_load``
+   * - ``spec_data``
+     - 7.9 fF (``u_lane1``)
+     - 10 fF
+   * - ``cfg_rdata``
+     - 16.9 fF (``u_lane3``)
+     - 20 fF
+   * - ``pwr_*``
+     - 9.8 fF (``u_lane0``)
+     - 12 fF
+   * - ``scan_out``
+     - 9.4 fF (``u_lane1``)
+     - 12 fF
+
+Before this, every output carried 5 fF and only the Liberty limits held inside the lane.
+In ``lane-11`` the ``spec_data`` output buffers stood up to 120 um from their pins, and the pins switched in up to 254 ps, which the top read as 21 slew misses at the lane pins in ``top-10``.
+The cancellation's outputs drive at most 16 fF at the top (``smp_channel``), and none of them broke the top's limit in ``top-10``, so its constraints keep 5 fF.
+
 Shift mode
 ----------
 
