@@ -125,6 +125,9 @@ proc cdm_leaf_groups { block radius size } {
   }
   return $groups
 }
+# The pins moved above by odb leave the timer's parasitics stale, and
+# insert_buffer then stops with EST-0104.
+estimate_parasitics -placement
 utl::info FLW 973 "[cdm_leaf_groups $block [expr { 30.0 * $units }] 4] leaf group buffers inserted."
 
 # PARTITION CLOCK PINS
