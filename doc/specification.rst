@@ -54,6 +54,8 @@ Size
 The estimates are those of the requirements, and the planned size is what the current RTL gives: lane-11 at d3bb21c, cancel-09 at 19651ea and top-10 at 0c8eece.
 Synthesis gives 1.6, 2.0 and 1.4 times the estimates for the lane, the cancellation partition and the top.
 ``GENERATORS`` is already at its lowest value, so it cannot bring the cancellation partition nearer its estimate.
+Sign-off's size check counts synthesized cells without buffers and ties, and allows 1.5 times the planned cells of the sign-off limits (50,000 for the lane, 42,000 for the cancellation partition and 18,000 for the top).
+By that count the three levels have 37,680, 38,479 and 11,694 cells (sign-off of lane-11, cancel-09 and top-10).
 
 In the partitions most cells go to the multipliers.
 The five FFT rotators take 25,663 of the lane's cells and the four generators 25,481 of the cancellation partition's, each more than the whole estimate of its level.
