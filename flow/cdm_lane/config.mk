@@ -26,3 +26,7 @@ export MACRO_CLOCK_BUFFERS = 1
 # Routing took 11 ps of hold from one scan link that the flow had repaired
 # to its 10 ps margin (lane-10: -0.97 ps at FF), so the lane repairs to 15.
 export HOLD_SLACK_MARGIN = 15
+
+# Output buffers farther than this from their pins move next to them
+# (resize_post.tcl), so that the top's 150 ps holds at the pins.
+export OUTPUT_BUFFER_DISTANCE = 20

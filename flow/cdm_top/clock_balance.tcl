@@ -59,6 +59,7 @@ utl::info FLW 972 "[cdm_far_sinks $block [expr { 40.0 * $units }]] registers mov
 # buffer for each group of nearby leaf buffers instead, so that every leaf
 # keeps the same depth. The tree builder's dummy loads stay where they are.
 proc cdm_leaf_groups { block radius size } {
+  set units [$block getDbUnitsPerMicron]
   set groups 0
   foreach net [$block getNets] {
     if { [$net getSigType] != "CLOCK" } {
@@ -114,7 +115,6 @@ proc cdm_leaf_groups { block radius size } {
         set sum_x [expr { $sum_x + [lindex $load 1] }]
         set sum_y [expr { $sum_y + [lindex $load 2] }]
       }
-      set units [$block getDbUnitsPerMicron]
       set location [list [expr { $sum_x / [llength $group] / $units }] [expr { $sum_y / [llength $group] / $units }]]
       set pins [lmap load $group { set iterm [lindex $load 0]; string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
       insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $pins] \
@@ -182,10 +182,8 @@ utl::info FLW 974 "$repeaters repeaters inserted on partition clock wires."
 # bound would overshoot.
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
-set block [ord::get_db_block]
 set root [[$block findBTerm axi_clk] getNet]
 set port_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
-set units [$block getDbUnitsPerMicron]
 set location [list [expr { [$port_box xMin] / double($units) }] [expr { [$port_box yMax] / double($units) + 2.0 }]]
 
 for { set step 0 } { $step < 24 } { incr step } {
