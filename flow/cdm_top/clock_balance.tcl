@@ -51,6 +51,48 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 utl::info FLW 972 "[cdm_far_sinks $block [expr { 40.0 * $units }]] registers moved to a nearer leaf."
 
+# REPAIR BUFFERS IN THE REGISTER TREE
+# The tree builder's wire repair put two buffers between one region's H-tree
+# buffer and its leaves in top-11. They gave those leaves 56 ps that the
+# others do not see, and the cube input registers there came 63 ps after the
+# mean. Below the register tree's root such buffers come out again, and the
+# leaf groups below take their place.
+set root [$block findInst clkbuf_regs_0_clk]
+if { $root == "NULL" } {
+  utl::error FLW 976 "No root buffer clkbuf_regs_0_clk for the register tree."
+}
+set repair_buffers {}
+set nets [list [[$root findITerm Y] getNet]]
+while { [llength $nets] > 0 } {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] || [regexp {^clkbuf_leaf_} [$inst getName]] } {
+      continue
+    }
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { [regexp {^(wire|load_slew)\d+$} [$inst getName]] } {
+      lappend repair_buffers $inst
+    }
+    lappend nets [[$inst findITerm Y] getNet]
+  }
+}
+foreach inst $repair_buffers {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] != $inst } {
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+utl::info FLW 977 "[llength $repair_buffers] repair buffers taken out of the register tree."
+
 # LEAF GROUPS
 # The tree builder drives the leaf buffers of each register region straight
 # from the region's last H-tree buffer. In top-10 one such net reached 12

@@ -89,6 +89,11 @@ export POST_RESIZE_TCL = $(REPO)/flow/common/resize_post.tcl
 # repair aims at 70% of the limit.
 export SLEW_MARGIN = 30
 
+# Output buffers farther than this from their pins move next to them
+# (resize_post.tcl): in top-11, amp_gate[8] and amp_gate[9] switched in
+# 155 and 158 ps at their pins.
+export OUTPUT_BUFFER_DISTANCE = 20
+
 # CLOCK TREE
 # As in the partitions, the SRAM clock pins hang on the register tree and the
 # SDC is read again once the tree is built. The partitions stay on the tree
