@@ -23,9 +23,14 @@ export SCAN_CHAINS = 2
 # Each macro's clock pins get a leaf buffer of their own (cts_post.tcl).
 export MACRO_CLOCK_BUFFERS = 1
 
-# Routing took 11 ps of hold from one scan link that the flow had repaired
-# to its 10 ps margin (lane-10: -0.97 ps at FF), so the lane repairs to 15.
-export HOLD_SLACK_MARGIN = 15
+# Registers farther than this from their leaf's buffer move to a nearer leaf
+# (cts_post.tcl).
+export FAR_SINK_DISTANCE = 40
+
+# Routing takes up to 16 ps of hold from a scan link after the flow's repair
+# (lane-10: -0.97 ps at FF against a margin of 10; lane-13: -0.92 ps against
+# 15), so the lane repairs to 20.
+export HOLD_SLACK_MARGIN = 20
 
 # Output buffers farther than this from their pins move next to them
 # (resize_post.tcl), so that the top's 150 ps holds at the pins.

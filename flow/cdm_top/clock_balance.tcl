@@ -1,55 +1,5 @@
-# FAR SINKS
-# The tree builder now and then hangs a register on a leaf whose buffer
-# stands far off: in top-09, u_registers.cancel_rdata_q[13] lay 144 um from
-# its leaf's buffer, which gave it 147 ps of clock slew at TT and put that
-# leaf's port registers 63 ps from the mean. A register more than 40 um from
-# its leaf's buffer moves to the nearest buffer of a leaf of the same tree.
-proc cdm_far_sinks { block limit } {
-  set leaves {}
-  foreach net [$block getNets] {
-    if { ![regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> tree] } {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        lassign [$iterm getAvgXY] found x y
-        lappend leaves [list $net $tree $x $y]
-      }
-    }
-  }
-  set moved 0
-  foreach leaf $leaves {
-    lassign $leaf net tree x y
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if { ![$iterm isInputSignal] || [$master isBlock] || [[$iterm getMTerm] getName] != "CLK" } {
-        continue
-      }
-      lassign [$iterm getAvgXY] found sink_x sink_y
-      set best [expr { abs($sink_x - $x) + abs($sink_y - $y) }]
-      if { $best <= $limit } {
-        continue
-      }
-      set target $net
-      foreach other $leaves {
-        lassign $other other_net other_tree other_x other_y
-        set distance [expr { abs($sink_x - $other_x) + abs($sink_y - $other_y) }]
-        if { $other_tree == $tree && $distance < $best } {
-          set best $distance
-          set target $other_net
-        }
-      }
-      if { $target != $net } {
-        $iterm connect $target
-        incr moved
-      }
-    }
-  }
-  return $moved
-}
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-utl::info FLW 972 "[cdm_far_sinks $block [expr { 40.0 * $units }]] registers moved to a nearer leaf."
 
 # REPAIR BUFFERS IN THE REGISTER TREE
 # The tree builder's wire repair put two buffers between one region's H-tree

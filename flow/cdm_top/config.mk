@@ -109,6 +109,10 @@ export CLOCK_BALANCE_TCL = $(REPO)/flow/cdm_top/clock_balance.tcl
 # the partitions.
 export MACRO_CLOCK_BUFFERS = 1
 
+# Registers farther than this from their leaf's buffer move to a nearer leaf
+# (cts_post.tcl).
+export FAR_SINK_DISTANCE = 40
+
 export HOLD_SLACK_MARGIN = 10
 
 

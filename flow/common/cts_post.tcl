@@ -88,12 +88,66 @@ foreach entry $::cdm_macro_clock_pins {
 }
 utl::info FLW 962 "[llength $::cdm_macro_clock_pins] macro clock pins joined the register tree."
 
+# 2. The tree builder now and then hangs a register on a leaf whose buffer
+#    stands far off: in top-09, u_registers.cancel_rdata_q[13] lay 144 um
+#    from its leaf's buffer (147 ps of clock slew at TT), and in lane-13
+#    u_spectrum/data_item[1] 111 um (81 ps). A register farther than
+#    FAR_SINK_DISTANCE from its leaf's buffer moves to the nearest buffer of
+#    a leaf of the same tree.
+proc cdm_far_sinks { block limit } {
+  set leaves {}
+  foreach net [$block getNets] {
+    if { ![regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> tree] } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        lappend leaves [list $net $tree $x $y]
+      }
+    }
+  }
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf net tree x y
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { ![$iterm isInputSignal] || [$master isBlock] || [[$iterm getMTerm] getName] != "CLK" } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      set best [expr { abs($sink_x - $x) + abs($sink_y - $y) }]
+      if { $best <= $limit } {
+        continue
+      }
+      set target $net
+      foreach other $leaves {
+        lassign $other other_net other_tree other_x other_y
+        set distance [expr { abs($sink_x - $other_x) + abs($sink_y - $other_y) }]
+        if { $other_tree == $tree && $distance < $best } {
+          set best $distance
+          set target $other_net
+        }
+      }
+      if { $target != $net } {
+        $iterm connect $target
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+if { [info exists ::env(FAR_SINK_DISTANCE)] && $::env(FAR_SINK_DISTANCE) != "" } {
+  set moved [cdm_far_sinks $block [expr { $::env(FAR_SINK_DISTANCE) * [$block getDbUnitsPerMicron] }]]
+  utl::info FLW 972 "$moved registers moved to a nearer leaf."
+}
+
 # A level with a second clock balances it to clk here, before timing repair.
 if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
   source $::env(CLOCK_BALANCE_TCL)
 }
 
-# 2. Port budgets count from the tree's mean arrival, which exists only now,
+# 3. Port budgets count from the tree's mean arrival, which exists only now,
 #    so the constraints are read again before timing repair. The loads that
 #    they set are timed only after a new estimate.
 set ::clock_tree_built 1
