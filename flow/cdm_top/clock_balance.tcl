@@ -24,10 +24,14 @@ while { [llength $nets] > 0 } {
     if { ![string match BUF* [[$inst getMaster] getName]] } {
       continue
     }
+    set output [[$inst findITerm Y] getNet]
+    if { $output == "NULL" } {
+      continue
+    }
     if { [regexp {^(wire|load_slew)\d+$} [$inst getName]] } {
       lappend repair_buffers $inst
     }
-    lappend nets [[$inst findITerm Y] getNet]
+    lappend nets $output
   }
 }
 foreach inst $repair_buffers {
