@@ -33,3 +33,7 @@ lane-11,d3bb21c,cdm_lane,signoff,33.2,0.0,5.9,0,0,6153,54.0,44332
 top-09,e67c1f1,cdm_top,signoff,18.8,0.0,2.9,0,6116,2868,82.0,22566
 cancel-09,19651ea,cdm_cancel,signoff,14.8,0.0,2.6,0,0,7006,60.2,48651
 top-10,0c8eece,cdm_top,signoff,7.4,0.0,1.5,0,,2861,82.0,22433
+lane-12,446499d,cdm_lane,signoff,33.2,0.0,5.9,0,0,,,
+lane-13,21877b6,cdm_lane,signoff,57.7,0.0,-0.9,0,0,,54.0,44244
+top-11,a5619e3,cdm_top,signoff timing,15.1,0.0,3.5,,,,,
+top-12,f1096fc,cdm_top,finish,,,,,,,,

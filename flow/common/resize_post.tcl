@@ -10,6 +10,7 @@ if { [info exists ::env(OUTPUT_BUFFER_DISTANCE)] && $::env(OUTPUT_BUFFER_DISTANC
   set limit [expr { $::env(OUTPUT_BUFFER_DISTANCE) * [$block getDbUnitsPerMicron] }]
   set core [$block getCoreArea]
   set moved 0
+  set upsized 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if { [$bterm getIoType] != "OUTPUT" || $net == "NULL" || [$net getFirstOutput] == "NULL" } {
@@ -19,6 +20,13 @@ if { [info exists ::env(OUTPUT_BUFFER_DISTANCE)] && $::env(OUTPUT_BUFFER_DISTANC
     set master [$inst getMaster]
     if { ![string match BUF* [$master getName]] } {
       continue
+    }
+    # A BUFx2 reached 150.07 ps at SS on cfg_rdata[16] in lane-14 with its
+    # pin's 20 fF and 13 um of wire, so every port buffer is at least BUFx4.
+    if { [regexp {^BUFx([0-9]+)f?_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive flavour] && $drive < 4 } {
+      set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$flavour]
+      $inst swapMaster $master
+      incr upsized
     }
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
@@ -32,7 +40,7 @@ if { [info exists ::env(OUTPUT_BUFFER_DISTANCE)] && $::env(OUTPUT_BUFFER_DISTANC
     $inst setLocation $x $y
     incr moved
   }
-  utl::info FLW 975 "$moved output buffers moved next to their pins."
+  utl::info FLW 975 "$moved output buffers moved next to their pins, $upsized upsized to BUFx4."
   estimate_parasitics -placement
   repair_design -slew_margin $::env(SLEW_MARGIN)
 }
