@@ -149,3 +149,6 @@ include mk/check.mk
 
 # Own checks on the finished levels, and the whole sign-off
 include mk/coverage.mk mk/scan.mk mk/flat.mk mk/metrics.mk mk/signoff.mk
+
+# Hand-off views of every level and the integration notes' pin table
+include mk/handoff.mk

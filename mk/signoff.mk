@@ -36,7 +36,7 @@ step-signoff-cdm_cancel: finish-cdm_cancel
 # The top's sign-off reads the partitions' views at every corner, and the
 # flow builds only the slow and fast ones. It also takes the partitions' power
 # and results from their own runs, which empty their folders while they run.
-step-signoff-cdm_top: finish-cdm_top views step-signoff-cdm_lane step-signoff-cdm_cancel
+step-signoff-cdm_top: finish-cdm_top partition-views step-signoff-cdm_lane step-signoff-cdm_cancel
 step-scan-shift step-flat-timing: $(addprefix finish-,$(SIGNOFF_LEVELS))
 step-metrics: step-signoff-cdm_top
 $(SIGNOFF_STEP_TARGETS): step-%:

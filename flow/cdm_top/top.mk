@@ -40,8 +40,8 @@ ifneq ($(VARIANT),early)
 $(foreach stage,$(STAGES) constraints,$(call stamps,cdm_top)/$(stage)): $(TOP_VIEWS)
 endif
 
-.PHONY: views pin-order
-views: views-cdm_lane views-cdm_cancel
+.PHONY: partition-views pin-order
+partition-views: views-cdm_lane views-cdm_cancel
 
 pin-order:
 	$(PYTHON) flow/cdm_top/pin_order.py --rtl rtl/top/cdm_top.sv --out flow/cdm_top/pin_order.txt

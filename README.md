@@ -70,10 +70,10 @@ The specification's section Size gives the count per unit.
 | `model/` | bit-exact reference model, twiddle-table generator and case generator |
 | `tests/cases/` | generated stimulus and expected output, `tests/xcheck/` the four-state reset check |
 | `constraints/` | SDC of every level and mode |
-| `flow/` | ORFS configurations and hooks: `common/`, `cdm_lane/`, `cdm_cancel/`, `cdm_top/` |
+| `flow/` | ORFS configurations and hooks (`common/`, `cdm_lane/`, `cdm_cancel/`, `cdm_top/`) and the scripts of the hand-off views (`handoff/`) |
 | `signoff/` | sign-off configurations, locked limits and open items (`signoff/pending`) |
 | `designs/` | design descriptions of the three levels for `signoff` |
-| `doc/` | specification, interface, budgets, floorplan, review, verification plan, model notes |
+| `doc/` | specification, interface, budgets, floorplan, review, verification plan, model notes, integration notes |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
@@ -88,6 +88,7 @@ make place-cdm_lane         # synthesis, floorplan and placement of one level
 make finish-cdm_lane        # on to clock tree, routing and GDS
 make finish-cdm_top         # the top on the routed partitions' views
 make signoff                # every level to GDS, signoff run of each, and the own checks
+make -j4 views              # hand-off views of every level under build/handoff/ (doc/integration.rst)
 make check                  # the test command, as run by CI
 ```
 
