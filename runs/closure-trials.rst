@@ -134,5 +134,37 @@ Four remedies were tried on the tree stage alone and judged by that estimate. Ea
      - hold repair stopped at its buffer limit, -77 ps at ``u_registers.data_q``
 
 None of them is committed.
-Port skew stays open in ``signoff/pending``.
-A fix has to shorten the last wire of the far regions without loading the levels above them, or move the port registers' leaves as a set.
+
+``make signoff`` at ``a3001e3`` (``lane-14``, ``cancel-10``, ``top-13``, on ``f1096fc``'s tree) brought the skew down to 48.4 ps::
+
+    fail port_skew/func/SS/clk: 0.048363 ns (at most 0.04715), u_cube_input.beat_data[35]$_DFF_P_/CLK at 0.5923, mean 0.5439; 12 of 316 port registers over
+
+Every one of the 12 hangs on the group buffer ``clkbuf_group10562`` at (38, 2), which ``clkbuf_3_0_0_clk_regs`` at (92, 82) drives over 134 um.
+A fifth remedy put each group buffer farther than 80 um from its driver halfway along the wire (seven groups in ``top-14x``, the tree stage on ``top-13``'s placement).
+The tree estimate's mean arrival fell from 576.6 to 574.0 ps, but hold repair then stopped at its buffer limit again::
+
+    [INFO RSZ-0032] Inserted 3973 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+That change is not committed either.
+Port skew stays open in ``signoff/pending`` at 48.4 ps.
+A fix has to shorten the last wire of the far regions without moving the arrival of the registers that talk to them, or move the port registers' leaves as a set.
+
+Slew after routing
+------------------
+
+In ``make signoff`` at ``a3001e3`` the lane's output rule and the top's own output buffers cleared every earlier slew miss, and two new ones came from routing.
+
+``lane-14`` failed only this::
+
+    fail slew/func/SS: 1 pins over; worst cfg_rdata[16] 0.1501 ns (at most 0.15)
+
+A ``BUFx2`` 13 um from the pin drove its 20 fF; the flow's own final report read 150.07 ps.
+``143fba5`` makes every port buffer at least ``BUFx4`` (110 of the lane's).
+
+``top-13`` had 22 pins over at SS (24 at FF), all on one net: a ``BUFx12f`` that placement repair had put in to drive 34 gate inputs within about 11 by 18 um.
+Its output switches in 47 ps and the far inputs see up to 161.5 ps, so most of the slew is in the routed wire.
+The flow's global-route report had no slew miss and its final report has these 22, so detailed routing made the net far more resistive than the estimate.
+This is left for a repair stage on the routed database, which the top does not have yet; it stays in ``signoff/pending``.
+
+The cancellation partition does not use the output rule, and ``cancel-10`` repeats ``cancel-09`` (48,651 cells, setup +14.7 ps, hold +2.6 ps, SIGNOFF PASS).
