@@ -37,3 +37,10 @@ lane-12,446499d,cdm_lane,signoff,33.2,0.0,5.9,0,0,,,
 lane-13,21877b6,cdm_lane,signoff,57.7,0.0,-0.9,0,0,,54.0,44244
 top-11,a5619e3,cdm_top,signoff timing,15.1,0.0,3.5,,,,,
 top-12,f1096fc,cdm_top,finish,,,,,,,,
+lane-14,a3001e3,cdm_lane,signoff,29.8,0.0,4.3,0,0,6295,54.8,46228
+cancel-10,a3001e3,cdm_cancel,signoff,14.7,0.0,2.6,0,0,,60.2,48651
+top-13,a3001e3,cdm_top,signoff,20.2,0.0,5.6,0,6116,2848,82.0,22013
+top-14x,a3001e3+edits,cdm_top,cts,,,,,,,,
+lane-15,143fba5,cdm_lane,signoff,35.5,0.0,12.5,0,0,6289,54.7,46129
+cancel-11,143fba5,cdm_cancel,signoff,14.7,0.0,2.6,0,0,,60.2,48651
+top-14,143fba5,cdm_top,signoff,24.9,0.0,5.3,0,6110,2799,82.0,21291

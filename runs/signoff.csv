@@ -27,18 +27,18 @@ cdm_lane,bench_loop_cycles,29
 cdm_lane,bench_loop_port_cycles,37
 cdm_lane,bench_slot_cycles,15508
 cdm_lane,bench_slot_margin_cycles,152
-cdm_lane,cell_area_um2,6153.43
+cdm_lane,cell_area_um2,6289.48
 cdm_lane,core_area_um2,17880.9
 cdm_lane,die_area_um2,18498.2
 cdm_lane,excepted_endpoints,0
 cdm_lane,exceptions,2
-cdm_lane,hold_slack_ns,0.00585
+cdm_lane,hold_slack_ns,0.012542
 cdm_lane,period_ns,0.943
-cdm_lane,power_mw,45.8706
-cdm_lane,setup_slack_ns,0.033154
+cdm_lane,power_mw,46.1073
+cdm_lane,setup_slack_ns,0.035468
 cdm_lane,synth_cells,40341
 cdm_lane,timed_endpoints,18972
-cdm_lane,wire_length_um,198160
+cdm_lane,wire_length_um,199990
 cdm_top,bench_cycles,57197
 cdm_top,bench_gate_cycles,14991
 cdm_top,bench_gate_port_cycles,14991
@@ -59,15 +59,16 @@ cdm_top,bench_slot_margin_cycles,152
 cdm_top,bench_stalled_gate_gap_cycles,141
 cdm_top,bench_zero_gate_cycles,4506
 cdm_top,bench_zero_run0_gate_cycles,2187
-cdm_top,cell_area_um2,2906.83
+cdm_top,cell_area_um2,2798.91
 cdm_top,core_area_um2,116736
 cdm_top,die_area_um2,118232
+cdm_top,die_aspect,1.32586
 cdm_top,excepted_endpoints,0
 cdm_top,exceptions,3
-cdm_top,hold_slack_ns,0.001918
+cdm_top,hold_slack_ns,0.005325
 cdm_top,period_ns,0.943
-cdm_top,power_mw,252.005
-cdm_top,setup_slack_ns,0.018355
+cdm_top,power_mw,253.444
+cdm_top,setup_slack_ns,0.024905
 cdm_top,synth_cells,12544
 cdm_top,timed_endpoints,14635
-cdm_top,wire_length_um,228889
+cdm_top,wire_length_um,226878

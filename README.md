@@ -10,11 +10,12 @@ It has three levels: `cdm_top`, the hardened lane `cdm_lane` placed four times, 
 
 ![cdm_top routed](runs/cdm_top-final.png)
 
-The design is not signed off as a whole, but both partitions are: `lane-11` gave SIGNOFF PASS at `d3bb21c` and `cancel-09` at `19651ea`.
-`make signoff` has built every level from a clean checkout to GDS and run `signoff` and the project's own checks on each, most recently at `2d84b3b` in 2 h 38 min (`runs/third-clean-signoff.rst`); the runs after it, from copies of its results, are in the same record, and `signoff/pending` lists what the latest runs still fail.
-The latest top, `top-10` at `0c8eece`, meets setup, hold, drop and the TT clock slew limit, and flat timing with the signed-off lane meets in every mode and corner.
-It still misses port skew (65 ps against 47 ps) and the slew limit on 66 pins, and the rule deck's M4.W.3 on pads that sign-off leaves undrawn inside the partitions stands as a `tool:` row (see below).
-`top-10` ran on `cancel-08`'s views, and its mutants were not drawn again; no clean `make signoff` has yet run at the commits after `2d84b3b`.
+The design is not signed off as a whole, but both partitions are.
+The latest clean `make signoff`, at `143fba5` (`runs/fourth-clean-signoff.rst`), gave SIGNOFF PASS for `cdm_lane` (`lane-15`) and `cdm_cancel` (`cancel-11`).
+Its top, `top-14`, meets setup (+24.9 ps), hold (+5.3 ps), drop (2.27%) and port skew (44.0 ps against 47.15 ps), and misses the slew limit on 3 pins; the rule deck's M4.W.3 on pads that sign-off leaves undrawn inside the partitions stands as a `tool:` row.
+Flat timing across both levels misses hold by 0.1 ps at the fast corner on one scan link inside the cancellation partition.
+`signoff/pending` lists each open item with its figure.
+The per-channel gain table of the late change is kept as patches in `eco/`; its layout stage is not yet in the repository.
 
 ## Targets and results
 
