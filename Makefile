@@ -152,3 +152,6 @@ include mk/coverage.mk mk/scan.mk mk/flat.mk mk/metrics.mk mk/signoff.mk
 
 # Hand-off views of every level and the integration notes' pin table
 include mk/handoff.mk
+
+# The lane ECO on the frozen routed lane
+include mk/eco.mk

@@ -1,0 +1,105 @@
+# REPAIR OF THE NEW LOGIC
+# Global routes of the new and changed nets give the parasitics. The frozen
+# cells and nets are dont_touch, so repair sizes and buffers only the new
+# logic. Repair buffers join the fence, and the detailed placer then moves
+# only them.
+foreach inst $frozen_insts {
+  $inst setDoNotTouch 1
+}
+dict for {name pins} $frozen_pins {
+  set net [$block findNet $name]
+  if { $net != "NULL" } {
+    $net setDoNotTouch 1
+  }
+}
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# The first trial met setup here with 0.3 ps to spare and missed it by
+# 38 ps at sign-off, in the first stage of the gain scaling, so setup is
+# repaired with 50 ps of margin.
+repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin 50 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Repair cells and nets take the prefix eco_, as the other new ones, and
+# join the fence.
+set known [dict create]
+foreach inst $new_insts {
+  dict set known [$inst getName] 1
+}
+set repair_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $frozen_status $name] && ![dict exists $known $name] } {
+    $inst rename eco_$name
+    lappend repair_insts $inst
+    $group addInst $inst
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { ![dict exists $frozen_pins $name] && ![regexp {^(eco_|u_config/u_gain_table/|u_power/u_gain_scale/)} $name] } {
+    $net rename eco_$name
+  }
+}
+set new_insts {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $frozen_status [$inst getName]] } {
+    lappend new_insts $inst
+  }
+}
+utl::info FLW 840 "Repair added [llength $repair_insts] cells."
+
+global_route -start_incremental
+global_connect
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+foreach inst $frozen_insts {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+# NETS TO ROUTE
+# A frozen net whose pins changed loses its wires, and the detailed router
+# routes it again with the new nets. Every other frozen net keeps its wires,
+# which the router's first passes leave alone.
+set rerouted {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { ![dict exists $frozen_pins $name] || [$net isSpecial] } {
+    continue
+  }
+  if { [eco_pins $net] != [dict get $frozen_pins $name] } {
+    lappend rerouted $name
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+utl::info FLW 841 "[llength $rerouted] frozen nets changed pins and lose their wires."
+set file [open $::env(REPORTS_DIR)/eco_rerouted_nets.txt w]
+puts $file [join [lsort $rerouted] \n]
+close $file
+
+# DETAILED ROUTING
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+set markers [detailed_route_num_drvs]
+utl::info FLW 842 "Detailed routing left $markers markers."
+write_db $::env(RESULTS_DIR)/eco_2_route.odb
+
+# FILL
+# Only the strip has free sites, so only the strip is filled.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
