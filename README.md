@@ -15,7 +15,7 @@ The latest clean `make signoff`, at `143fba5` (`runs/fourth-clean-signoff.rst`),
 Its top, `top-14`, meets setup (+24.9 ps), hold (+5.3 ps), drop (2.27%) and port skew (44.0 ps against 47.15 ps), and misses the slew limit on 3 pins; the rule deck's M4.W.3 on pads that sign-off leaves undrawn inside the partitions stands as a `tool:` row.
 Flat timing across both levels misses hold by 0.1 ps at the fast corner on one scan link inside the cancellation partition.
 `signoff/pending` lists each open item with its figure.
-The per-channel gain table of the late change is kept as patches in `eco/`; its layout stage is not yet in the repository.
+The per-channel gain table of the late change is kept as patches in `eco/`, with its layout stage on the frozen lane (`make eco-cdm_lane`), which has run only on the lane of `a3001e3` and is not yet part of `make signoff`.
 
 ## Targets and results
 
