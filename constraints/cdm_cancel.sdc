@@ -46,6 +46,15 @@ if {!([info exists ::sdc_views] && $::sdc_views)} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
+set_load 16 [get_ports smp_*]
+set_load 12 [get_ports {cfg_rdata[*]}]
+set_load 10 [get_ports {res_rd res_wr res_addr[*] res_wdata[*]}]
+set_load 6 [get_ports {scan_out[*]}]
+
+# The top holds every pin to 150 ps, these included. In top-14 smp_data[30]
+# left the partition at 158 ps into 6 fF of top wire, because its driver
+# also carries 18 fF inside the partition and nothing here limited it.
+set_max_transition 150 [all_outputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

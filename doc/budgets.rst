@@ -420,7 +420,31 @@ The loads come from sign-off's extraction of ``top-10`` at ``0c8eece`` at the sl
 
 Before this, every output carried 5 fF and only the Liberty limits held inside the lane.
 In ``lane-11`` the ``spec_data`` output buffers stood up to 120 um from their pins, and the pins switched in up to 254 ps, which the top read as 21 slew misses at the lane pins in ``top-10``.
-The cancellation's outputs drive at most 16 fF at the top (``smp_channel``), and none of them broke the top's limit in ``top-10``, so its constraints keep 5 fF.
+The cancellation's outputs kept 5 fF until ``top-14``, where ``smp_data[30]`` left the partition at 158 ps into 6.2 fF of top wire.
+Its driver also carries 18 fF inside the partition, which the partition's own run never weighed against the top's limit.
+The cancellation now gets the lane's treatment, with loads from sign-off's extraction of ``top-14`` at ``143fba5`` at the slow corner (wire alone, rounded up to allow for the pins) and the same 150 ps at its output pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cancellation outputs
+     - largest wire at the top
+     - ``set_load``
+   * - ``smp_*``
+     - 13.6 fF (``smp_channel[1]``)
+     - 16 fF
+   * - ``cfg_rdata``
+     - 9.4 fF
+     - 12 fF
+   * - ``res_*``
+     - 7.6 fF (``res_wdata[49]``)
+     - 10 fF
+   * - ``scan_out``
+     - 4.8 fF
+     - 6 fF
+   * - ``amp_rd_*``
+     - 3.4 fF (``amp_rd_valid``)
+     - 5 fF
 
 Shift mode
 ----------

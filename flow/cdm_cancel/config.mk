@@ -22,3 +22,9 @@ export SCAN_CHAINS = 2
 # CLOCK TREE
 # Each macro's clock pins get a leaf buffer of their own (cts_post.tcl).
 export MACRO_CLOCK_BUFFERS = 1
+
+# Hold inside the partition reads worse in flat timing than alone (top-14:
+# a scan link at +2.6 ps alone and -0.1 ps flat, against the flow's margin
+# of 10), so the cancellation repairs to 15. At 20 the repair after the tree
+# stalled at -59 ps on a register file's write data and gave up at -15 ps.
+export HOLD_SLACK_MARGIN = 15
