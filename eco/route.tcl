@@ -91,15 +91,3 @@ utl::info FLW 841 "[llength $rerouted] frozen nets changed pins and lose their w
 set file [open $::env(REPORTS_DIR)/eco_rerouted_nets.txt w]
 puts $file [join [lsort $rerouted] \n]
 close $file
-
-# DETAILED ROUTING
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-set markers [detailed_route_num_drvs]
-utl::info FLW 842 "Detailed routing left $markers markers."
-write_db $::env(RESULTS_DIR)/eco_2_route.odb
-
-# FILL
-# Only the strip has free sites, so only the strip is filled.
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose

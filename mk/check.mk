@@ -6,9 +6,9 @@ CHECK := $(CURDIR)/build/check
 SIGNOFF_CORES ?= 6
 FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: check check-model check-xcheck check-function check-mutants check-coverage check-early check-floorplan
+.PHONY: check check-model check-xcheck check-function check-eco-function check-mutants check-coverage check-early check-floorplan
 
-check: check-model check-xcheck check-function check-mutants check-coverage check-early check-floorplan
+check: check-model check-xcheck check-function check-eco-function check-mutants check-coverage check-early check-floorplan
 	@echo "check: every stage passed"
 
 check-model:
@@ -21,6 +21,12 @@ check-xcheck:
 # Lock, design and bench at every level, each in its own folder.
 check-function:
 	set -e; for level in cdm_top cdm_lane cdm_cancel; do \
+	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(CHECK)/$$level.function; \
+	done
+
+# The ECO's configurations read their RTL, bench and model from the patched tree.
+check-eco-function: eco-tree
+	set -e; for level in cdm_top_eco cdm_lane_eco; do \
 	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(CHECK)/$$level.function; \
 	done
 

@@ -11,6 +11,17 @@ ECO_FROZEN ?= $(call results,cdm_lane)
 ECO_CORES ?= 4
 ECO_LANE := $(ECO)/cdm_lane
 ECO_RESULTS := $(ECO_LANE)/results/asap7/cdm_lane/eco
+ECO_STAMPS := $(ECO)/stamps
+
+# A stage of the ECO reruns when the content of its inputs changes, never
+# for a date, as the flow's stages do. Each stamp holds a hash of the files
+# that it names, and gets a new date only when that hash changes.
+define eco_stamp_recipe
+	@mkdir -p $(@D)
+	@for file in $(1); do test -f $$file || { echo "$(notdir $@): missing $$file"; exit 1; }; done; \
+	cat $(1) | sha256sum > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
 
 .PHONY: eco-tree eco-synth-cdm_lane eco-logic-cdm_lane eco-cdm_lane
 
@@ -66,9 +77,23 @@ $(ECO_RESULTS)/eco_0_frozen.odb: $(ECO_FROZEN)/6_final.odb
 	cp $(ECO_FROZEN)/6_final.sdc $(ECO_RESULTS)/eco_0_frozen.sdc
 
 # SPLICE, PLACEMENT AND ROUTING
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_0_frozen.odb $(ECO_LOGIC)/1_synth.odb $(wildcard eco/*.tcl)
+# Routing restarts in a new session after DRT-1231, which leaves
+# eco_route_restart behind (cdm_lane_route.tcl).
+ECO_ROUTE_SESSIONS := 1 2 3 4 5 6
+eco_lane_inputs := $(ECO_RESULTS)/eco_0_frozen.odb $(ECO_LOGIC)/1_synth.odb $(sort $(wildcard $(CURDIR)/eco/*.tcl))
+$(ECO_STAMPS)/cdm_lane: FORCE | $(ECO_RESULTS)/eco_0_frozen.odb $(ECO_LOGIC)/1_synth.odb
+	$(call eco_stamp_recipe,$(eco_lane_inputs))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/cdm_lane
 	$(eco_orfs) ECO_DIR=$(CURDIR)/eco ECO_LOGIC_ODB=$(ECO_LOGIC)/1_synth.odb \
 	  RUN_SCRIPT=$(CURDIR)/eco/cdm_lane.tcl RUN_LOG_NAME_STEM=eco_cdm_lane run
+	@for session in $(ECO_ROUTE_SESSIONS); do \
+	  if $(eco_orfs) RUN_SCRIPT=$(CURDIR)/eco/cdm_lane_route.tcl RUN_LOG_NAME_STEM=eco_cdm_lane_route_$$session run; then \
+	    exit 0; \
+	  fi; \
+	  test -f $(ECO_RESULTS)/eco_route_restart || exit 1; \
+	done; \
+	echo "eco-cdm_lane: routing restarted $(words $(ECO_ROUTE_SESSIONS)) times without an end"; exit 1
 
 # FINAL STAGE
 # The flow's own final report and GDS, from 6_1_fill.odb of the ECO variant.
@@ -76,3 +101,104 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_0_frozen.odb $(ECO_LOGIC)/1_synt
 eco-cdm_lane: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH)/1_2_yosys.v
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(eco_orfs) do-6_report do-gds
+
+# TOP ECO
+# The frozen routed top with the ECO lane in place of the frozen one. The top
+# keeps every cell and wire, so its ECO is the flow's final stage on the
+# frozen 6_1_fill.odb, read with the ECO lane's views and streamed with its
+# GDS. ECO_FROZEN_TOP and ECO_FROZEN_CANCEL name the frozen results,
+# ECO_FROZEN_CANCEL_VIEWS the cancellation's views that the frozen top read,
+# and ECO_LANE_RESULTS the ECO lane, by default all built by this checkout.
+ECO_FROZEN_TOP ?= $(call results,cdm_top)
+ECO_FROZEN_CANCEL ?= $(call results,cdm_cancel)
+ECO_FROZEN_CANCEL_VIEWS ?= $(VIEWS_DIR)/cdm_cancel
+ECO_LANE_RESULTS ?= $(ECO_RESULTS)
+ECO_TOP := $(ECO)/cdm_top
+ECO_TOP_RESULTS := $(ECO_TOP)/results/asap7/cdm_top/eco
+ECO_VIEWS := $(ECO)/views
+
+.PHONY: eco-views eco-cdm_top eco-flat-timing eco-scan-shift eco-xcheck eco-metrics
+
+
+# LANE VIEWS
+# Written from the ECO lane as the frozen views were from the frozen lane, one
+# session a corner. The cancellation's views are those of the frozen top.
+eco_lane_view_inputs := $(ECO_LANE_RESULTS)/6_final.odb $(ECO_LANE_RESULTS)/6_final.spef \
+  $(CURDIR)/constraints/cdm_lane.sdc $(CURDIR)/flow/cdm_top/views.tcl
+eco_cancel_views := $(foreach corner,$(VIEW_CORNERS),$(ECO_FROZEN_CANCEL_VIEWS)/cdm_cancel_$(corner).lib) \
+  $(ECO_FROZEN_CANCEL_VIEWS)/cdm_cancel.lef
+eco_views := $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/cdm_lane/cdm_lane_$(corner).lib) \
+  $(ECO_VIEWS)/cdm_lane/cdm_lane.lef $(ECO_VIEWS)/cdm_cancel
+
+eco-views: $(eco_views)
+
+$(ECO_STAMPS)/views-cdm_lane: FORCE | $(ECO_LANE_RESULTS)/6_final.gds
+	$(call eco_stamp_recipe,$(eco_lane_view_inputs))
+
+$(ECO_VIEWS)/cdm_lane/cdm_lane_%.lib: $(ECO_STAMPS)/views-cdm_lane
+	@mkdir -p $(@D)
+	VIEW_ODB=$(ECO_LANE_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_LANE_RESULTS)/6_final.spef VIEW_TREE=1 \
+	VIEW_SDC=$(CURDIR)/constraints/cdm_lane.sdc VIEW_CORNER=$* VIEW_DIR=$(@D) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	openroad -exit -no_splash -threads $(ECO_CORES) $(CURDIR)/flow/cdm_top/views.tcl > $(@D)/cdm_lane_$*.log 2>&1
+
+$(ECO_VIEWS)/cdm_lane/cdm_lane.lef: $(ECO_VIEWS)/cdm_lane/cdm_lane_slow.lib
+
+$(ECO_VIEWS)/cdm_cancel: $(eco_cancel_views)
+	@mkdir -p $(@D)
+	ln -sfn $(ECO_FROZEN_CANCEL_VIEWS) $@
+
+# FROZEN TOP
+# The frozen routed and filled top is the start of the flow's final stage and
+# of the frozen check, and its netlist the reference of the equivalence check.
+# The ECO's 6_final.odb equals the frozen one byte for byte while the top
+# itself is unchanged, and sign-off refuses a start that is the final layout
+# itself, so the frozen check starts from 6_1_fill.odb.
+eco_top_inputs := $(addprefix $(ECO_FROZEN_TOP)/,6_1_fill.odb 6_1_fill.sdc 1_2_yosys.v) \
+  $(ECO_LANE_RESULTS)/6_final.gds $(ECO_FROZEN_CANCEL)/6_final.gds \
+  $(filter %.lib %.lef,$(eco_views)) $(eco_cancel_views) \
+  $(CURDIR)/flow/cdm_top/config.mk $(CURDIR)/flow/cdm_top/final_pre.tcl
+
+$(ECO_STAMPS)/cdm_top: FORCE | $(ECO_FROZEN_TOP)/6_final.gds $(ECO_FROZEN_CANCEL)/6_final.gds $(eco_views)
+	$(call eco_stamp_recipe,$(eco_top_inputs))
+
+# FINAL STAGE
+eco_top_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/cdm_top/config.mk WORK_HOME=$(ECO_TOP) FLOW_VARIANT=eco \
+  NUM_CORES=$(ECO_CORES) DONT_USE_CELLS='$(DONT_USE)' VIEWS=$(ECO_VIEWS) \
+  ADDITIONAL_GDS='$(ECO_LANE_RESULTS)/6_final.gds $(ECO_FROZEN_CANCEL)/6_final.gds'
+
+eco-cdm_top: $(ECO_TOP_RESULTS)/6_final.gds
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_STAMPS)/cdm_top
+	@mkdir -p $(@D)
+	cp $(ECO_FROZEN_TOP)/6_1_fill.odb $(@D)/eco_0_frozen.odb
+	cp $(ECO_FROZEN_TOP)/6_1_fill.odb $(ECO_FROZEN_TOP)/6_1_fill.sdc $(ECO_FROZEN_TOP)/1_2_yosys.v $(@D)
+	$(eco_top_orfs) do-6_report do-gds
+
+$(ECO_TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_final.v $(ECO_TOP_RESULTS)/6_final.spef: $(ECO_TOP_RESULTS)/6_final.gds
+
+# OWN CHECKS ON THE ECO
+# The frozen checks' scripts, given the ECO's netlists, parasitics, databases
+# and patched tree. Each leaves its results under build/eco.
+eco_levels = cdm_top=$(ECO_TOP_RESULTS) cdm_lane=$(ECO_LANE_RESULTS) cdm_cancel=$(ECO_FROZEN_CANCEL)
+eco_level_files = $(foreach level,$(eco_levels),$(2) $(level)/$(1))
+
+eco-flat-timing: $(ECO_TOP_RESULTS)/6_final.gds
+	bash scripts/flat_timing.sh --jobs $(FLAT_JOBS) $(call eco_level_files,6_final.v,--netlist) \
+	  $(call eco_level_files,6_final.spef,--spef) $(ECO)/flat_timing
+
+# The lane alone, then the top with both partitions inside it.
+eco-scan-shift: $(ECO_TOP_RESULTS)/6_final.gds
+	$(scan_shift) --work $(ECO)/scan_shift/cdm_lane cdm_lane $(ECO_LANE_RESULTS)/6_final.v
+	$(scan_shift) --work $(ECO)/scan_shift/cdm_top cdm_top $(ECO_TOP_RESULTS)/6_final.v \
+	  $(ECO_LANE_RESULTS)/6_final.v $(ECO_FROZEN_CANCEL)/6_final.v
+
+eco-xcheck: $(ECO_TREE)/.stamp
+	@mkdir -p $(ECO)/xcheck
+	bash scripts/xcheck.sh $(ECO_TREE) > $(ECO)/xcheck/xcheck.log 2>&1; \
+	status=$$?; cat $(ECO)/xcheck/xcheck.log; exit $$status
+
+ECO_METRICS_BENCH ?= $(SIGNOFF_RUNS)/cdm_top_eco/bench/run.test=workload.log
+eco-metrics: $(ECO_TOP_RESULTS)/6_final.gds
+	$(PYTHON) scripts/metrics.py --bench '$(ECO_METRICS_BENCH)' $(call eco_level_files,6_final.odb,--odb) \
+	  --out $(ECO)/metrics

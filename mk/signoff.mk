@@ -6,10 +6,14 @@
 # one before it failed, and the target fails at the end if any step failed or
 # did not run. A level whose misses are all in signoff/pending counts as run
 # (OPEN). SIGNOFF_CORES_cdm_top, say, gives one level's run its own thread
-# count; the top's runs after the partitions', so it can take the most.
+# count; the top's runs after the partitions', so it can take the most. The
+# ECO database follows the frozen one: the lane ECO starts once the frozen
+# lane is routed, the top ECO once the frozen top and the lane ECO are, and
+# each gets the same sign-off and own checks as the frozen levels.
 SIGNOFF_RUNS := $(CURDIR)/build/signoff
-SIGNOFF_LEVELS := cdm_lane cdm_cancel cdm_top
-SIGNOFF_STEPS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) scan-shift flat-timing metrics check-xcheck
+SIGNOFF_LEVELS := cdm_lane cdm_cancel cdm_top cdm_lane_eco cdm_top_eco
+SIGNOFF_STEPS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) scan-shift flat-timing metrics check-xcheck \
+  eco-scan-shift eco-flat-timing eco-metrics eco-xcheck
 SIGNOFF_STEP_TARGETS := $(addprefix step-,$(SIGNOFF_STEPS))
 SIGNOFF_STATUS := $(SIGNOFF_RUNS)/steps
 SIGNOFF_JOBS ?= 3
@@ -37,8 +41,13 @@ step-signoff-cdm_cancel: finish-cdm_cancel
 # flow builds only the slow and fast ones. It also takes the partitions' power
 # and results from their own runs, which empty their folders while they run.
 step-signoff-cdm_top: finish-cdm_top partition-views step-signoff-cdm_lane step-signoff-cdm_cancel
-step-scan-shift step-flat-timing: $(addprefix finish-,$(SIGNOFF_LEVELS))
+step-scan-shift step-flat-timing: $(addprefix finish-,cdm_lane cdm_cancel cdm_top)
 step-metrics: step-signoff-cdm_top
+step-signoff-cdm_lane_eco: eco-cdm_lane
+step-signoff-cdm_top_eco: eco-cdm_top step-signoff-cdm_lane_eco step-signoff-cdm_cancel
+step-eco-scan-shift step-eco-flat-timing: eco-cdm_top
+step-eco-metrics: step-signoff-cdm_top_eco
+step-eco-xcheck: eco-tree
 $(SIGNOFF_STEP_TARGETS): step-%:
 	@mkdir -p $(SIGNOFF_STATUS)
 	@if $(MAKE) --no-print-directory $*; then echo 0 > $(SIGNOFF_STATUS)/$*; \

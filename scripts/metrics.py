@@ -250,9 +250,17 @@ def main():
     parser.add_argument("--build", default=ROOT / "build" / "flow", type=Path)
     parser.add_argument("--variant", default="base")
     parser.add_argument("--limits", default=ROOT / "signoff" / "cdm_top.limits.toml", type=Path)
+    parser.add_argument("--odb", action="append", default=[], metavar="LEVEL=FILE",
+                        help="database of one level in place of the one under --build")
     parser.add_argument("--out", type=Path, help="folder for metrics.txt and metrics.json")
     arguments = parser.parse_args()
     out = arguments.out or ROOT / "build" / "metrics" / arguments.stage
+    given = {}
+    for entry in arguments.odb:
+        level, _, path = entry.partition("=")
+        if level not in LEVELS or not path:
+            parser.error(f"--odb {entry}: expected LEVEL=FILE with LEVEL one of {', '.join(LEVELS)}")
+        given[level] = Path(path)
 
     errors = []
     items = []
@@ -264,7 +272,8 @@ def main():
     openroad = os.environ.get("OPENROAD_EXE") or shutil.which("openroad")
     raw = {}
     for level in LEVELS:
-        odb_path = arguments.build / level / "results" / "asap7" / level / arguments.variant / f"{arguments.stage}.odb"
+        odb_path = given.get(level) or \
+            arguments.build / level / "results" / "asap7" / level / arguments.variant / f"{arguments.stage}.odb"
         try:
             if not openroad:
                 raise CannotRun("no openroad on the path")

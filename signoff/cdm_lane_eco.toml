@@ -16,6 +16,23 @@ keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
 except = ["u_config/u_gain_table/*", "u_power/u_gain_scale/*", "eco_*"]
 reason = "the gain table, the gain scaling, the read multiplexer, their clock branch, scan entry and repair buffers are new cells in the keep-out strip"
 
+# TARGETS OF THE CHANGE
+# The integration keeps one bin a cycle and the gate period and loop their
+# limits with the two added stages, and the new logic fits the strip beside
+# the integration macro: at most 3,500 cells on the frozen lane's 46,129
+# (lane-15).
+[[goal]]
+figure = "bench_gate_cycles"
+max = 15200
+
+[[goal]]
+figure = "bench_loop_cycles"
+max = 200
+
+[[goal]]
+figure = "placed_cells"
+max = 49629
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cdm_lane.func.sdc"]
