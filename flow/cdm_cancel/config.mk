@@ -19,6 +19,11 @@ export MACRO_PLACEMENT_TCL = $(REPO)/flow/cdm_cancel/macros.tcl
 export PLACE_DENSITY = 0.64
 export SCAN_CHAINS = 2
 
+# Output buffers farther than this from their pins move next to them
+# (resize_post.tcl), as in the lane. With the top's loads and 150 ps at the
+# pins, smp_chirp[1] reached 159 ps at SS from a BUFx2 37 um from its pin.
+export OUTPUT_BUFFER_DISTANCE = 20
+
 # CLOCK TREE
 # Each macro's clock pins get a leaf buffer of their own (cts_post.tcl).
 export MACRO_CLOCK_BUFFERS = 1
