@@ -43,8 +43,10 @@ step-signoff-cdm_cancel: finish-cdm_cancel
 step-signoff-cdm_top: finish-cdm_top partition-views step-signoff-cdm_lane step-signoff-cdm_cancel
 step-scan-shift step-flat-timing: $(addprefix finish-,cdm_lane cdm_cancel cdm_top)
 step-metrics: step-signoff-cdm_top
-step-signoff-cdm_lane_eco: eco-cdm_lane
-step-signoff-cdm_top_eco: eco-cdm_top step-signoff-cdm_lane_eco step-signoff-cdm_cancel
+# The ECO levels' sign-off compares the committed hand-off views with the
+# ones built from their databases.
+step-signoff-cdm_lane_eco: eco-cdm_lane views-eco-cdm_lane
+step-signoff-cdm_top_eco: eco-cdm_top views-eco-cdm_top step-signoff-cdm_lane_eco step-signoff-cdm_cancel
 step-eco-scan-shift step-eco-flat-timing: eco-cdm_top
 step-eco-metrics: step-signoff-cdm_top_eco
 step-eco-xcheck: eco-tree

@@ -44,3 +44,6 @@ top-14x,a3001e3+edits,cdm_top,cts,,,,,,,,
 lane-15,143fba5,cdm_lane,signoff,35.5,0.0,12.5,0,0,6289,54.7,46129
 cancel-11,143fba5,cdm_cancel,signoff,14.7,0.0,2.6,0,0,,60.2,48651
 top-14,143fba5,cdm_top,signoff,24.9,0.0,5.3,0,6110,2799,82.0,21291
+cancel-12,28336de,cdm_cancel,signoff,3.8,0.0,7.6,0,0,7111,61.0,50057
+lane-eco-02,0584479+edits,cdm_lane,eco,,,,,960,,,
+lane-eco-03,0584479+edits,cdm_lane,eco,,,,,0,,,49055

@@ -98,3 +98,14 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 4.300]
 output_ns = [-0.020, 4.300]
+
+# HAND-OFF VIEWS
+# The committed abstract and timing views of the ECO lane (views/) are those
+# that make views-eco writes from this database.
+[[rebuilt]]
+committed = "views/cdm_lane_eco/*.lib"
+built = "build/handoff/eco/cdm_lane/*.lib"
+
+[[rebuilt]]
+committed = "views/cdm_lane_eco/*.lef"
+built = "build/handoff/eco/cdm_lane/*.lef"

@@ -82,3 +82,14 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.100]
 output_ns = [0.0, 0.100]
+
+# HAND-OFF VIEWS
+# The committed abstract and timing views of the ECO top (views/) are those
+# that make views-eco writes from this database.
+[[rebuilt]]
+committed = "views/cdm_top_eco/*.lib"
+built = "build/handoff/eco/cdm_top/*.lib"
+
+[[rebuilt]]
+committed = "views/cdm_top_eco/*.lef"
+built = "build/handoff/eco/cdm_top/*.lef"
