@@ -33,7 +33,7 @@ The constraints add these 20 ps to the uncertainty of every path between the two
 In ``shift`` both clocks run at 10 ns, again with rising edges aligned.
 
 Inside the block, the ``axi_clk`` tree is balanced to the mean insertion of the ``clk`` tree, and the port budgets below count from the mean arrival at the top's own registers.
-On the frozen database the insertion from each pin is as follows, rising edge, in ps.
+On the frozen database of ``a3001e3`` (``top-13``) the insertion from each pin was as follows, rising edge, in ps. This table has not been read again from the views of the release's databases (``ac0e14f``).
 The mean is OpenSTA's at the top's registers with the functional constraints, and the range is that of the top's Liberty views (``min_clock_tree_path`` to ``max_clock_tree_path``), the registers inside the partitions included:
 
 .. list-table::
@@ -278,10 +278,9 @@ With ``make -j4 views-frozen-<level>``, a partition takes about 110 s and the to
 In a corner session extraction takes about 15 s and the Liberty and LEF 20 s more, and a mode session takes about 60 s.
 A second run gives the same Liberty, LEF and SDC files byte for byte, and the SPEF files differ only in their date line.
 
-The ECO's hand-off has not been generated yet, because its routed lane and top had not been built when these views were made.
-Only ``make views-eco-cdm_cancel`` has run, which gives the frozen cancellation's files again.
-
-The LEF and Liberty views of the ECO levels are committed once the ECO database is final, with this generator named beside them.
+``make views-eco`` writes the same set for the ECO database: the ECO lane, the frozen cancellation again, and the ECO top, which reads the ECO lane's views.
+The LEF and Liberty views of the ECO levels from the clean run at ``ac0e14f`` are committed in ``views/``, and the ECO levels' sign-off compares them with the views built from the database that it judges (``[[rebuilt]]``).
+The ECO lane's LEF equals the frozen lane's, since the outline, pins and obstructions stay.
 GDS, netlists and SPEF are never committed.
 
 Estimates

@@ -47,3 +47,9 @@ top-14,143fba5,cdm_top,signoff,24.9,0.0,5.3,0,6110,2799,82.0,21291
 cancel-12,28336de,cdm_cancel,signoff,3.8,0.0,7.6,0,0,7111,61.0,50057
 lane-eco-02,0584479+edits,cdm_lane,eco,,,,,960,,,
 lane-eco-03,0584479+edits,cdm_lane,eco,,,,,0,,,49055
+lane-16,ac0e14f,cdm_lane,signoff,35.5,0.0,12.5,0,0,6289,54.7,46129
+cancel-13,ac0e14f,cdm_cancel,signoff,11.3,0.0,10.1,0,0,7166,61.5,50664
+top-15,ac0e14f,cdm_top,signoff,18.2,0.0,3.4,0,6110,2881,82.0,22313
+lane-eco-04,ac0e14f,cdm_lane,eco-signoff,14.3,0.0,9.3,0,0,6685,57.0,49055
+top-eco-03,ac0e14f,cdm_top,eco-signoff,18.2,0.0,3.4,0,6110,2881,82.0,22313
+top-eco-02,0584479+edits,cdm_top,eco-signoff,24.9,0.0,5.3,0,,2799,82.0,21291

@@ -10,54 +10,56 @@ It has three levels: `cdm_top`, the hardened lane `cdm_lane` placed four times, 
 
 ![cdm_top routed](runs/cdm_top-final.png)
 
-The design is not signed off as a whole, but both partitions are.
-The latest clean `make signoff`, at `143fba5` (`runs/fourth-clean-signoff.rst`), gave SIGNOFF PASS for `cdm_lane` (`lane-15`) and `cdm_cancel` (`cancel-11`).
-Its top, `top-14`, meets setup (+24.9 ps), hold (+5.3 ps), drop (2.27%) and port skew (44.0 ps against 47.15 ps), and misses the slew limit on 3 pins; the rule deck's M4.W.3 on pads that sign-off leaves undrawn inside the partitions stands as a `tool:` row.
-Flat timing across both levels misses hold by 0.1 ps at the fast corner on one scan link inside the cancellation partition.
-`signoff/pending` lists each open item with its figure.
-The per-channel gain table of the late change is kept as patches in `eco/`, with its layout stage on the frozen lane (`make eco-cdm_lane`), which has run only on the lane of `a3001e3` and is not yet part of `make signoff`.
+Release 1.0 is the commit tagged `v1.0`.
+Its figures come from one clean `make signoff` at `ac0e14f` (`runs/fifth-clean-signoff.rst`), which built both databases, the frozen one and the ECO with the per-channel gain table, signed off every level of each and ran the own checks, every step passing.
+The commits after `ac0e14f` add only the ECO levels' committed views with their `[[rebuilt]]` entries, the views step that `make signoff` runs before the ECO sign-off, and records.
+
+| level | frozen database | ECO database |
+|---|---|---|
+| `cdm_lane` | SIGNOFF PASS (`lane-16`) | SIGNOFF PASS (`lane-eco-04`) |
+| `cdm_cancel` | SIGNOFF PASS (`cancel-13`) | the frozen partition, unchanged |
+| `cdm_top` | SIGNOFF OPEN (`top-15`) | SIGNOFF OPEN (`top-eco-03`) |
+| flat, both levels, six modes and corners | met (setup +11.3 ps, hold +3.0 ps) | met (setup +11.3 ps, hold +3.0 ps) |
+
+Each top is open on one item alone, the rule deck's M4.W.3, a `tool:` row in `signoff/pending`.
+Sign-off draws the register files, which have no layout, as their LEF pins only in the level that places them, so inside a partition's GDS the M4 pads of the partition's grid stand alone and read as too narrow.
+`scripts/nested_pads.py` stands in for that rule and finds all 6,110 markers of each top on such pads; each partition's own DRC, which draws the register files, passes.
+Nothing else is open in either database.
+
+The late change is taken as an ECO on the frozen routed lane (`runs/eco.rst`): 2,926 new cells on 40% of the keep-out strip beside the integration macro, every frozen cell in place, 46,269 of 46,464 frozen nets with their wires unchanged, setup +14.3 ps and hold +9.3 ps.
+The ECO top is the frozen top with the ECO lane's views and GDS, and sign-off's frozen check finds nothing changed in it.
 
 ## Targets and results
 
-Figures from the runs named in the last column; `runs/runs.csv` lists every run, and its records explain the decisive ones.
+Figures from the runs named in the last column, all at `ac0e14f` unless stated; `runs/runs.csv` lists every run, and its records explain the decisive ones.
 Sign-off figures are `signoff`'s, from its own extraction, at the slow corner for setup and the fast one for hold unless stated.
 SRAM and register-file timing comes from typical-only views with a 10% derate.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| setup slack, func, slow corner | at least 0 | lane +33.2 ps, cancellation +14.8 ps, top by its views +7.4 ps | `lane-11` at `d3bb21c`, `cancel-09` at `19651ea`, `top-10` at `0c8eece` |
-| hold slack, func and shift | at least 0 | lane +5.9 ps, cancellation +2.6 ps, top +1.5 ps (all at the fast corner) | as above |
-| flat timing, both levels, six modes and corners | at least 0 | met in all six: setup +5.8 ps (func slow), hold +0.2 ps (fast) | `scripts/flat_timing.sh` at `0c8eece` on `top-10`, `lane-11`, `cancel-08`; `top-08` in `make signoff` missed hold at the top's ports by 25.5 ps before the port reference of `e67c1f1` |
+| setup slack, func, slow corner | at least 0 | lane +35.5 ps, cancellation +11.3 ps, top +18.2 ps; ECO lane +14.3 ps, ECO top +18.2 ps | `lane-16`, `cancel-13`, `top-15`, `lane-eco-04`, `top-eco-03` |
+| hold slack, func and shift, fast corner | at least 0 | lane +12.5 ps, cancellation +10.1 ps, top +3.4 ps (func) and +5.7 ps (shift); ECO lane +9.3 ps, ECO top +3.4 ps | as above |
+| flat timing, both levels, six modes and corners | at least 0 | both databases: func setup +11.3 ps (slow), hold +3.0 ps (fast, at the top's `cube_valid` input register); shift hold +6.7 ps | `scripts/flat_timing.sh` in the same run |
 | setup slack at placement | within 47 ps (5% of 943 ps) | lane +45.9 ps, cancellation +21.2 ps, top +53.8 ps | `lane-06`, `cancel-05`, `top-04` at `bf345f2` |
-| static IR drop | partitions 0.5%, top 2.5% | lane 0.31%, cancellation 0.34%, top 2.26% from the bump array (3.77% in `top-08` on the coarser grid) | `lane-11`, `cancel-09`, `top-10` |
-| DRC and router markers | none | lane and cancellation 0; top 6,116 M4.W.3 markers, each on an undrawn register-file pad (`tool:` row); router 0 everywhere | `lane-11`, `cancel-09`, `top-08`, `top-09`, `top-10` |
+| static IR drop | partitions 0.5%, top 2.5% | lane 0.31%, cancellation 0.29%, top 2.28% from the bump array; ECO lane 0.30%, ECO top 2.28% | as above |
+| DRC and router markers | none | lane, cancellation and ECO lane 0; each top 6,110 M4.W.3 markers, each on an undrawn register-file pad (`tool:` row); router 0 everywhere | as above |
 | antennas | none | N/A, the kit has no antenna rules | every run |
-| clock pins over 60 ps at TT | none | lane 0, cancellation 0, top 0 (worst 53.6 ps) | `lane-11`, `cancel-09`, `top-10` |
-| slew at the SDC's limit; port skew | none over 150 ps at the top; skew at most 47 ps | 66 pins at SS (lane outputs and their wires, clock leaf inputs); port skew 65 ps on `cube_input` registers | `top-10` |
-| gate period, worst case (K = 8, three passes) | at most 15,200 cycles | 14,991 cycles | bench `workload`, `make signoff` at `2d84b3b` |
-| loop, last spectrum write to first corrected sample | at most 200 cycles | 29 cycles | as above |
-| coverage, lines and branches | at least 90% | top's own 99.8%, 98.8%; lane 97.8%, 90.8%; cancellation 100%, 98.4% | sign-off `coverage` in `top-08`, `lane-10`, `cancel-08` |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 at the top; lane 30 of 30, 19 of 20; cancellation 30 of 30, 20 of 20 | `top-08`, `lane-10`, `cancel-08` |
-| gate-level runs, random and all-ones starts | every run passes | pass at every level | `lane-11`, `cancel-09`, `top-10` |
-| scan shift, every chain | no mismatch | 2 + 2 + 13 chains pass | `scripts/scan_shift.sh` in `make signoff` at `2d84b3b` |
-| cells | planned at the measured size, against estimates of lane 25,000, cancellation 21,000, top 9,000 | synthesis 40,341, 41,407 and top 12,544; finished 44,332, 48,651 and 22,433 | `lane-11` at `d3bb21c`, `cancel-09` at `19651ea`, `top-10` at `0c8eece` |
-| utilisation, finished (cells, taps and macros over the core) | lane 52%, cancellation 55% at the start | 54.0%, 60.2%, top 82.0% with the partitions as macros | `lane-11`, `cancel-09`, `top-10` |
-| SLVT share | at most 32% of cells | lane 0.2%, cancellation 0.6%, top 1.0%, whole block 0.3% of 244,778 cells | `scripts/metrics.py` on `lane-10`, `cancel-08`, `top-08` |
-| channels between partitions | at most 12 um | 11.88 um (lanes to band), 2.16 um (between lanes) | top floorplan at `b58e2ee` |
-| outline | about 1.3:1 | 395.928 x 298.62 um, 1.33:1 | top floorplan at `b58e2ee` |
-
-What is closed: the RTL of every level, the testbench (nine runs, all passing), the reference model and cases, the constraints of every level and mode, every level routed to GDS by `make signoff` from a clean checkout, gate-level runs, scan shift on every chain, flat timing across both levels, and the sign-off of both partitions.
-What is open, each with its figure in `signoff/pending`:
-
-- Port skew at the top: 65 ps against 47 ps on the `cube_input` port registers (`top-10`; `top-08` had 47.0 ps).
-- Slew at the top: 66 pins at SS in `top-10`, most of them lane outputs `spec_data` with the long wires that they drive at the top, and inputs of clock leaf buffers. Buffering `scan_mode` in the flow (`e67c1f1`) removed its five.
-- M4.W.3 at the top, a `tool:` row: sign-off draws register files without layout as their LEF pins only in the level's own database, so inside a partition's GDS the pads of the partition's grid stand alone. `scripts/nested_pads.py` stands in for that rule and finds all 6,116 markers on such pads.
-- No clean `make signoff` has run at the commits after `2d84b3b`, and `top-10` has had no run on `cancel-09`'s views and no mutant draw (the RTL is that of `top-08`).
-- The lane's setup fell from +65.4 to +33.2 ps in `lane-11`, on a `scan_in` path in func mode that hold repair pads to its new 15 ps margin.
-- Flat hold at the fast corner has 0.2 ps to spare on `top-10`.
+| slew at the SDC's limit | none over 150 ps at the top | 0 pins at every level and corner | as above |
+| port skew | at most 47 ps at the top | 36.6 ps at the top (both databases); lane 21.4 ps, cancellation 30.6 ps, ECO lane 25.8 ps | as above |
+| gate period, worst case (K = 8, three passes) | at most 15,200 cycles | 14,991 cycles; ECO 14,999 | bench `workload` in `top-15`, `top-eco-03` |
+| loop, last spectrum write to first corrected sample | at most 200 cycles | 29 cycles; ECO 31 | as above |
+| coverage, lines and branches | at least 90% | top 99.8%, 98.8%; lane 97.8%, 90.8%; cancellation 100%, 98.4%; ECO top 99.9%, 98.8%; ECO lane 98.0%, 91.4% | sign-off `coverage` in the same runs |
+| mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30, 17 of 20; ECO top 27 of 30, 17 of 20; lane 30 of 30, 19 of 20; cancellation 30 of 30, 20 of 20 | as above |
+| gate-level runs, random and all-ones starts | every run passes | pass at every level of both databases | as above |
+| scan shift, every chain | no mismatch | 2 + 2 + 13 chains pass; the ECO lane's chain 1 grew from 2,240 to 2,564 flops | `scripts/scan_shift.sh` in the same run |
+| cells | planned at the measured size, against estimates of lane 25,000, cancellation 21,000, top 9,000 | synthesis 40,341, 41,407 and top 12,544; finished 46,129, 50,664 and 22,313; ECO lane 49,055 | as above |
+| utilisation, finished (cells, taps and macros over the core) | lane 52%, cancellation 55% at the start | 54.7%, 61.5%, top 82.0% with the partitions as macros; ECO lane 57.0% | as above |
+| outline | lane 18,500 um2, cancellation 13,170 um2, top 118,240 um2 and 1.25 to 1.35:1 | 96.768 x 191.16 um (18,498 um2), 146.016 x 90.18 um (13,168 um2), 395.928 x 298.62 um (118,232 um2, 1.326:1), the same in the ECO | as above |
+| SLVT share | at most 32% of cells | lane 0.2%, cancellation 0.4%, top 1.2%, whole block 0.3% of 257,493 cells (269,197 with the ECO lanes) | `scripts/metrics.py` in the same run |
+| channels between partitions | at most 12 um | 11.88 um (lanes to band), 2.16 um (between lanes) | as above |
 
 The cell estimates of the requirements stay in the specification as the estimate, and the planned size of each level is now its measured count.
-At synthesis that is 1.6, 2.0 and 1.4 times the estimates of the lane, the cancellation partition and the top, and finished 1.8, 2.3 and 2.5 times.
+At synthesis that is 1.6, 2.0 and 1.4 times the estimates of the lane, the cancellation partition and the top, and finished 1.8, 2.4 and 2.5 times (`lane-16`, `cancel-13`, `top-15`).
 The five FFT rotators of a lane (25,663 cells) and the four re-spread generators (25,481) are each larger than their level's whole estimate, and hold buffers are close to two thirds of the cells that the flow adds after synthesis.
 `GENERATORS` stays at 4, its lowest legal value.
 The specification's section Size gives the count per unit.
@@ -73,7 +75,9 @@ The specification's section Size gives the count per unit.
 | `constraints/` | SDC of every level and mode |
 | `flow/` | ORFS configurations and hooks (`common/`, `cdm_lane/`, `cdm_cancel/`, `cdm_top/`) and the scripts of the hand-off views (`handoff/`) |
 | `signoff/` | sign-off configurations, locked limits and open items (`signoff/pending`) |
-| `designs/` | design descriptions of the three levels for `signoff` |
+| `designs/` | design descriptions of the three levels and the two ECO levels for `signoff` |
+| `eco/` | the late change: patches of the specification, model, RTL and testbench, and the layout ECO's scripts |
+| `views/` | generated hand-off LEF and Liberty of the ECO levels (`views/README.md`) |
 | `doc/` | specification, interface, budgets, floorplan, review, verification plan, model notes, integration notes |
 | `runs/` | run table, run records and layout pictures |
 
@@ -89,17 +93,21 @@ make place-cdm_lane         # synthesis, floorplan and placement of one level
 make finish-cdm_lane        # on to clock tree, routing and GDS
 make finish-cdm_top         # the top on the routed partitions' views
 make signoff                # every level to GDS, signoff run of each, and the own checks
+make eco-cdm_lane           # the gain ECO on the frozen routed lane (runs/eco.rst)
+make eco-cdm_top            # the frozen top with the ECO lane
 make -j4 views              # hand-off views of every level under build/handoff/ (doc/integration.rst)
+make -j4 views-eco          # the same for the ECO database
 make check                  # the test command, as run by CI
 ```
 
 `build/` holds every result. Stages rerun when the content of their inputs changes.
-`make signoff` runs `signoff run --record` on each level, then the project's own checks: scan shift (`scripts/scan_shift.sh`), flat timing across both levels (`scripts/flat_timing.sh`), the design metrics (`scripts/metrics.py`) and the four-state reset simulation.
+`make signoff` runs `signoff run --record` on each level of both databases (`signoff/cdm_lane_eco.toml` and `signoff/cdm_top_eco.toml` for the ECO), then the project's own checks on each database: scan shift (`scripts/scan_shift.sh`), flat timing across both levels (`scripts/flat_timing.sh`), the design metrics (`scripts/metrics.py`) and the four-state reset simulation.
 Its steps run side by side as soon as their inputs are built (`SIGNOFF_JOBS`, default 3), each keeps the exit status of its own make in `build/signoff/steps/`, and the target lists every step that failed.
-From a clean checkout, with `NUM_CORES=6 NUM_CORES_cdm_cancel=8 NUM_CORES_cdm_top=8 SIGNOFF_CORES=4 SIGNOFF_CORES_cdm_top=11 SIGNOFF_JOBS=4`, the whole run took 2 h 38 min at `2d84b3b` on a 15-core machine (5 h 09 min at `2bec3ac` on an earlier one); the top's sign-off, most of it DRC, is the longest step (`runs/third-clean-signoff.rst`). The top's stamps wait for the partitions' views (`908a3bb`), and in that run no stage was rebuilt once the views existed.
+The ECO follows the frozen levels: the lane ECO starts once the frozen lane is routed, the top ECO once the frozen top is, and each ECO level's sign-off waits for its hand-off views.
+From a clean checkout, with `NUM_CORES=6 NUM_CORES_cdm_cancel=8 NUM_CORES_cdm_top=8 SIGNOFF_CORES=4 SIGNOFF_CORES_cdm_top=7 SIGNOFF_CORES_cdm_top_eco=7 SIGNOFF_JOBS=4 ECO_CORES=4`, the whole run took 2 h 49 min at `ac0e14f` on a 15-core machine, both databases included (`runs/fifth-clean-signoff.rst`); the tops' sign-off, most of it DRC, is the longest step. The top's stamps wait for the partitions' views (`908a3bb`), and in that run no stage was rebuilt once the views existed.
 `NUM_CORES_LEVEL` and `SIGNOFF_CORES_LEVEL` (for example `NUM_CORES_cdm_cancel`, the longest flow run, or `SIGNOFF_CORES_cdm_top`, which runs after the partitions' sign-off) give one level its own thread count. The cancellation routed to the same result at eight threads as at six (`cancel-06`, `cancel-07`), and the lane at six as at four (`lane-09`, `lane-10`), but a record still names the counts it used.
 
 ## Test command
 
-`make check` runs the reference-model tests, `signoff run --only lock,design,bench,mutants` on the three levels, `signoff run --only coverage` on each level, the flow of `cdm_lane` through global placement, `signoff run --early` on every level, the floorplan and scan check of the placed lane, and the four-state reset simulation.
-`.ci/run` passed from a clean clone with an empty `HOME` in 648 s at `a5bfefa` (and in 858 s at `b802f1b`), on a machine busy with other runs.
+`make check` runs the reference-model tests, `signoff run --only lock,design,bench` on the three levels and on the two ECO levels (on the patched tree), `signoff run --only mutants` at the top, `signoff run --only coverage` on each level, the flow of `cdm_lane` through global placement, `signoff run --early` on every level, the floorplan and scan check of the placed lane, and the four-state reset simulation.
+`.ci/run` passed from a clean clone with an empty `HOME` in 893 s at `78a1aa3`, on a machine busy with other runs (648 s at `a5bfefa` before the ECO configurations joined it).
