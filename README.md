@@ -64,6 +64,21 @@ The five FFT rotators of a lane (25,663 cells) and the four re-spread generators
 `GENERATORS` stays at 4, its lowest legal value.
 The specification's section Size gives the count per unit.
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`, whose databases are those of the clean `make signoff` at `ac0e14f` described above.
+`signoff run --release` ran on every level of both databases at `fb2b232`, whose configurations are those of the release:
+
+| configuration | `--release` verdict |
+|---|---|
+| `signoff/cdm_lane.toml` | SIGNOFF PASS, 28 passed |
+| `signoff/cdm_cancel.toml` | SIGNOFF PASS, 28 passed |
+| `signoff/cdm_lane_eco.toml` | SIGNOFF PASS, 30 passed, `rebuilt` among them (the committed ECO lane views equal the built ones) |
+| `signoff/cdm_top.toml` | not finished when the release was tagged: the 27 checks before `drc` had passed, and its DRC was at 81 of 240 windows |
+| `signoff/cdm_top_eco.toml` | not finished when the release was tagged: the 18 checks that had ended passed, `rebuilt` and `frozen` among them (the committed ECO top views equal the built ones), and its DRC had begun |
+
+Under `--release` nothing may be open, so the tops cannot pass there while the M4.W.3 `tool:` row stands, and their `--record` runs in the clean run gave SIGNOFF OPEN on that row alone.
+
 ## Layout of the repository
 
 | folder | contents |
