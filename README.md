@@ -75,7 +75,7 @@ Release 1.0 is the commit tagged `v1.0`, whose databases are those of the clean 
 | `signoff/cdm_cancel.toml` | SIGNOFF PASS, 28 passed |
 | `signoff/cdm_lane_eco.toml` | SIGNOFF PASS, 30 passed, `rebuilt` among them (the committed ECO lane views equal the built ones) |
 | `signoff/cdm_top.toml` | SIGNOFF FAIL, 28 passed, failed only `drc`: the 6,110 M4.W.3 markers of the `tool:` row, which `--release` does not accept (finished after the tag) |
-| `signoff/cdm_top_eco.toml` | not finished: the 18 checks that had ended passed, `rebuilt` and `frozen` among them (the committed ECO top views equal the built ones), before the run was killed for memory while five release runs shared the machine; a second run was started after the tag |
+| `signoff/cdm_top_eco.toml` | SIGNOFF FAIL, 30 passed, `rebuilt` (the committed ECO top views equal the built ones), `frozen` and `levels` among them, failed only `drc` on the same 6,110 M4.W.3 markers (a second run, after the first was killed for memory while five release runs shared the machine; finished after the tag) |
 
 Under `--release` nothing may be open, so the tops cannot pass there while the M4.W.3 `tool:` row stands, and their `--record` runs in the clean run gave SIGNOFF OPEN on that row alone.
 
