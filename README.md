@@ -12,7 +12,7 @@ It has three levels: `cdm_top`, the hardened lane `cdm_lane` placed four times, 
 
 Release 1.0 is the commit tagged `v1.0`.
 Its figures come from one clean `make signoff` at `ac0e14f` (`runs/fifth-clean-signoff.rst`), which built both databases, the frozen one and the ECO with the per-channel gain table, signed off every level of each and ran the own checks, every step passing.
-The commits after `ac0e14f` add only the ECO levels' committed views with their `[[rebuilt]]` entries, the views step that `make signoff` runs before the ECO sign-off, and records.
+The commits after `ac0e14f` add only the ECO levels' committed views with their `[[rebuilt]]` entries, the views step that `make signoff` runs before the ECO sign-off, records, the integration notes and the wording of the pending rows.
 
 | level | frozen database | ECO database |
 |---|---|---|
@@ -125,4 +125,4 @@ From a clean checkout, with `NUM_CORES=6 NUM_CORES_cdm_cancel=8 NUM_CORES_cdm_to
 ## Test command
 
 `make check` runs the reference-model tests, `signoff run --only lock,design,bench` on the three levels and on the two ECO levels (on the patched tree), `signoff run --only mutants` at the top, `signoff run --only coverage` on each level, the flow of `cdm_lane` through global placement, `signoff run --early` on every level, the floorplan and scan check of the placed lane, and the four-state reset simulation.
-`.ci/run` passed from a clean clone with an empty `HOME` in 893 s at `78a1aa3`, on a machine busy with other runs (648 s at `a5bfefa` before the ECO configurations joined it).
+`.ci/run` passed from a clean clone with an empty `HOME` in 814 s at `47efa24` (893 s at `78a1aa3`, on a machine busy with other runs; 648 s at `a5bfefa` before the ECO configurations joined it).
