@@ -202,3 +202,19 @@ ECO_METRICS_BENCH ?= $(SIGNOFF_RUNS)/cdm_top_eco/bench/run.test=workload.log
 eco-metrics: $(ECO_TOP_RESULTS)/6_final.gds
 	$(PYTHON) scripts/metrics.py --bench '$(ECO_METRICS_BENCH)' $(call eco_level_files,6_final.odb,--odb) \
 	  --out $(ECO)/metrics
+
+# PICTURES
+# The finished ECO levels for the run records, as report-final-LEVEL draws
+# the frozen ones. The ECO ends with the flow's final report, which reads
+# 6_1_fill.sdc and writes no 6_final.sdc, so the picture's session is given
+# a copy of the one that it read.
+.PHONY: report-final-cdm_lane_eco report-final-cdm_top_eco
+report-final-cdm_lane_eco: $(ECO_RESULTS)/6_final.gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	QT_QPA_PLATFORM=offscreen $(eco_orfs) REPORT_DIR=$(ECO_LANE)/reports/final \
+	  REPORT_PNG=$(CURDIR)/runs/cdm_lane_eco-final.png RUN_SCRIPT=$(CURDIR)/flow/common/report_final.tcl run
+
+report-final-cdm_top_eco: $(ECO_TOP_RESULTS)/6_final.gds
+	cp $(ECO_TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_RESULTS)/6_final.sdc
+	QT_QPA_PLATFORM=offscreen $(eco_top_orfs) REPORT_DIR=$(ECO_TOP)/reports/final \
+	  REPORT_PNG=$(CURDIR)/runs/cdm_top_eco-final.png RUN_SCRIPT=$(CURDIR)/flow/common/report_final.tcl run
