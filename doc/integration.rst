@@ -33,32 +33,11 @@ The constraints add these 20 ps to the uncertainty of every path between the two
 In ``shift`` both clocks run at 10 ns, again with rising edges aligned.
 
 Inside the block, the ``axi_clk`` tree is balanced to the mean insertion of the ``clk`` tree, and the port budgets below count from the mean arrival at the top's own registers.
-On the frozen database of ``a3001e3`` (``top-13``) the insertion from each pin was as follows, rising edge, in ps. This table has not been read again from the views of the release's databases (``ac0e14f``).
-The mean is OpenSTA's at the top's registers with the functional constraints, and the range is that of the top's Liberty views (``min_clock_tree_path`` to ``max_clock_tree_path``), the registers inside the partitions included:
+The insertion from each pin on the ECO database, the one handed off, is as follows, rising edge, in ps.
+The mean is that of the top's own registers in the flat timing of the clean ``make signoff`` at ``ac0e14f`` (functional mode, the count that the port budgets start from), and the range is that of the top's Liberty views in ``views/cdm_top_eco`` (``min_clock_tree_path`` to ``max_clock_tree_path``), the registers inside the partitions included.
+``make insertion-table`` writes the table again from a build's flat timing.
 
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - ``clk`` mean
-     - ``clk`` range
-     - ``axi_clk`` mean
-     - ``axi_clk`` range
-   * - slow
-     - 544
-     - 235 to 590
-     - 582
-     - 564 to 588
-   * - typical
-     - 417
-     - 188 to 463
-     - 409
-     - 396 to 414
-   * - fast
-     - 345
-     - 144 to 391
-     - 311
-     - 301 to 317
+.. include:: clock_insertion.rst
 
 Resets
 ------
@@ -227,8 +206,8 @@ For the chip this means:
 Views
 -----
 
-``make views`` writes the hand-off set of every level of the frozen database into ``build/handoff/frozen/<level>/``, and ``make views-eco`` that of the ECO database into ``build/handoff/eco/<level>/``.
-``make views-frozen-cdm_top``, say, writes one level.
+``make views`` writes the hand-off set of every level of both databases: the frozen one into ``build/handoff/frozen/<level>/`` and the ECO one into ``build/handoff/eco/<level>/``.
+``make views-frozen`` and ``make views-eco`` write one database, and ``make views-frozen-cdm_top``, say, one level.
 Each level's routed results are read from the folder in ``HANDOFF_<database>_<level>``, which holds ``6_final.odb``, ``6_final.gds`` and ``6_final.v``.
 For the frozen database these are the flow's results under ``build/flow/``.
 For the ECO they default to ``build/eco/cdm_lane/results/asap7/cdm_lane/eco`` and ``build/eco/cdm_top/results/asap7/cdm_top/eco``, and the cancellation partition is the frozen one.

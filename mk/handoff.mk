@@ -1,10 +1,10 @@
 # HAND-OFF VIEWS
 # make views writes the partitions' views that the top reads (build/views),
-# then the hand-off set of every level of the frozen database under
-# build/handoff/frozen/LEVEL/: GDS, netlist, abstract LEF, Liberty and SPEF
-# at the slow, typical and fast corners, and the SDC of each mode. make
-# views-eco writes the same set of the ECO database under
-# build/handoff/eco/LEVEL/. Each Liberty corner is written in a session of
+# then the hand-off set of every level of both databases: the frozen one
+# under build/handoff/frozen/LEVEL/ and the ECO one under
+# build/handoff/eco/LEVEL/. A set is the GDS, netlist, abstract LEF, Liberty
+# and SPEF at the slow, typical and fast corners, and the SDC of each mode.
+# make views-frozen and make views-eco write one database's sets. Each Liberty corner is written in a session of
 # its own. Sessions run side by side under make -j, HANDOFF_THREADS threads
 # each.
 HANDOFF := $(CURDIR)/build/handoff
@@ -75,7 +75,7 @@ endef
 $(foreach database,frozen eco,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(database),$(level)))))
 
 .PHONY: views views-frozen views-eco
-views: partition-views views-frozen
+views: partition-views views-frozen views-eco
 views-frozen: $(addprefix views-frozen-,$(HANDOFF_LEVELS))
 views-eco: $(addprefix views-eco-,$(HANDOFF_LEVELS))
 
@@ -85,3 +85,14 @@ views-eco: $(addprefix views-eco-,$(HANDOFF_LEVELS))
 .PHONY: pin-table
 pin-table:
 	$(PYTHON) flow/cdm_top/pin_table.py --order flow/cdm_top/pin_order.txt --out doc/pin_order.rst
+
+# CLOCK INSERTION TABLE
+# The integration notes' table of clock insertion, from the committed ECO
+# top views and the ECO database's flat timing in this build.
+# INSERTION_SOURCE names the run and commit that made that flat timing.
+INSERTION_FLAT ?= $(CURDIR)/build/eco/flat_timing
+.PHONY: insertion-table
+insertion-table:
+	@test -n "$(INSERTION_SOURCE)" || { echo "insertion-table: give INSERTION_SOURCE, the run and commit of the flat timing"; exit 1; }
+	$(PYTHON) scripts/clock_insertion.py --views views/cdm_top_eco --flat $(INSERTION_FLAT) \
+	  --source "$(INSERTION_SOURCE)" --out doc/clock_insertion.rst
