@@ -176,7 +176,7 @@ Figures
      -
    * - ``slot_cycles``
      - first beat of gate 2 less first beat of gate 0 at the cube port, printed only
-     - 15,507
+     - 15,508
      -
    * - ``slot_margin_cycles``
      - smallest lead of a reopened gate boundary over the earliest end of the gate before it (see Slot release), over a run
@@ -481,7 +481,7 @@ The top's runs leave seven points, all in arithmetic corners and one handshake t
      - Unreachable. The value is a difference of two 20-bit values and never reaches -2^20.
    * - ``cdm_lane_fft_tail.sv`` line 80, ``-i`` saturated at W[32] in stage 6
      - Unreachable where it is used. At the turn the value is a difference of two 21-bit values and fits 22 bits.
-   * - ``cdm_lane_fft.sv`` line 185, a step that finds the output count at rest
+   * - ``cdm_lane_fft.sv`` line 195, a step that finds the output count at rest
      - Unreachable from the top. Every run starts at chirp 0 of channel 0, which restarts the count.
    * - ``cdm_cancel_sequencer.sv`` line 212, the first gather write in the cycle of ``tgt_start``
      - The interface allows it, but our top always sends ``tgt_start`` some cycles before the first ``amp_wr_valid``. Only a bench of the partition alone could reach it.

@@ -131,7 +131,7 @@ index ad78e4f..6491f9d 100644
       -
     * - ``slot_cycles``
       - first beat of gate 2 less first beat of gate 0 at the cube port, printed only
--     - 15,507
+-     - 15,508
 +     - 15,516
       -
     * - ``slot_margin_cycles``
