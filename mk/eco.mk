@@ -117,7 +117,7 @@ ECO_TOP := $(ECO)/cdm_top
 ECO_TOP_RESULTS := $(ECO_TOP)/results/asap7/cdm_top/eco
 ECO_VIEWS := $(ECO)/views
 
-.PHONY: eco-views eco-cdm_top eco-flat-timing eco-scan-shift eco-xcheck eco-metrics
+.PHONY: eco-views eco-cdm_top eco-flat-timing eco-scan-shift eco-xcheck eco-metrics eco-routing-diff
 
 
 # LANE VIEWS
@@ -197,6 +197,14 @@ eco-xcheck: $(ECO_TREE)/.stamp
 	@mkdir -p $(ECO)/xcheck
 	bash scripts/xcheck.sh $(ECO_TREE) > $(ECO)/xcheck/xcheck.log 2>&1; \
 	status=$$?; cat $(ECO)/xcheck/xcheck.log; exit $$status
+
+# The frozen lane's routing that the ECO kept: the nets of the two DEF files,
+# wire for wire.
+eco-routing-diff: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(ECO)/routing_diff
+	$(PYTHON) scripts/routing_diff.py $(ECO_FROZEN)/6_final.def $(ECO_RESULTS)/6_final.def \
+	  --changed $(ECO)/routing_diff/changed_nets.txt > $(ECO)/routing_diff/summary.txt 2>&1; \
+	status=$$?; cat $(ECO)/routing_diff/summary.txt; exit $$status
 
 ECO_METRICS_BENCH ?= $(SIGNOFF_RUNS)/cdm_top_eco/bench/run.test=workload.log
 eco-metrics: $(ECO_TOP_RESULTS)/6_final.gds

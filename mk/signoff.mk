@@ -13,7 +13,7 @@
 SIGNOFF_RUNS := $(CURDIR)/build/signoff
 SIGNOFF_LEVELS := cdm_lane cdm_cancel cdm_top cdm_lane_eco cdm_top_eco
 SIGNOFF_STEPS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) scan-shift flat-timing metrics check-xcheck \
-  eco-scan-shift eco-flat-timing eco-metrics eco-xcheck
+  eco-scan-shift eco-flat-timing eco-metrics eco-xcheck eco-routing-diff
 SIGNOFF_STEP_TARGETS := $(addprefix step-,$(SIGNOFF_STEPS))
 SIGNOFF_STATUS := $(SIGNOFF_RUNS)/steps
 SIGNOFF_JOBS ?= 3
@@ -50,6 +50,7 @@ step-signoff-cdm_top_eco: eco-cdm_top views-eco-cdm_top step-signoff-cdm_lane_ec
 step-eco-scan-shift step-eco-flat-timing: eco-cdm_top
 step-eco-metrics: step-signoff-cdm_top_eco
 step-eco-xcheck: eco-tree
+step-eco-routing-diff: eco-cdm_lane
 $(SIGNOFF_STEP_TARGETS): step-%:
 	@mkdir -p $(SIGNOFF_STATUS)
 	@if $(MAKE) --no-print-directory $*; then echo 0 > $(SIGNOFF_STATUS)/$*; \

@@ -40,7 +40,7 @@ In ``lane-eco-04`` (``make signoff`` at ``ac0e14f`` on ``lane-16``, which equals
     [INFO FLW-0852] 3 module instances for the new logic.
     [INFO FLW-0850] 2926 new cells, 395.7 of 999.4 um2 of the strip (40%).
 
-A comparison of the NETS sections of the frozen and the ECO lane's DEF, made once with a scratch script, found 46,269 of the 46,464 frozen nets with the same wires, character for character.
+A comparison of the NETS sections of the frozen and the ECO lane's DEF found 46,269 of the 46,464 frozen nets with the same wires, character for character. It was first made with a scratch script; ``scripts/routing_diff.py`` (``make eco-routing-diff``, now also a step of ``make signoff``) gives the same counts on the same two files of the run at ``ac0e14f``.
 Of the 195 that changed, 113 lost their wires on purpose (108 with changed pins, 5 on the restarted cell), and 82 are neighbours that the router's search and repair moved.
 Sign-off's frozen check counts 3,119 nets rerouted, the 2,926 new ones included.
 The trial ``lane-eco-03`` (scripts without the module instances) gave the same DEF byte for byte.

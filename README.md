@@ -116,7 +116,7 @@ make check                  # the test command, as run by CI
 ```
 
 `build/` holds every result. Stages rerun when the content of their inputs changes.
-`make signoff` runs `signoff run --record` on each level of both databases (`signoff/cdm_lane_eco.toml` and `signoff/cdm_top_eco.toml` for the ECO), then the project's own checks on each database: scan shift (`scripts/scan_shift.sh`), flat timing across both levels (`scripts/flat_timing.sh`), the design metrics (`scripts/metrics.py`) and the four-state reset simulation.
+`make signoff` runs `signoff run --record` on each level of both databases (`signoff/cdm_lane_eco.toml` and `signoff/cdm_top_eco.toml` for the ECO), then the project's own checks on each database: scan shift (`scripts/scan_shift.sh`), flat timing across both levels (`scripts/flat_timing.sh`), the design metrics (`scripts/metrics.py`) and the four-state reset simulation, and for the ECO also the comparison of the frozen and the ECO lane's routing, net by net (`scripts/routing_diff.py`).
 Its steps run side by side as soon as their inputs are built (`SIGNOFF_JOBS`, default 3), each keeps the exit status of its own make in `build/signoff/steps/`, and the target lists every step that failed.
 The ECO follows the frozen levels: the lane ECO starts once the frozen lane is routed, the top ECO once the frozen top is, and each ECO level's sign-off waits for its hand-off views.
 From a clean checkout, with `NUM_CORES=6 NUM_CORES_cdm_cancel=8 NUM_CORES_cdm_top=8 SIGNOFF_CORES=4 SIGNOFF_CORES_cdm_top=7 SIGNOFF_CORES_cdm_top_eco=7 SIGNOFF_JOBS=4 ECO_CORES=4`, the whole run took 2 h 49 min at `ac0e14f` on a 15-core machine, both databases included (`runs/fifth-clean-signoff.rst`); the tops' sign-off, most of it DRC, is the longest step. The top's stamps wait for the partitions' views (`908a3bb`), and in that run no stage was rebuilt once the views existed.
