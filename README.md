@@ -10,9 +10,10 @@ It has three levels: `cdm_top`, the hardened lane `cdm_lane` placed four times, 
 
 ![cdm_top routed](runs/cdm_top-final.png)
 
-Release 1.0 is the commit tagged `v1.0`.
-Its figures come from one clean `make signoff` at `ac0e14f` (`runs/fifth-clean-signoff.rst`), which built both databases, the frozen one and the ECO with the per-channel gain table, signed off every level of each and ran the own checks, every step passing.
-The commits after `ac0e14f` add only the ECO levels' committed views with their `[[rebuilt]]` entries, the views step that `make signoff` runs before the ECO sign-off, records, the integration notes and the wording of the pending rows.
+Release 1.0 is the commit tagged `v1.0` (`b348f13`).
+One clean `make signoff` at that commit (`runs/sixth-clean-signoff.rst`) built both databases, the frozen one and the ECO with the per-channel gain table, signed off every level of each and ran the own checks, every step passing.
+Its figures equal, one for one, those of the clean `make signoff` at `ac0e14f` (`runs/fifth-clean-signoff.rst`) that the tables below name; the commits between the two add the ECO levels' committed views with their `[[rebuilt]]` entries, which passed in the run at `v1.0`, the views step that `make signoff` runs before the ECO sign-off, records and documents.
+The commits after the tag leave the RTL, constraints, flow and sign-off configurations as they are: `make views` now writes both databases' hand-off sets, the ECO levels' pictures and the ECO's routing comparison are make targets, the integration notes' clock insertion table is generated, and two figures of the verification plan are corrected.
 
 | level | frozen database | ECO database |
 |---|---|---|
@@ -66,8 +67,9 @@ The specification's section Size gives the count per unit.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, whose databases are those of the clean `make signoff` at `ac0e14f` described above.
-`signoff run --release` ran on every level of both databases at `fb2b232`, whose configurations are those of the release:
+Release 1.0 is the commit tagged `v1.0` (`b348f13`).
+The clean `make signoff` at that commit gave SIGNOFF PASS for `cdm_lane`, `cdm_cancel` and the ECO lane, and SIGNOFF OPEN for both tops on the M4.W.3 `tool:` row alone, with `rebuilt` passing in both ECO configurations (`lane-17`, `cancel-14`, `top-16`, `lane-eco-05`, `top-eco-04`).
+`signoff run --release` ran on every level of both databases of the clean run at `ac0e14f`, from a checkout at `fb2b232`, whose configurations are those of the release:
 
 | configuration | `--release` verdict |
 |---|---|
@@ -119,7 +121,7 @@ make check                  # the test command, as run by CI
 `make signoff` runs `signoff run --record` on each level of both databases (`signoff/cdm_lane_eco.toml` and `signoff/cdm_top_eco.toml` for the ECO), then the project's own checks on each database: scan shift (`scripts/scan_shift.sh`), flat timing across both levels (`scripts/flat_timing.sh`), the design metrics (`scripts/metrics.py`) and the four-state reset simulation, and for the ECO also the comparison of the frozen and the ECO lane's routing, net by net (`scripts/routing_diff.py`).
 Its steps run side by side as soon as their inputs are built (`SIGNOFF_JOBS`, default 3), each keeps the exit status of its own make in `build/signoff/steps/`, and the target lists every step that failed.
 The ECO follows the frozen levels: the lane ECO starts once the frozen lane is routed, the top ECO once the frozen top is, and each ECO level's sign-off waits for its hand-off views.
-From a clean checkout, with `NUM_CORES=6 NUM_CORES_cdm_cancel=8 NUM_CORES_cdm_top=8 SIGNOFF_CORES=4 SIGNOFF_CORES_cdm_top=7 SIGNOFF_CORES_cdm_top_eco=7 SIGNOFF_JOBS=4 ECO_CORES=4`, the whole run took 2 h 49 min at `ac0e14f` on a 15-core machine, both databases included (`runs/fifth-clean-signoff.rst`); the tops' sign-off, most of it DRC, is the longest step. The top's stamps wait for the partitions' views (`908a3bb`), and in that run no stage was rebuilt once the views existed.
+From a clean checkout, with `NUM_CORES=6 NUM_CORES_cdm_cancel=8 NUM_CORES_cdm_top=8 SIGNOFF_CORES=4 SIGNOFF_CORES_cdm_top=7 SIGNOFF_CORES_cdm_top_eco=7 SIGNOFF_JOBS=4 ECO_CORES=4`, the whole run took 2 h 49 min at `ac0e14f` and 2 h 58 min at `v1.0` on a 15-core machine, both databases included (`runs/fifth-clean-signoff.rst`, `runs/sixth-clean-signoff.rst`); the tops' sign-off, most of it DRC, is the longest step. The top's stamps wait for the partitions' views (`908a3bb`), and in that run no stage was rebuilt once the views existed.
 `NUM_CORES_LEVEL` and `SIGNOFF_CORES_LEVEL` (for example `NUM_CORES_cdm_cancel`, the longest flow run, or `SIGNOFF_CORES_cdm_top`, which runs after the partitions' sign-off) give one level its own thread count. The cancellation routed to the same result at eight threads as at six (`cancel-06`, `cancel-07`), and the lane at six as at four (`lane-09`, `lane-10`), but a record still names the counts it used.
 
 ## Test command
