@@ -101,4 +101,4 @@ Weak points and what was not done
 - DRT-1231 on a cell far from the change is an OpenROAD fault that we work round by restarting; a restart is bounded at six sessions, and a second failure on the same pin would stop the stage.
 - The bench finds its cases only from the project's root with the patched tree at ``build/eco/tree``.
 - The draw put only seven mutants in the new logic, with the default seed.
-- The NETS comparison above was made once with a scratch script, and is not a check of the project.
+- The NETS comparison above is a report of ``make signoff`` (``scripts/routing_diff.py``), not a check with a bar: it fails only on a missing or unreadable DEF, not on a count.

@@ -112,8 +112,9 @@ make finish-cdm_top         # the top on the routed partitions' views
 make signoff                # every level to GDS, signoff run of each, and the own checks
 make eco-cdm_lane           # the gain ECO on the frozen routed lane (runs/eco.rst)
 make eco-cdm_top            # the frozen top with the ECO lane
-make -j4 views              # hand-off views of every level under build/handoff/ (doc/integration.rst)
-make -j4 views-eco          # the same for the ECO database
+make -j4 views              # hand-off views of every level of both databases under build/handoff/ (doc/integration.rst)
+make -j4 views-eco          # the ECO database's alone (views-frozen: the frozen one's)
+make report-final-cdm_lane_eco  # picture of a finished ECO level in runs/ (report-final-LEVEL for the others)
 make check                  # the test command, as run by CI
 ```
 
@@ -127,4 +128,4 @@ From a clean checkout, with `NUM_CORES=6 NUM_CORES_cdm_cancel=8 NUM_CORES_cdm_to
 ## Test command
 
 `make check` runs the reference-model tests, `signoff run --only lock,design,bench` on the three levels and on the two ECO levels (on the patched tree), `signoff run --only mutants` at the top, `signoff run --only coverage` on each level, the flow of `cdm_lane` through global placement, `signoff run --early` on every level, the floorplan and scan check of the placed lane, and the four-state reset simulation.
-`.ci/run` passed from a clean clone with an empty `HOME` in 814 s at `47efa24` (893 s at `78a1aa3`, on a machine busy with other runs; 648 s at `a5bfefa` before the ECO configurations joined it).
+`.ci/run` passed from a clean clone with an empty `HOME` in 824 s at `997a2fb`, 814 s at `47efa24` (893 s at `78a1aa3`, on a machine busy with other runs; 648 s at `a5bfefa` before the ECO configurations joined it).
