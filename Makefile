@@ -77,6 +77,11 @@ define stamp_recipe
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1) $(2): inputs changed"; fi
 endef
 
+# Picture of a finished level, runs/$(3)-final.png, from the results of the
+# ORFS call $(1), with its full-size copy under the report folder $(2).
+report_final = QT_QPA_PLATFORM=offscreen $(1) REPORT_DIR=$(2) \
+  REPORT_PNG=$(CURDIR)/runs/$(3)-final.png RUN_SCRIPT=$(CURDIR)/flow/common/report_final.tcl run
+
 # LEVEL RULES
 define level_rules
 .PHONY: $(addsuffix -$(1),$(STAGES)) report-place-$(1) report-final-$(1) check-$(1)
@@ -130,8 +135,7 @@ report-place-$(1): $(call results,$(1))/3_place.odb
 
 # Picture of the finished level for the run records
 report-final-$(1): $(call results,$(1))/6_final.gds
-	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) REPORT_DIR=$(BUILD)/$(1)/reports/final \
-	  REPORT_PNG=$(CURDIR)/runs/$(1)-final.png RUN_SCRIPT=$(CURDIR)/flow/common/report_final.tcl run
+	$(call report_final,$(call orfs,$(1)),$(BUILD)/$(1)/reports/final,$(1))
 
 check-$(1): $(call results,$(1))/3_place.odb
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$$<

@@ -219,10 +219,8 @@ eco-metrics: $(ECO_TOP_RESULTS)/6_final.gds
 .PHONY: report-final-cdm_lane_eco report-final-cdm_top_eco
 report-final-cdm_lane_eco: $(ECO_RESULTS)/6_final.gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	QT_QPA_PLATFORM=offscreen $(eco_orfs) REPORT_DIR=$(ECO_LANE)/reports/final \
-	  REPORT_PNG=$(CURDIR)/runs/cdm_lane_eco-final.png RUN_SCRIPT=$(CURDIR)/flow/common/report_final.tcl run
+	$(call report_final,$(eco_orfs),$(ECO_LANE)/reports/final,cdm_lane_eco)
 
 report-final-cdm_top_eco: $(ECO_TOP_RESULTS)/6_final.gds
 	cp $(ECO_TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_RESULTS)/6_final.sdc
-	QT_QPA_PLATFORM=offscreen $(eco_top_orfs) REPORT_DIR=$(ECO_TOP)/reports/final \
-	  REPORT_PNG=$(CURDIR)/runs/cdm_top_eco-final.png RUN_SCRIPT=$(CURDIR)/flow/common/report_final.tcl run
+	$(call report_final,$(eco_top_orfs),$(ECO_TOP)/reports/final,cdm_top_eco)
