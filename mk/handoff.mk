@@ -4,9 +4,9 @@
 # under build/handoff/frozen/LEVEL/ and the ECO one under
 # build/handoff/eco/LEVEL/. A set is the GDS, netlist, abstract LEF, Liberty
 # and SPEF at the slow, typical and fast corners, and the SDC of each mode.
-# make views-frozen and make views-eco write one database's sets. Each Liberty corner is written in a session of
-# its own. Sessions run side by side under make -j, HANDOFF_THREADS threads
-# each.
+# make views-frozen and make views-eco write one database's sets. Each
+# Liberty corner is written in a session of its own. Sessions run side by
+# side under make -j, HANDOFF_THREADS threads each.
 HANDOFF := $(CURDIR)/build/handoff
 HANDOFF_LEVELS := cdm_lane cdm_cancel cdm_top
 HANDOFF_CORNERS := slow typical fast

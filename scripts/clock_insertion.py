@@ -48,8 +48,7 @@ def pin_group(text, pin, path):
     fail(f"{path}: pin {pin} is not closed")
 
 
-def tree_path(text, pin, kind, path):
-    group = pin_group(text, pin, path)
+def tree_path(group, pin, kind, path):
     found = re.findall(r"timing_type\s*:\s*" + kind + r"_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*"
                        r'values\("([-0-9.eE+]+)"\)', group)
     if len(found) != 1:
@@ -87,7 +86,8 @@ def main():
         mean = means(args.flat, corner)
         row = [corner]
         for clock in CLOCKS:
-            low, high = tree_path(text, clock, "min", path), tree_path(text, clock, "max", path)
+            group = pin_group(text, clock, path)
+            low, high = tree_path(group, clock, "min", path), tree_path(group, clock, "max", path)
             row += [f"{mean[clock]:.0f}", f"{low:.0f} to {high:.0f}"]
         rows.append(row)
 
