@@ -159,3 +159,6 @@ include mk/handoff.mk
 
 # The lane ECO on the frozen routed lane
 include mk/eco.mk
+
+# The memory supply pads' stage: its comparison and the rule deck on its vias
+include mk/pads.mk

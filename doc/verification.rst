@@ -632,13 +632,23 @@ Not checked by the script:
 - Verilator has two states, so the cut pins take random values rather than x. A clock gate whose ``SE`` failed could still pass the clock in simulation when its random ``ENA`` is high, and only the trace's enable check would see it.
 - The kit's behavioural models exist in the R flavour only, so the L cells in use are compared with their R twins.
 
-M4.W.3 inside partitions at the top
------------------------------------
+Memory supply pads
+------------------
 
-Sign-off draws a memory without layout as its LEF pins only where the level's own database places it. At the top, the register files inside the partitions' GDS are empty cells, so the M4 pads of the partitions' M4-M5 vias onto their supply bars stand alone and break M4.W.3, while each partition's own drc, which draws the register files, passes. The item stays open as a ``tool:`` row in ``signoff/pending``.
-``scripts/nested_pads.py TOP_GDS VIOLATIONS_TXT RULE PREFIX PARTITION_CELL...`` stands in for that rule at the top: it reads the markers that sign-off wrote and exits 1 unless each lies on the M4 shape of a via cell named ``PREFIX*`` inside a partition instance, and 2 on a missing module, file, marker or unparsed line.
-On ``top-08`` it found all 6,116 markers on ``VIA_via4_5_216*`` pads; with one marker moved off them it exited 1.
-It does not show that each pad lies over a register file, since the empty cells give no outline in the GDS, and it judges no other rule.
+The final stage of every level replaces each M4-M5 supply via on a memory's M4 bar with a twin whose M4 pad is 240 x 90 nm (``flow/common/memory_pads.tcl``; the reason and the rules are in the macro grid of ``flow/common/pdn.tcl``).
+Three scripts of our own go with it.
+
+``scripts/pad_rules.py DEF STOCK_VIA NEW_VIA WORK_DIR`` (``make pad-rules``) reads both vias' rule parameters from the lane's final DEF, draws each alone with an M5 strap 2 um long and no memory under it, and runs the flow's KLayout deck on that GDS.
+It exits 0 only if the stock via shows M4.W.3 and the new via shows no marker of any rule, and 2 on a missing deck, via or report.
+Run with the two vias swapped, it exits 1.
+
+``scripts/pad_stage_diff.py BEFORE_DEF AFTER_DEF --via OLD=NEW`` (``make pads-diff``, one comparison a level) holds the level's final DEF to its routed database, which ``scripts/route_def.tcl`` writes as DEF as the final report does.
+Every line outside the ``VIAS`` and ``SPECIALNETS`` sections must be equal and in order, which covers the die, rows, cells and macros with their places, pins and every signal net with its connections and wires.
+The supply nets must hold the same shapes once each ``OLD`` via is read as ``NEW``, and at least one via must have been replaced.
+Given the frozen lane and the ECO lane, it exits 1 on the cell count.
+
+``scripts/marker_memories.py VIOLATIONS_TXT RULE TOP_DEF PARTITION_DEF... --lef LEF...`` counts one rule's markers at the top by the memory under them, from the macro outlines in the partitions' DEF files.
+It classified the M4.W.3 markers of the last top run before the change and exits 2 on a rule without markers.
 
 Flat timing
 -----------

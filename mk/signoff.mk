@@ -13,10 +13,13 @@
 SIGNOFF_RUNS := $(CURDIR)/build/signoff
 SIGNOFF_LEVELS := cdm_lane cdm_cancel cdm_top cdm_lane_eco cdm_top_eco
 SIGNOFF_STEPS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) scan-shift flat-timing metrics check-xcheck \
-  eco-scan-shift eco-flat-timing eco-metrics eco-xcheck eco-routing-diff
+  pads-diff pad-rules eco-scan-shift eco-flat-timing eco-metrics eco-xcheck eco-routing-diff
 SIGNOFF_STEP_TARGETS := $(addprefix step-,$(SIGNOFF_STEPS))
 SIGNOFF_STATUS := $(SIGNOFF_RUNS)/steps
 SIGNOFF_JOBS ?= 3
+
+# SIGNOFF_FLAGS=--release applies the release bars in every level's run.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(SIGNOFF_STEP_TARGETS)
 
@@ -41,7 +44,8 @@ step-signoff-cdm_cancel: finish-cdm_cancel
 # flow builds only the slow and fast ones. It also takes the partitions' power
 # and results from their own runs, which empty their folders while they run.
 step-signoff-cdm_top: finish-cdm_top partition-views step-signoff-cdm_lane step-signoff-cdm_cancel
-step-scan-shift step-flat-timing: $(addprefix finish-,cdm_lane cdm_cancel cdm_top)
+step-scan-shift step-flat-timing step-pads-diff: $(addprefix finish-,cdm_lane cdm_cancel cdm_top)
+step-pad-rules: finish-cdm_lane
 step-metrics: step-signoff-cdm_top
 # The ECO levels' sign-off compares the committed hand-off views with the
 # ones built from their databases.
@@ -57,4 +61,5 @@ $(SIGNOFF_STEP_TARGETS): step-%:
 	else echo $$? > $(SIGNOFF_STATUS)/$*; fi
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
-	signoff run signoff/$*.toml --record -j $(or $(SIGNOFF_CORES_$*),$(SIGNOFF_CORES)) --out $(SIGNOFF_RUNS)/$*
+	signoff run signoff/$*.toml --record $(SIGNOFF_FLAGS) -j $(or $(SIGNOFF_CORES_$*),$(SIGNOFF_CORES)) \
+	  --out $(SIGNOFF_RUNS)/$*

@@ -122,6 +122,10 @@ export ADDITIONAL_GDS = $(REPO)/build/flow/cdm_lane/results/asap7/cdm_lane/base/
                         $(REPO)/build/flow/cdm_cancel/results/asap7/cdm_cancel/base/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
+# After routing, every supply via onto an SRAM's M4 bar gets a pad that is
+# legal without the SRAM's layout, as in the partitions (memory_pads.tcl).
+export POST_DENSITY_FILL_TCL = $(REPO)/flow/common/memory_pads.tcl
+
 # The platform gives M8 and M9 no resistance, which stops the final report's
 # drop analysis (PSM-0021).
 export PRE_FINAL_REPORT_TCL = $(REPO)/flow/cdm_top/final_pre.tcl

@@ -44,7 +44,8 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAM GRID
 # The SRAMs' supply pins are M4 bars across the macro, reached by M5 straps
-# of their own, as in the partitions.
+# of their own, as in the partitions. The final stage gives their M4-M5 vias
+# the partitions' legal pad (flow/common/pdn.tcl, memory_pads.tcl).
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram_256x128 \
   -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.3

@@ -81,3 +81,8 @@ export LEVEL_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(REPO)/flow/common/cts_pre.tcl
 export POST_CTS_TCL = $(REPO)/flow/common/cts_post.tcl
 
+
+# FINISH
+# After routing, every supply via onto a memory's M4 bar gets a pad that is
+# legal without the memory's layout (memory_pads.tcl).
+export POST_DENSITY_FILL_TCL = $(REPO)/flow/common/memory_pads.tcl
