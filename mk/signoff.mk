@@ -12,16 +12,19 @@
 # each gets the same sign-off and own checks as the frozen levels.
 SIGNOFF_RUNS := $(CURDIR)/build/signoff
 SIGNOFF_LEVELS := cdm_lane cdm_cancel cdm_top cdm_lane_eco cdm_top_eco
+# SIGNOFF_RELEASE=1 adds a run under the release bars for each level, beside
+# its --record run, since signoff records in no release run. Each writes its
+# own folder under build/signoff/release.
+SIGNOFF_RELEASE ?=
 SIGNOFF_STEPS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) scan-shift flat-timing metrics check-xcheck \
-  pads-diff pad-rules eco-scan-shift eco-flat-timing eco-metrics eco-xcheck eco-routing-diff
+  pads-diff pad-rules eco-scan-shift eco-flat-timing eco-metrics eco-xcheck eco-routing-diff \
+  $(if $(SIGNOFF_RELEASE),$(addprefix release-,$(SIGNOFF_LEVELS)))
 SIGNOFF_STEP_TARGETS := $(addprefix step-,$(SIGNOFF_STEPS))
 SIGNOFF_STATUS := $(SIGNOFF_RUNS)/steps
 SIGNOFF_JOBS ?= 3
 
-# SIGNOFF_FLAGS=--release applies the release bars in every level's run.
-SIGNOFF_FLAGS ?=
-
-.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(SIGNOFF_STEP_TARGETS)
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix release-,$(SIGNOFF_LEVELS)) \
+  $(SIGNOFF_STEP_TARGETS)
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS)
@@ -38,19 +41,21 @@ signoff:
 # Each step keeps the exit status of its own make in SIGNOFF_STATUS (2 for any
 # failure) and succeeds, so that the steps after it still run. A step whose
 # inputs failed to build has none.
-step-signoff-cdm_lane: finish-cdm_lane
-step-signoff-cdm_cancel: finish-cdm_cancel
+step-signoff-cdm_lane step-release-cdm_lane: finish-cdm_lane
+step-signoff-cdm_cancel step-release-cdm_cancel: finish-cdm_cancel
 # The top's sign-off reads the partitions' views at every corner, and the
 # flow builds only the slow and fast ones. It also takes the partitions' power
 # and results from their own runs, which empty their folders while they run.
-step-signoff-cdm_top: finish-cdm_top partition-views step-signoff-cdm_lane step-signoff-cdm_cancel
+step-signoff-cdm_top step-release-cdm_top: finish-cdm_top partition-views step-signoff-cdm_lane \
+  step-signoff-cdm_cancel
 step-scan-shift step-flat-timing step-pads-diff: $(addprefix finish-,cdm_lane cdm_cancel cdm_top)
 step-pad-rules: finish-cdm_lane
 step-metrics: step-signoff-cdm_top
 # The ECO levels' sign-off compares the committed hand-off views with the
 # ones built from their databases.
-step-signoff-cdm_lane_eco: eco-cdm_lane views-eco-cdm_lane
-step-signoff-cdm_top_eco: eco-cdm_top views-eco-cdm_top step-signoff-cdm_lane_eco step-signoff-cdm_cancel
+step-signoff-cdm_lane_eco step-release-cdm_lane_eco: eco-cdm_lane views-eco-cdm_lane
+step-signoff-cdm_top_eco step-release-cdm_top_eco: eco-cdm_top views-eco-cdm_top step-signoff-cdm_lane_eco \
+  step-signoff-cdm_cancel
 step-eco-scan-shift step-eco-flat-timing: eco-cdm_top
 step-eco-metrics: step-signoff-cdm_top_eco
 step-eco-xcheck: eco-tree
@@ -61,5 +66,8 @@ $(SIGNOFF_STEP_TARGETS): step-%:
 	else echo $$? > $(SIGNOFF_STATUS)/$*; fi
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
-	signoff run signoff/$*.toml --record $(SIGNOFF_FLAGS) -j $(or $(SIGNOFF_CORES_$*),$(SIGNOFF_CORES)) \
-	  --out $(SIGNOFF_RUNS)/$*
+	signoff run signoff/$*.toml --record -j $(or $(SIGNOFF_CORES_$*),$(SIGNOFF_CORES)) --out $(SIGNOFF_RUNS)/$*
+
+$(addprefix release-,$(SIGNOFF_LEVELS)): release-%:
+	signoff run signoff/$*.toml --release -j $(or $(SIGNOFF_CORES_$*),$(SIGNOFF_CORES)) \
+	  --out $(SIGNOFF_RUNS)/release/$*
