@@ -277,3 +277,12 @@ On the frozen database OpenSTA finds, at every level, no path from a data input 
 
 The memories also have no layout.
 Each GDS holds them as empty cells (``fakeram_256x128`` and ``fakeregfile_*``, placed but with no shapes), so the block's DRC and LVS do not cover them, and the chip must put real memories with the same outline and pins in their place.
+
+No shape of the block depends on a memory's layout to be legal.
+Over a memory, the block's lowest metal is the M4 pad of each M4-M5 supply via on the memory's M4 supply bars, and each pad is 240 x 90 nm, meets the rule deck on its own and lies inside its 96 nm bar, 12 nm beyond the 216 nm M5 strap at each end.
+The GDS is therefore clean with the memories empty, at every level: the chip can run DRC on ``cdm_top`` as delivered, and the partitions' memories need not be merged for it.
+From each real memory the chip needs:
+
+- the outline, pins and pin layers of its LEF, with the VDD and VSS bars on M4 where the LEF puts them, 96 nm high
+- no metal of its own above M4 inside its outline, since the block's M5 straps and M6 grid cross every memory and its signal wires may
+- M4 of its own that stays legal when merged with the pads, which lie wholly inside its bars and add no M4 outside them
