@@ -10,22 +10,21 @@ It has three levels: `cdm_top`, the hardened lane `cdm_lane` placed four times, 
 
 ![cdm_top routed](runs/cdm_top-final.png)
 
-Release 1.0 is the commit tagged `v1.0` (`b348f13`).
-One clean `make signoff` at that commit (`runs/sixth-clean-signoff.rst`) built both databases, the frozen one and the ECO with the per-channel gain table, signed off every level of each and ran the own checks, every step passing.
-Its figures equal, one for one, those of the clean `make signoff` at `ac0e14f` (`runs/fifth-clean-signoff.rst`) that the tables below name; the commits between the two add the ECO levels' committed views with their `[[rebuilt]]` entries, which passed in the run at `v1.0`, the views step that `make signoff` runs before the ECO sign-off, records and documents.
-The commits after the tag leave the RTL, constraints, flow and sign-off configurations as they are: `make views` now writes both databases' hand-off sets, the ECO levels' pictures and the ECO's routing comparison are make targets, the integration notes' clock insertion table is generated, and two figures of the verification plan are corrected.
+Release 1.1 is made from `79aab44`.
+Its clean `make signoff SIGNOFF_RELEASE=1` (`runs/seventh-clean-signoff.rst`) signs off every level of both databases with `--record` and again under the release bars (`--release`).
+At this commit the lane, the cancellation partition and the ECO lane have passed both, and the tops' runs have not finished, so `v1.1` is not tagged yet and the tables below still name release 1.0's runs where the new ones are missing.
 
 | level | frozen database | ECO database |
 |---|---|---|
-| `cdm_lane` | SIGNOFF PASS (`lane-16`) | SIGNOFF PASS (`lane-eco-04`) |
-| `cdm_cancel` | SIGNOFF PASS (`cancel-13`) | the frozen partition, unchanged |
-| `cdm_top` | SIGNOFF OPEN (`top-15`) | SIGNOFF OPEN (`top-eco-03`) |
-| flat, both levels, six modes and corners | met (setup +11.3 ps, hold +3.0 ps) | met (setup +11.3 ps, hold +3.0 ps) |
+| `cdm_lane` | SIGNOFF PASS (`lane-18`), `--release` PASS | SIGNOFF PASS (`lane-eco-06`), `--release` PASS |
+| `cdm_cancel` | SIGNOFF PASS (`cancel-15`), `--release` PASS | the frozen partition, unchanged |
+| `cdm_top` | running | running |
 
-Each top is open on one item alone, the rule deck's M4.W.3, a `tool:` row in `signoff/pending`.
-Sign-off draws the register files, which have no layout, as their LEF pins only in the level that places them, so inside a partition's GDS the M4 pads of the partition's grid stand alone and read as too narrow.
-`scripts/nested_pads.py` stands in for that rule and finds all 6,110 markers of each top on such pads; each partition's own DRC, which draws the register files, passes.
-Nothing else is open in either database.
+Release 1.0 (`v1.0`, `b348f13`) left both tops open on the rule deck's M4.W.3.
+The M4-M5 supply vias that land on the memories' M4 bars had pads of the bars' height, 96 nm, an even multiple of the minimum width, which was legal only where the memory's own layout lay under it, and the memories have none.
+Release 1.1 gives each of these vias, at every level, a pad of 240 x 90 nm that meets the deck alone (`runs/memory-pads.rst`).
+The change is a metal-only stage after routing (`flow/common/memory_pads.tcl`), and `make pads-diff` shows at every level that cells, macros, pins and signal wires are those of the routed database.
+Every figure of the levels finished so far equals release 1.0's.
 
 The late change is taken as an ECO on the frozen routed lane (`runs/eco.rst`): 2,926 new cells on 40% of the keep-out strip beside the integration macro, every frozen cell in place, 46,269 of 46,464 frozen nets with their wires unchanged, setup +14.3 ps and hold +9.3 ps.
 The ECO top is the frozen top with the ECO lane's views and GDS, and sign-off's frozen check finds nothing changed in it.
@@ -43,7 +42,7 @@ SRAM and register-file timing comes from typical-only views with a 10% derate.
 | flat timing, both levels, six modes and corners | at least 0 | both databases: func setup +11.3 ps (slow), hold +3.0 ps (fast, at the top's `cube_valid` input register); shift hold +6.7 ps | `scripts/flat_timing.sh` in the same run |
 | setup slack at placement | within 47 ps (5% of 943 ps) | lane +45.9 ps, cancellation +21.2 ps, top +53.8 ps | `lane-06`, `cancel-05`, `top-04` at `bf345f2` |
 | static IR drop | partitions 0.5%, top 2.5% | lane 0.31%, cancellation 0.29%, top 2.28% from the bump array; ECO lane 0.30%, ECO top 2.28% | as above |
-| DRC and router markers | none | lane, cancellation and ECO lane 0; each top 6,110 M4.W.3 markers, each on an undrawn register-file pad (`tool:` row); router 0 everywhere | as above |
+| DRC and router markers | none | lane, cancellation and ECO lane 0; each top 6,110 M4.W.3 markers at release 1.0, each on a memory supply pad (`runs/memory-pads.rst`); router 0 everywhere | as above |
 | antennas | none | N/A, the kit has no antenna rules | every run |
 | slew at the SDC's limit | none over 150 ps at the top | 0 pins at every level and corner | as above |
 | port skew | at most 47 ps at the top | 36.6 ps at the top (both databases); lane 21.4 ps, cancellation 30.6 ps, ECO lane 25.8 ps | as above |
@@ -65,21 +64,12 @@ The five FFT rotators of a lane (25,663 cells) and the four re-spread generators
 `GENERATORS` stays at 4, its lowest legal value.
 The specification's section Size gives the count per unit.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0` (`b348f13`).
-The clean `make signoff` at that commit gave SIGNOFF PASS for `cdm_lane`, `cdm_cancel` and the ECO lane, and SIGNOFF OPEN for both tops on the M4.W.3 `tool:` row alone, with `rebuilt` passing in both ECO configurations (`lane-17`, `cancel-14`, `top-16`, `lane-eco-05`, `top-eco-04`).
-`signoff run --release` ran on every level of both databases of the clean run at `ac0e14f`, from a checkout at `fb2b232`, whose configurations are those of the release:
-
-| configuration | `--release` verdict |
-|---|---|
-| `signoff/cdm_lane.toml` | SIGNOFF PASS, 28 passed |
-| `signoff/cdm_cancel.toml` | SIGNOFF PASS, 28 passed |
-| `signoff/cdm_lane_eco.toml` | SIGNOFF PASS, 30 passed, `rebuilt` among them (the committed ECO lane views equal the built ones) |
-| `signoff/cdm_top.toml` | SIGNOFF FAIL, 28 passed, failed only `drc`: the 6,110 M4.W.3 markers of the `tool:` row, which `--release` does not accept (finished after the tag) |
-| `signoff/cdm_top_eco.toml` | SIGNOFF FAIL, 30 passed, `rebuilt` (the committed ECO top views equal the built ones), `frozen` and `levels` among them, failed only `drc` on the same 6,110 M4.W.3 markers (a second run, after the first was killed for memory while five release runs shared the machine; finished after the tag) |
-
-Under `--release` nothing may be open, so the tops cannot pass there while the M4.W.3 `tool:` row stands, and their `--record` runs in the clean run gave SIGNOFF OPEN on that row alone.
+Release 1.1 will be the commit that its clean run confirms (see above).
+Release 1.0 is the commit tagged `v1.0` (`b348f13`), recorded in `runs/sixth-clean-signoff.rst`.
+It signed off the lane, the cancellation partition and the ECO lane, and left both tops at SIGNOFF OPEN on the M4.W.3 `tool:` row, which `--release` did not accept.
+The RTL, constraints and every layout stage up to routing are the same in both.
 
 ## Layout of the repository
 
@@ -110,6 +100,8 @@ make place-cdm_lane         # synthesis, floorplan and placement of one level
 make finish-cdm_lane        # on to clock tree, routing and GDS
 make finish-cdm_top         # the top on the routed partitions' views
 make signoff                # every level to GDS, signoff run of each, and the own checks
+make signoff SIGNOFF_RELEASE=1  # the same, with a --release run of every level as well
+make pads-diff              # the memory pad stage against each level's routed database
 make eco-cdm_lane           # the gain ECO on the frozen routed lane (runs/eco.rst)
 make eco-cdm_top            # the frozen top with the ECO lane
 make -j4 views              # hand-off views of every level of both databases under build/handoff/ (doc/integration.rst)
@@ -120,6 +112,8 @@ make check                  # the test command, as run by CI
 
 `build/` holds every result. Stages rerun when the content of their inputs changes.
 `make signoff` runs `signoff run --record` on each level of both databases (`signoff/cdm_lane_eco.toml` and `signoff/cdm_top_eco.toml` for the ECO), then the project's own checks on each database: scan shift (`scripts/scan_shift.sh`), flat timing across both levels (`scripts/flat_timing.sh`), the design metrics (`scripts/metrics.py`) and the four-state reset simulation, and for the ECO also the comparison of the frozen and the ECO lane's routing, net by net (`scripts/routing_diff.py`).
+On the frozen database it also compares each level's final DEF with its routed database, which only the memory pad stage may change (`scripts/pad_stage_diff.py`), and runs the rule deck on the stock and the new memory supply via, each drawn alone (`scripts/pad_rules.py`).
+With `SIGNOFF_RELEASE=1` every level also gets a `signoff run --release` of its own, into `build/signoff/release/`, since `signoff` refuses `--release` together with `--record`.
 Its steps run side by side as soon as their inputs are built (`SIGNOFF_JOBS`, default 3), each keeps the exit status of its own make in `build/signoff/steps/`, and the target lists every step that failed.
 The ECO follows the frozen levels: the lane ECO starts once the frozen lane is routed, the top ECO once the frozen top is, and each ECO level's sign-off waits for its hand-off views.
 From a clean checkout, with `NUM_CORES=6 NUM_CORES_cdm_cancel=8 NUM_CORES_cdm_top=8 SIGNOFF_CORES=4 SIGNOFF_CORES_cdm_top=7 SIGNOFF_CORES_cdm_top_eco=7 SIGNOFF_JOBS=4 ECO_CORES=4`, the whole run took 2 h 49 min at `ac0e14f` and 2 h 58 min at `v1.0` on a 15-core machine, both databases included (`runs/fifth-clean-signoff.rst`, `runs/sixth-clean-signoff.rst`); the tops' sign-off, most of it DRC, is the longest step. The top's stamps wait for the partitions' views (`908a3bb`), and in that run no stage was rebuilt once the views existed.
@@ -128,4 +122,4 @@ From a clean checkout, with `NUM_CORES=6 NUM_CORES_cdm_cancel=8 NUM_CORES_cdm_to
 ## Test command
 
 `make check` runs the reference-model tests, `signoff run --only lock,design,bench` on the three levels and on the two ECO levels (on the patched tree), `signoff run --only mutants` at the top, `signoff run --only coverage` on each level, the flow of `cdm_lane` through global placement, `signoff run --early` on every level, the floorplan and scan check of the placed lane, and the four-state reset simulation.
-`.ci/run` passed from a clean clone with an empty `HOME` in 824 s at `997a2fb`, 814 s at `47efa24` (893 s at `78a1aa3`, on a machine busy with other runs; 648 s at `a5bfefa` before the ECO configurations joined it).
+`.ci/run` passed from a clean clone with an empty `HOME` in 667 s at `79aab44` (release 1.1), 824 s at `997a2fb`, 814 s at `47efa24` (893 s at `78a1aa3`, on a machine busy with other runs; 648 s at `a5bfefa` before the ECO configurations joined it).
