@@ -62,19 +62,24 @@ route_variables := SLEW_MARGIN
 finish_orfs_stages := final
 
 # Writes the stamp only when its hash changes, so that make sees a new date
-# on it exactly then.
+# on it exactly then. The steps of make signoff are makes of their own that
+# may weigh the same stamp at once, so each works in files of its own: with
+# shared ones, two of them mixed their settings, the hash changed, and the
+# finished lane and cancellation were built again under the running steps.
 define stamp_recipe
 	@mkdir -p $(@D)
 	@variables="$$($(PYTHON) -c '$(stage_variables_script)' $(FLOW_HOME)/scripts/variables.yaml \
 	  '$(subst $(space),$(comma),$($(2)_excluded))' $($(2)_orfs_stages)) \
 	  $(if $($(2)_orfs_stages),$(COMMON_VARIABLES)) $($(2)_variables) $($(1)_$(2)_variables)"; \
-	$(call orfs,$(1),$($(2)_dont_use)) $$(printf 'print-%s ' $$variables) > $@.settings; \
-	files=$$(tr ' \t' '\n\n' < $@.settings | grep '^/' | grep -v '^$(FLOW_HOME)' | sort -u | \
+	settings=$$(mktemp $@.settings.XXXXXX); new=$$(mktemp $@.new.XXXXXX); \
+	$(call orfs,$(1),$($(2)_dont_use)) $$(printf 'print-%s ' $$variables) > $$settings; \
+	files=$$(tr ' \t' '\n\n' < $$settings | grep '^/' | grep -v '^$(FLOW_HOME)' | sort -u | \
 	  while read file; do if [ -f "$$file" ]; then echo "$$file"; fi; done); \
-	{ echo "settings $$(sed 's|$(CURDIR)|.|g' $@.settings | sha256sum | cut -d' ' -f1)"; \
+	{ echo "settings $$(sed 's|$(CURDIR)|.|g' $$settings | sha256sum | cut -d' ' -f1)"; \
 	  echo "files $$(echo $$files | sed 's|$(CURDIR)|.|g' | sha256sum | cut -d' ' -f1)"; \
-	  echo "content $$(cat /dev/null $$files | sha256sum | cut -d' ' -f1)"; } > $@.new; \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1) $(2): inputs changed"; fi
+	  echo "content $$(cat /dev/null $$files | sha256sum | cut -d' ' -f1)"; } > $$new; \
+	mv $$settings $@.settings; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(1) $(2): inputs changed"; fi
 endef
 
 # Picture of a finished level, runs/$(3)-final.png, from the results of the
