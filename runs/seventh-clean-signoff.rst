@@ -14,6 +14,21 @@ Attempts that did not finish
 
 So the release run is one clone and two ``make signoff`` calls, not one: the stages that the first call finished were not built twice.
 
+The second call did not end either.
+When the top's GDS was written (11:53), the steps that waited for it started together, each a make of its own, and each recomputed the partitions' stamps into the same ``.settings`` and ``.new`` files.
+Their settings mixed, every stamp of the lane and of the cancellation got a new date at 11:55 with unchanged content, and the scan-shift, flat-timing and pads-diff steps began to build the finished lane and cancellation again, two of them in the cancellation's folder at once (``mv: cannot stat '.../1_synth.tmp.log'``, ``Target 'flat-timing' not remade because of errors``).
+At 12:14 that make was stopped, with every rebuilding process, while the tops' two sign-off runs went on.
+The partitions' final results were not touched: ``5_route.odb``, ``6_final.*`` and the views kept their times of 08:45 and 10:51, and the lane, cancellation and top ``6_final.def`` equal, byte for byte, the ones that the stage gave on the release 1.0 databases (``runs/memory-pads.rst``).
+``a1be822`` gives each stamp computation temporary files of its own. It was not tried in a whole ``make signoff``.
+
+What was run by hand in the same clone after that, with the step's own command:
+
+- ``signoff run signoff/cdm_top_eco.toml`` with ``--record`` and with ``--release`` (their steps had not started)
+- the pads comparison of every level (``scripts/route_def.tcl`` and ``scripts/pad_stage_diff.py``, as ``make pads-diff``)
+- flat timing of both databases and the ECO's scan shift (``scripts/flat_timing.sh``, ``scripts/scan_shift.sh``, as ``mk/flat.mk`` and ``mk/eco.mk`` call them)
+
+The steps that ran to their end inside ``make signoff`` passed: the lane, cancellation and ECO lane's six sign-off runs, the frozen scan shift, ``pad-rules``, both four-state reset simulations and the ECO routing comparison.
+
 Partitions and ECO lane
 -----------------------
 
@@ -33,3 +48,19 @@ That includes DRC (0 markers beyond the stock rules, 20,602, 18,823 and 20,896 s
 The frozen check and ``rebuilt`` passed on the ECO lane, which the run derived again from the new frozen lane with the ECO's scripts.
 The ECO lane's route restarted once after DRT-1231 on the same pin as in the sixth run.
 The pictures of the lane and the cancellation that ``make report-final-LEVEL`` drew from this run equal the committed ones byte for byte; the pads are too small to show.
+
+Memory pad stage
+----------------
+
+``make pad-rules`` in the run::
+
+    pad_rules: the deck ran 258 rules on .../build/pads/rules/pads.gds
+    pad_rules: the stock via breaks M4.W.3, the new via breaks no rule
+
+The pads comparison on this run's databases::
+
+    cdm_lane    SPECIALNETS: 2 nets, 89136 shapes; 6325 shapes with a replaced via; nets that differ otherwise: none
+    cdm_cancel  SPECIALNETS: 2 nets, 71274 shapes; 1056 shapes with a replaced via; nets that differ otherwise: none
+    cdm_top     SPECIALNETS: 2 nets, 150971 shapes; 10952 shapes with a replaced via; nets that differ otherwise: none
+
+At each level every line outside ``VIAS`` and ``SPECIALNETS`` was identical (951,893, 1,104,553 and 536,275 lines) and the only via added was ``via4_5_240_90_2_1_250_58``, and each comparison exited 0.
