@@ -12,7 +12,9 @@ It has three levels: `cdm_top`, the hardened lane `cdm_lane` placed four times, 
 
 Release 1.1 is made from `79aab44`.
 Its clean `make signoff SIGNOFF_RELEASE=1` (`runs/seventh-clean-signoff.rst`) signs off every level of both databases with `--record` and again under the release bars (`--release`).
-At this commit the lane, the cancellation partition and the ECO lane have passed both, and the tops' runs have not finished, so `v1.1` is not tagged yet and the tables below still name release 1.0's runs where the new ones are missing.
+At this commit the lane, the cancellation partition and the ECO lane have passed both, and the tops' runs have not finished.
+That run also did not end as one `make signoff`: a first call lost the cancellation's route to the OOM killer, and the second was stopped when its steps began to rebuild the finished partitions, a race in the stamps that `a1be822` mends (`runs/seventh-clean-signoff.rst`).
+`v1.1` is therefore not tagged, and the tables below still name release 1.0's runs where the new ones are missing.
 
 | level | frozen database | ECO database |
 |---|---|---|
