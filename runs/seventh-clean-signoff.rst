@@ -64,3 +64,18 @@ The pads comparison on this run's databases::
     cdm_top     SPECIALNETS: 2 nets, 150971 shapes; 10952 shapes with a replaced via; nets that differ otherwise: none
 
 At each level every line outside ``VIAS`` and ``SPECIALNETS`` was identical (951,893, 1,104,553 and 536,275 lines) and the only via added was ``via4_5_240_90_2_1_250_58``, and each comparison exited 0.
+
+Own checks
+----------
+
+Flat timing, both databases, by hand in the clone (``scripts/flat_timing.sh``), the same slack as in the sixth run in all six modes and corners::
+
+    mode   corner       setup   setup TNS  count      hold    hold TNS  count unconstr  seconds  result
+    func   slow          11.3         0.0      0      18.4         0.0      0        0      248  met
+    func   fast         217.6         0.0      0       3.0         0.0      0        0      163  met
+    shift  slow        2120.2         0.0      0      18.4         0.0      0        0      151  met     (ECO: 1614.2)
+    shift  fast        3718.0         0.0      0       6.7         0.0      0        0      170  met
+    Result: pass                                                                                      (ECO: pass)
+
+The ECO's scan shift passed by hand through the ECO lane and the ECO top, and the frozen one inside ``make signoff``.
+``scripts/metrics.py`` met all 14 limits on both databases (loop 29 and 31 cycles, gate period 14.137 and 14.144 us against 14.334 us), from the tops' ``--record`` benches of this run.
