@@ -79,3 +79,19 @@ Flat timing, both databases, by hand in the clone (``scripts/flat_timing.sh``), 
 
 The ECO's scan shift passed by hand through the ECO lane and the ECO top, and the frozen one inside ``make signoff``.
 ``scripts/metrics.py`` met all 14 limits on both databases (loop 29 and 31 cycles, gate period 14.137 and 14.144 us against 14.334 us), from the tops' ``--record`` benches of this run.
+
+Tops
+----
+
+The top's ``--release`` run, which ``make signoff`` had started and which went on after that make was stopped, passed (``top-17``)::
+
+    PASS  drc          3 of 3 items passed, 4155 s
+    PASS  record       35 of 35 items passed, 0 s
+    SIGNOFF PASS cdm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every one of its figures equals ``top-16``'s but two: DRC markers beyond the stock rules fell from 6,110 (all M4.W.3) to 0, and the RTL simulation's wall time.
+So setup +18.2 ps and hold +3.4 ps in func, shift setup +5,295.2 ps and hold +5.7 ps, port skew 36.6 ps, drop 2.28%, clock slew 32.5 ps, 273,653 stock markers, utilisation 82.0% and 22,313 cells.
+
+The top's ``--record`` run did not finish.
+With four top runs and flat timing on the machine, the kernel's OOM killer ended it at 7.3 GB while its DRC ran (``Out of memory: Killed process 18573 (python3)``), and there was no time left in the session to run it again.
+Its figures would go into ``runs/signoff.csv``, where the release run found all 35 of the top's main figures unchanged.

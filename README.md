@@ -10,23 +10,27 @@ It has three levels: `cdm_top`, the hardened lane `cdm_lane` placed four times, 
 
 ![cdm_top routed](runs/cdm_top-final.png)
 
-Release 1.1 is made from `79aab44`.
-Its clean `make signoff SIGNOFF_RELEASE=1` (`runs/seventh-clean-signoff.rst`) signs off every level of both databases with `--record` and again under the release bars (`--release`).
-At this commit the lane, the cancellation partition and the ECO lane have passed both, and the tops' runs have not finished.
-That run also did not end as one `make signoff`: a first call lost the cancellation's route to the OOM killer, and the second was stopped when its steps began to rebuild the finished partitions, a race in the stamps that `a1be822` mends (`runs/seventh-clean-signoff.rst`).
-`v1.1` is therefore not tagged, and the tables below still name release 1.0's runs where the new ones are missing.
+Release 1.1 is made from `79aab44`, and is not tagged yet.
+Its release run (`runs/seventh-clean-signoff.rst`) ran in one fresh clone beside the locked limits. It signed off the lane, the cancellation partition and the ECO lane with `--record` and again under the release bars (`--release`), and the top under the release bars, each with SIGNOFF PASS.
+Three things are missing from it:
+- The run did not end as one `make signoff`. A first call lost the cancellation's route to the OOM killer. The second call was stopped when its steps began to rebuild the finished partitions, which came from a race in the stamps that `a1be822` mends.
+- The top's `--record` run was ended by the OOM killer.
+- The ECO top's runs had not ended when this was written (see the record).
+
+The flat timing, scan shift, metrics, reset simulations and pads comparison of that clone all passed, partly run by hand with the steps' own commands.
 
 | level | frozen database | ECO database |
 |---|---|---|
 | `cdm_lane` | SIGNOFF PASS (`lane-18`), `--release` PASS | SIGNOFF PASS (`lane-eco-06`), `--release` PASS |
 | `cdm_cancel` | SIGNOFF PASS (`cancel-15`), `--release` PASS | the frozen partition, unchanged |
-| `cdm_top` | running | running |
+| `cdm_top` | `--release` SIGNOFF PASS (`top-17`); the `--record` run was lost | see the record |
+| flat, both levels, six modes and corners | met (setup +11.3 ps, hold +3.0 ps) | met (setup +11.3 ps, hold +3.0 ps) |
 
 Release 1.0 (`v1.0`, `b348f13`) left both tops open on the rule deck's M4.W.3.
 The M4-M5 supply vias that land on the memories' M4 bars had pads of the bars' height, 96 nm, an even multiple of the minimum width, which was legal only where the memory's own layout lay under it, and the memories have none.
 Release 1.1 gives each of these vias, at every level, a pad of 240 x 90 nm that meets the deck alone (`runs/memory-pads.rst`).
 The change is a metal-only stage after routing (`flow/common/memory_pads.tcl`), and `make pads-diff` shows at every level that cells, macros, pins and signal wires are those of the routed database.
-Every figure of the levels finished so far equals release 1.0's.
+Every figure of the runs that finished equals release 1.0's, except the top's DRC count, which fell from 6,110 to 0.
 
 The late change is taken as an ECO on the frozen routed lane (`runs/eco.rst`): 2,926 new cells on 40% of the keep-out strip beside the integration macro, every frozen cell in place, 46,269 of 46,464 frozen nets with their wires unchanged, setup +14.3 ps and hold +9.3 ps.
 The ECO top is the frozen top with the ECO lane's views and GDS, and sign-off's frozen check finds nothing changed in it.
@@ -44,7 +48,7 @@ SRAM and register-file timing comes from typical-only views with a 10% derate.
 | flat timing, both levels, six modes and corners | at least 0 | both databases: func setup +11.3 ps (slow), hold +3.0 ps (fast, at the top's `cube_valid` input register); shift hold +6.7 ps | `scripts/flat_timing.sh` in the same run |
 | setup slack at placement | within 47 ps (5% of 943 ps) | lane +45.9 ps, cancellation +21.2 ps, top +53.8 ps | `lane-06`, `cancel-05`, `top-04` at `bf345f2` |
 | static IR drop | partitions 0.5%, top 2.5% | lane 0.31%, cancellation 0.29%, top 2.28% from the bump array; ECO lane 0.30%, ECO top 2.28% | as above |
-| DRC and router markers | none | lane, cancellation and ECO lane 0; each top 6,110 M4.W.3 markers at release 1.0, each on a memory supply pad (`runs/memory-pads.rst`); router 0 everywhere | as above |
+| DRC and router markers | none | lane, cancellation and ECO lane 0; top 0 at release 1.1 (`top-17`, and with a second window draw), where each top had 6,110 M4.W.3 markers at release 1.0, each on a memory supply pad (`runs/memory-pads.rst`); router 0 everywhere | as above |
 | antennas | none | N/A, the kit has no antenna rules | every run |
 | slew at the SDC's limit | none over 150 ps at the top | 0 pins at every level and corner | as above |
 | port skew | at most 47 ps at the top | 36.6 ps at the top (both databases); lane 21.4 ps, cancellation 30.6 ps, ECO lane 25.8 ps | as above |
