@@ -95,3 +95,22 @@ So setup +18.2 ps and hold +3.4 ps in func, shift setup +5,295.2 ps and hold +5.
 The top's ``--record`` run did not finish.
 With four top runs and flat timing on the machine, the kernel's OOM killer ended it at 7.3 GB while its DRC ran (``Out of memory: Killed process 18573 (python3)``), and there was no time left in the session to run it again.
 Its figures would go into ``runs/signoff.csv``, where the release run found all 35 of the top's main figures unchanged.
+
+The ECO top's two runs, started by hand in the clone at 12:15 after that make was stopped, both passed (``top-eco-05``)::
+
+    PASS  drc          3 of 3 items passed, 4876 s
+    SIGNOFF PASS cdm_top_eco: 31 passed; not applicable: antenna, faults, record
+    PASS  drc          3 of 3 items passed, 4872 s
+    SIGNOFF PASS cdm_top_eco: 32 passed; not applicable: antenna, faults            (--release)
+
+``lock``, ``rebuilt`` (the committed ECO top views equal the ones this run built), ``frozen`` (nothing in the top changed) and ``levels`` passed in both.
+Each of the 153 figures equals ``top-eco-04``'s but the DRC count, from 6,110 to 0, and the RTL simulation's wall time, and ``--record`` left ``runs/signoff.csv`` as committed.
+
+What the release run lacks
+--------------------------
+
+- One ``make signoff`` that runs every step to its end: the steps after 12:14 were run by hand, or went on outside their make.
+- The top's ``--record`` run.
+- The frozen hand-off views (``make views-frozen``), not built, since a make on this clone's mixed dates would have rebuilt the partitions. The ECO views were built inside ``make signoff`` and equal the committed ones.
+
+``v1.1`` is not tagged for those reasons.

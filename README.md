@@ -11,11 +11,10 @@ It has three levels: `cdm_top`, the hardened lane `cdm_lane` placed four times, 
 ![cdm_top routed](runs/cdm_top-final.png)
 
 Release 1.1 is made from `79aab44`, and is not tagged yet.
-Its release run (`runs/seventh-clean-signoff.rst`) ran in one fresh clone beside the locked limits. It signed off the lane, the cancellation partition and the ECO lane with `--record` and again under the release bars (`--release`), and the top under the release bars, each with SIGNOFF PASS.
-Three things are missing from it:
+Its release run (`runs/seventh-clean-signoff.rst`) ran in one fresh clone beside the locked limits. It signed off the lane, the cancellation partition and the ECO lane with `--record` and again under the release bars (`--release`), the ECO top with both, and the top under the release bars, each with SIGNOFF PASS.
+Two things are missing from it:
 - The run did not end as one `make signoff`. A first call lost the cancellation's route to the OOM killer. The second call was stopped when its steps began to rebuild the finished partitions, which came from a race in the stamps that `a1be822` mends.
 - The top's `--record` run was ended by the OOM killer.
-- The ECO top's runs had not ended when this was written (see the record).
 
 The flat timing, scan shift, metrics, reset simulations and pads comparison of that clone all passed, partly run by hand with the steps' own commands.
 
@@ -23,7 +22,7 @@ The flat timing, scan shift, metrics, reset simulations and pads comparison of t
 |---|---|---|
 | `cdm_lane` | SIGNOFF PASS (`lane-18`), `--release` PASS | SIGNOFF PASS (`lane-eco-06`), `--release` PASS |
 | `cdm_cancel` | SIGNOFF PASS (`cancel-15`), `--release` PASS | the frozen partition, unchanged |
-| `cdm_top` | `--release` SIGNOFF PASS (`top-17`); the `--record` run was lost | see the record |
+| `cdm_top` | `--release` SIGNOFF PASS (`top-17`); the `--record` run was lost | SIGNOFF PASS (`top-eco-05`), `--release` PASS |
 | flat, both levels, six modes and corners | met (setup +11.3 ps, hold +3.0 ps) | met (setup +11.3 ps, hold +3.0 ps) |
 
 Release 1.0 (`v1.0`, `b348f13`) left both tops open on the rule deck's M4.W.3.
