@@ -36,7 +36,7 @@ The ECO top is the frozen top with the ECO lane's views and GDS, and sign-off's 
 
 ## Targets and results
 
-Figures from the runs named in the last column, all at `ac0e14f` unless stated; `runs/runs.csv` lists every run, and its records explain the decisive ones.
+Figures from the runs named in the last column, all at `ac0e14f` unless stated, which the release 1.1 runs (`lane-18`, `cancel-15`, `top-17`, `lane-eco-06`, `top-eco-05`) repeat figure for figure but for the DRC row; `runs/runs.csv` lists every run, and its records explain the decisive ones.
 Sign-off figures are `signoff`'s, from its own extraction, at the slow corner for setup and the fast one for hold unless stated.
 SRAM and register-file timing comes from typical-only views with a 10% derate.
 
