@@ -10,15 +10,15 @@ Attempts that did not finish
 
 - A first clone at ``1e6a132`` passed ``--release`` to the ``--record`` runs. The lane's run stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``. That make was stopped, and ``79aab44`` gives the release runs steps of their own.
 - The first ``make signoff`` in the clone at ``79aab44`` ran with ``SIGNOFF_JOBS=5`` and six threads for each top's runs. The cancellation's detailed route died 35 minutes in (``Command terminated by signal 9``, peak 17.7 GB), while the ECO lane's route (16 GB) and the lane's two sign-off runs held the rest of the 47 GB. The lane's ``--record`` and ``--release`` runs had passed. That make was stopped once the top's steps were given up (``Target 'step-signoff-cdm_top' not remade because of errors``).
-- ``make signoff`` then ran again in the same clone with ``SIGNOFF_JOBS=4``. Every stage whose inputs were built stayed (the lane, the ECO lane and the cancellation up to its clock tree), the cancellation was routed again from its global route, and every step ran. The figures below are from that run.
+- ``make signoff`` then ran again in the same clone with ``SIGNOFF_JOBS=4``. Every stage whose inputs were built stayed (the lane, the ECO lane and the cancellation up to its clock tree), the cancellation was routed again from its global route, and the steps started. The figures below are from that call and from the runs by hand listed after it.
 
 So the release run is one clone and two ``make signoff`` calls, not one: the stages that the first call finished were not built twice.
 
 The second call did not end either.
 When the top's GDS was written (11:53), the steps that waited for it started together, each a make of its own, and each recomputed the partitions' stamps into the same ``.settings`` and ``.new`` files.
-Their settings mixed, every stamp of the lane and of the cancellation got a new date at 11:55 with unchanged content, and the scan-shift, flat-timing and pads-diff steps began to build the finished lane and cancellation again, two of them in the cancellation's folder at once (``mv: cannot stat '.../1_synth.tmp.log'``, ``Target 'flat-timing' not remade because of errors``).
+Their settings mixed, every stamp of the lane and of the cancellation got a new date at 11:55 with unchanged content, and the eco-scan-shift, flat-timing and pads-diff steps began to build the finished lane and cancellation again, two of them in the cancellation's folder at once (``mv: cannot stat '.../1_synth.tmp.log'``, ``Target 'flat-timing' not remade because of errors``).
 At 12:14 that make was stopped, with every rebuilding process, while the tops' two sign-off runs went on.
-The partitions' final results were not touched: ``5_route.odb``, ``6_final.*`` and the views kept their times of 08:45 and 10:51, and the lane, cancellation and top ``6_final.def`` equal, byte for byte, the ones that the stage gave on the release 1.0 databases (``runs/memory-pads.rst``).
+The partitions' final results were not touched: ``5_route.odb`` and ``6_final.*`` kept their times of 08:45 and 10:51, and the lane, cancellation and top ``6_final.def`` equal, byte for byte, the ones that the stage gave on the release 1.0 databases (``runs/memory-pads.rst``).
 ``a1be822`` gives each stamp computation temporary files of its own. It was not tried in a whole ``make signoff``.
 
 What was run by hand in the same clone after that, with the step's own command:
