@@ -88,6 +88,7 @@ On the top it passed all seven with the netlist added: 0 cells added, removed, r
 The ECO top (``top-eco-03``) gives the frozen top's figures (``top-15``): setup +18.2 ps at SS, hold +3.4 ps at FF, port skew 36.6 ps, drop 2.28%, and SIGNOFF OPEN on the M4.W.3 ``tool:`` row alone (6,110 markers, all on partition pads by ``scripts/nested_pads.py``).
 Its shift-mode setup moved from +5,295 to +5,302 ps with the ECO lane's views.
 In release 1.1 the frozen lane carries the new memory supply pads (``runs/memory-pads.rst``), and the ECO lane was derived from it again by the same scripts, so it carries them too. Its route restarted once after DRT-1231 on the same pin, and every figure of ``lane-eco-06`` equals ``lane-eco-05``'s (``runs/seventh-clean-signoff.rst``).
+The release 1.1 run (``runs/eighth-clean-signoff.rst``) gave the same figures again, in ``lane-eco-07`` and in the ECO top's ``top-eco-06``, both with SIGNOFF PASS, and the ECO top now passes with no marker beyond the stock rules.
 
 Flat timing of the ECO top with the ECO lanes met every mode and corner (func setup +11.3 ps, hold +3.0 ps at FF), scan shift passed through the ECO lane's chain 1 of 2,564 flip-flops and the top's 13 chains, the four-state reset simulation passed on the patched tree, and the metrics met all 14 limits.
 

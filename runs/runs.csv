@@ -63,3 +63,8 @@ cancel-15,79aab44,cdm_cancel,signoff,11.3,0.0,10.1,0,0,7166,61.5,50664
 lane-eco-06,79aab44,cdm_lane,eco-signoff,14.3,0.0,9.3,0,0,6685,57.0,49055
 top-17,79aab44,cdm_top,signoff-release,18.2,0.0,3.4,0,0,2881,82.0,22313
 top-eco-05,79aab44,cdm_top,eco-signoff,18.2,0.0,3.4,0,0,2881,82.0,22313
+lane-19,ff3ccba,cdm_lane,signoff,35.5,0.0,12.5,0,0,6289,54.7,46129
+cancel-16,ff3ccba,cdm_cancel,signoff,11.3,0.0,10.1,0,0,7166,61.5,50664
+lane-eco-07,ff3ccba,cdm_lane,eco-signoff,14.3,0.0,9.3,0,0,6685,57.0,49055
+top-18,ff3ccba,cdm_top,signoff,18.2,0.0,3.4,0,0,2881,82.0,22313
+top-eco-06,ff3ccba,cdm_top,eco-signoff,18.2,0.0,3.4,0,0,2881,82.0,22313

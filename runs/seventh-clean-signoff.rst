@@ -5,6 +5,8 @@ Seventh clean make signoff, at release 1.1
 The flows' thread counts are those of the sixth run; the sign-off runs had fewer threads, since each level now has two.
 ``SIGNOFF_RELEASE=1`` gives every level a ``signoff run --release`` beside its ``--record`` run.
 
+This run did not end as one call, and the top's ``--record`` run was lost. The eighth run (``runs/eighth-clean-signoff.rst``), at ``ff3ccba``, ran the whole release run again as one call, and ``v1.1`` is tagged from it.
+
 Attempts that did not finish
 ----------------------------
 

@@ -10,48 +10,43 @@ It has three levels: `cdm_top`, the hardened lane `cdm_lane` placed four times, 
 
 ![cdm_top routed](runs/cdm_top-final.png)
 
-Release 1.1 is made from `79aab44`, and is not tagged yet.
-Its release run (`runs/seventh-clean-signoff.rst`) ran in one fresh clone beside the locked limits. It signed off the lane, the cancellation partition and the ECO lane with `--record` and again under the release bars (`--release`), the ECO top with both, and the top under the release bars, each with SIGNOFF PASS.
-Two things are missing from it:
-- The run did not end as one `make signoff`. A first call lost the cancellation's route to the OOM killer. The second call was stopped when its steps began to rebuild the finished partitions, which came from a race in the stamps that `a1be822` mends.
-- The top's `--record` run was ended by the OOM killer.
-
-The flat timing, scan shift, metrics, reset simulations and pads comparison of that clone all passed, partly run by hand with the steps' own commands.
+Release 1.1 is tagged `v1.1`. It is made from `ff3ccba`; the commits after it up to the tag change only this README and `runs/`.
+Its release run (`runs/eighth-clean-signoff.rst`) was one `make signoff SIGNOFF_RELEASE=1` from a fresh clone beside the locked limits, run to its end in one call: every level of both databases passed with `--record` and again under the release bars (`--release`), `lock` passed everywhere, and every own check passed.
 
 | level | frozen database | ECO database |
 |---|---|---|
-| `cdm_lane` | SIGNOFF PASS (`lane-18`), `--release` PASS | SIGNOFF PASS (`lane-eco-06`), `--release` PASS |
-| `cdm_cancel` | SIGNOFF PASS (`cancel-15`), `--release` PASS | the frozen partition, unchanged |
-| `cdm_top` | `--release` SIGNOFF PASS (`top-17`); the `--record` run was lost | SIGNOFF PASS (`top-eco-05`), `--release` PASS |
+| `cdm_lane` | SIGNOFF PASS (`lane-19`), `--release` PASS | SIGNOFF PASS (`lane-eco-07`), `--release` PASS |
+| `cdm_cancel` | SIGNOFF PASS (`cancel-16`), `--release` PASS | the frozen partition, unchanged |
+| `cdm_top` | SIGNOFF PASS (`top-18`), `--release` PASS | SIGNOFF PASS (`top-eco-06`), `--release` PASS |
 | flat, both levels, six modes and corners | met (setup +11.3 ps, hold +3.0 ps) | met (setup +11.3 ps, hold +3.0 ps) |
 
 Release 1.0 (`v1.0`, `b348f13`) left both tops open on the rule deck's M4.W.3.
 The M4-M5 supply vias that land on the memories' M4 bars had pads of the bars' height, 96 nm, an even multiple of the minimum width, which was legal only where the memory's own layout lay under it, and the memories have none.
 Release 1.1 gives each of these vias, at every level, a pad of 240 x 90 nm that meets the deck alone (`runs/memory-pads.rst`).
 The change is a metal-only stage after routing (`flow/common/memory_pads.tcl`), and `make pads-diff` shows at every level that cells, macros, pins and signal wires are those of the routed database.
-Every figure of the runs that finished equals release 1.0's, except the top's DRC count, which fell from 6,110 to 0.
+Every figure equals release 1.0's, except the tops' DRC count, which fell from 6,110 to 0, and the RTL simulation's wall time.
 
 The late change is taken as an ECO on the frozen routed lane (`runs/eco.rst`): 2,926 new cells on 40% of the keep-out strip beside the integration macro, every frozen cell in place, 46,269 of 46,464 frozen nets with their wires unchanged, setup +14.3 ps and hold +9.3 ps.
 The ECO top is the frozen top with the ECO lane's views and GDS, and sign-off's frozen check finds nothing changed in it.
 
 ## Targets and results
 
-Figures from the runs named in the last column, all at `ac0e14f` unless stated, which the release 1.1 runs (`lane-18`, `cancel-15`, `top-17`, `lane-eco-06`, `top-eco-05`) repeat figure for figure but for the DRC row; `runs/runs.csv` lists every run, and its records explain the decisive ones.
+Figures from the release 1.1 run at `ff3ccba` (`lane-19`, `cancel-16`, `top-18`, `lane-eco-07`, `top-eco-06`) unless stated; they equal those of the runs at `ac0e14f` (`lane-16`, `cancel-13`, `top-15`, `lane-eco-04`, `top-eco-03`) and at `v1.0` but for the tops' DRC count; `runs/runs.csv` lists every run, and its records explain the decisive ones.
 Sign-off figures are `signoff`'s, from its own extraction, at the slow corner for setup and the fast one for hold unless stated.
 SRAM and register-file timing comes from typical-only views with a 10% derate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack, func, slow corner | at least 0 | lane +35.5 ps, cancellation +11.3 ps, top +18.2 ps; ECO lane +14.3 ps, ECO top +18.2 ps | `lane-16`, `cancel-13`, `top-15`, `lane-eco-04`, `top-eco-03` |
+| setup slack, func, slow corner | at least 0 | lane +35.5 ps, cancellation +11.3 ps, top +18.2 ps; ECO lane +14.3 ps, ECO top +18.2 ps | `lane-19`, `cancel-16`, `top-18`, `lane-eco-07`, `top-eco-06` |
 | hold slack, func and shift, fast corner | at least 0 | lane +12.5 ps, cancellation +10.1 ps, top +3.4 ps (func) and +5.7 ps (shift); ECO lane +9.3 ps, ECO top +3.4 ps | as above |
 | flat timing, both levels, six modes and corners | at least 0 | both databases: func setup +11.3 ps (slow), hold +3.0 ps (fast, at the top's `cube_valid` input register); shift hold +6.7 ps | `scripts/flat_timing.sh` in the same run |
 | setup slack at placement | within 47 ps (5% of 943 ps) | lane +45.9 ps, cancellation +21.2 ps, top +53.8 ps | `lane-06`, `cancel-05`, `top-04` at `bf345f2` |
 | static IR drop | partitions 0.5%, top 2.5% | lane 0.31%, cancellation 0.29%, top 2.28% from the bump array; ECO lane 0.30%, ECO top 2.28% | as above |
-| DRC and router markers | none | lane, cancellation and ECO lane 0; top 0 at release 1.1 (`top-17`, and with a second window draw), where each top had 6,110 M4.W.3 markers at release 1.0, each on a memory supply pad (`runs/memory-pads.rst`); router 0 everywhere | as above |
+| DRC and router markers | none | lane, cancellation and ECO lane 0; top and ECO top 0 at release 1.1 (`top-18`, `top-eco-06`, and a second window draw in `runs/memory-pads.rst`), where each top had 6,110 M4.W.3 markers at release 1.0, each on a memory supply pad (`runs/memory-pads.rst`); router 0 everywhere | as above |
 | antennas | none | N/A, the kit has no antenna rules | every run |
 | slew at the SDC's limit | none over 150 ps at the top | 0 pins at every level and corner | as above |
 | port skew | at most 47 ps at the top | 36.6 ps at the top (both databases); lane 21.4 ps, cancellation 30.6 ps, ECO lane 25.8 ps | as above |
-| gate period, worst case (K = 8, three passes) | at most 15,200 cycles | 14,991 cycles; ECO 14,999 | bench `workload` in `top-15`, `top-eco-03` |
+| gate period, worst case (K = 8, three passes) | at most 15,200 cycles | 14,991 cycles; ECO 14,999 | bench `workload` in `top-18`, `top-eco-06` |
 | loop, last spectrum write to first corrected sample | at most 200 cycles | 29 cycles; ECO 31 | as above |
 | coverage, lines and branches | at least 90% | top 99.8%, 98.8%; lane 97.8%, 90.8%; cancellation 100%, 98.4%; ECO top 99.9%, 98.8%; ECO lane 98.0%, 91.4% | sign-off `coverage` in the same runs |
 | mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30, 17 of 20; ECO top 27 of 30, 17 of 20; lane 30 of 30, 19 of 20; cancellation 30 of 30, 20 of 20 | as above |
@@ -64,14 +59,15 @@ SRAM and register-file timing comes from typical-only views with a 10% derate.
 | channels between partitions | at most 12 um | 11.88 um (lanes to band), 2.16 um (between lanes) | as above |
 
 The cell estimates of the requirements stay in the specification as the estimate, and the planned size of each level is now its measured count.
-At synthesis that is 1.6, 2.0 and 1.4 times the estimates of the lane, the cancellation partition and the top, and finished 1.8, 2.4 and 2.5 times (`lane-16`, `cancel-13`, `top-15`).
+At synthesis that is 1.6, 2.0 and 1.4 times the estimates of the lane, the cancellation partition and the top, and finished 1.8, 2.4 and 2.5 times (`lane-19`, `cancel-16`, `top-18`).
 The five FFT rotators of a lane (25,663 cells) and the four re-spread generators (25,481) are each larger than their level's whole estimate, and hold buffers are close to two thirds of the cells that the flow adds after synthesis.
 `GENERATORS` stays at 4, its lowest legal value.
 The specification's section Size gives the count per unit.
 
 ## Releases
 
-Release 1.1 will be the commit that its clean run confirms (see above).
+Release 1.1 is the commit tagged `v1.1`, made from `ff3ccba` and recorded in `runs/eighth-clean-signoff.rst`, with the memory pad change in `runs/memory-pads.rst`.
+It signs off all five levels, both tops included, with `--record` and under the release bars.
 Release 1.0 is the commit tagged `v1.0` (`b348f13`), recorded in `runs/sixth-clean-signoff.rst`.
 It signed off the lane, the cancellation partition and the ECO lane, and left both tops at SIGNOFF OPEN on the M4.W.3 `tool:` row, which `--release` did not accept.
 The RTL, constraints and every layout stage up to routing are the same in both.
@@ -121,10 +117,10 @@ On the frozen database it also compares each level's final DEF with its routed d
 With `SIGNOFF_RELEASE=1` every level also gets a `signoff run --release` of its own, into `build/signoff/release/`, since `signoff` refuses `--release` together with `--record`.
 Its steps run side by side as soon as their inputs are built (`SIGNOFF_JOBS`, default 3), each keeps the exit status of its own make in `build/signoff/steps/`, and the target lists every step that failed.
 The ECO follows the frozen levels: the lane ECO starts once the frozen lane is routed, the top ECO once the frozen top is, and each ECO level's sign-off waits for its hand-off views.
-From a clean checkout, with `NUM_CORES=6 NUM_CORES_cdm_cancel=8 NUM_CORES_cdm_top=8 SIGNOFF_CORES=4 SIGNOFF_CORES_cdm_top=7 SIGNOFF_CORES_cdm_top_eco=7 SIGNOFF_JOBS=4 ECO_CORES=4`, the whole run took 2 h 49 min at `ac0e14f` and 2 h 58 min at `v1.0` on a 15-core machine, both databases included (`runs/fifth-clean-signoff.rst`, `runs/sixth-clean-signoff.rst`); the tops' sign-off, most of it DRC, is the longest step. The top's stamps wait for the partitions' views (`908a3bb`), and in that run no stage was rebuilt once the views existed.
+From a clean checkout, with `NUM_CORES=6 NUM_CORES_cdm_cancel=8 NUM_CORES_cdm_top=8 SIGNOFF_CORES=4 SIGNOFF_CORES_cdm_top=7 SIGNOFF_CORES_cdm_top_eco=7 SIGNOFF_JOBS=4 ECO_CORES=4`, the whole run took 2 h 49 min at `ac0e14f` and 2 h 58 min at `v1.0` on a 15-core machine, both databases included (`runs/fifth-clean-signoff.rst`, `runs/sixth-clean-signoff.rst`). The release 1.1 run, with `SIGNOFF_JOBS=3`, `SIGNOFF_CORES_cdm_top=5`, `SIGNOFF_CORES_cdm_top_eco=5` and `SIGNOFF_RELEASE=1`, took 4 h 7 min at `ff3ccba` (`runs/eighth-clean-signoff.rst`), with two sign-off runs of each level; the tops' sign-off, most of it DRC, is the longest step. The top's stamps wait for the partitions' views (`908a3bb`), and in that run no stage was rebuilt once the views existed.
 `NUM_CORES_LEVEL` and `SIGNOFF_CORES_LEVEL` (for example `NUM_CORES_cdm_cancel`, the longest flow run, or `SIGNOFF_CORES_cdm_top`, which runs after the partitions' sign-off) give one level its own thread count. The cancellation routed to the same result at eight threads as at six (`cancel-06`, `cancel-07`), and the lane at six as at four (`lane-09`, `lane-10`), but a record still names the counts it used.
 
 ## Test command
 
 `make check` runs the reference-model tests, `signoff run --only lock,design,bench` on the three levels and on the two ECO levels (on the patched tree), `signoff run --only mutants` at the top, `signoff run --only coverage` on each level, the flow of `cdm_lane` through global placement, `signoff run --early` on every level, the floorplan and scan check of the placed lane, and the four-state reset simulation.
-`.ci/run` passed from a clean clone with an empty `HOME` in 757 s at `d2f6c88` and 667 s at `79aab44`, 824 s at `997a2fb`, 814 s at `47efa24` (893 s at `78a1aa3`, on a machine busy with other runs; 648 s at `a5bfefa` before the ECO configurations joined it).
+`.ci/run` passed from a clean clone with an empty `HOME` in 643 s at `ff3ccba` (beside one sign-off run of the release run), 757 s at `d2f6c88` and 667 s at `79aab44`, 824 s at `997a2fb`, 814 s at `47efa24` (893 s at `78a1aa3`, on a machine busy with other runs; 648 s at `a5bfefa` before the ECO configurations joined it).
