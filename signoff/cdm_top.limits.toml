@@ -80,3 +80,7 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.25
 max = 1.35
+
+[[goal]]
+figure = "power_mw"
+max = 248.0
