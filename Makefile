@@ -31,6 +31,9 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLO
 results = $(BUILD)/$(1)/results/asap7/$(1)/$(VARIANT)
 stamps = $(BUILD)/$(1)/stamps/$(VARIANT)
 
+# Stamps that change only with their content
+include mk/stamp.mk
+
 # STAGE SETTINGS
 # A stage reruns when the content of its inputs changes, never for a date: the
 # checkout is laid anew for every session. Each stamp holds a hash of the
@@ -61,25 +64,21 @@ route_orfs_stages := grt route
 route_variables := SLEW_MARGIN
 finish_orfs_stages := final
 
-# Writes the stamp only when its hash changes, so that make sees a new date
-# on it exactly then. The steps of make signoff are makes of their own that
-# may weigh the same stamp at once, so each works in files of its own: with
-# shared ones, two of them mixed their settings, the hash changed, and the
-# finished lane and cancellation were built again under the running steps.
+# Stamp of one stage. Its settings, too, go through a temporary file of each
+# make's own.
 define stamp_recipe
 	@mkdir -p $(@D)
 	@variables="$$($(PYTHON) -c '$(stage_variables_script)' $(FLOW_HOME)/scripts/variables.yaml \
 	  '$(subst $(space),$(comma),$($(2)_excluded))' $($(2)_orfs_stages)) \
 	  $(if $($(2)_orfs_stages),$(COMMON_VARIABLES)) $($(2)_variables) $($(1)_$(2)_variables)"; \
-	settings=$$(mktemp $@.settings.XXXXXX); new=$$(mktemp $@.new.XXXXXX); \
+	settings=$$(mktemp $@.settings.XXXXXX); \
 	$(call orfs,$(1),$($(2)_dont_use)) $$(printf 'print-%s ' $$variables) > $$settings; \
 	files=$$(tr ' \t' '\n\n' < $$settings | grep '^/' | grep -v '^$(FLOW_HOME)' | sort -u | \
 	  while read file; do if [ -f "$$file" ]; then echo "$$file"; fi; done); \
 	{ echo "settings $$(sed 's|$(CURDIR)|.|g' $$settings | sha256sum | cut -d' ' -f1)"; \
 	  echo "files $$(echo $$files | sed 's|$(CURDIR)|.|g' | sha256sum | cut -d' ' -f1)"; \
-	  echo "content $$(cat /dev/null $$files | sha256sum | cut -d' ' -f1)"; } > $$new; \
-	mv $$settings $@.settings; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(1) $(2): inputs changed"; fi
+	  echo "content $$(cat /dev/null $$files | sha256sum | cut -d' ' -f1)"; } | $(call update_stamp,$(1) $(2)); \
+	mv $$settings $@.settings
 endef
 
 # Picture of a finished level, runs/$(3)-final.png, from the results of the
@@ -167,3 +166,9 @@ include mk/eco.mk
 
 # The memory supply pads' stage: its comparison and the rule deck on its vias
 include mk/pads.mk
+
+# Cells by origin, clock trees and power of every finished level
+include mk/census.mk
+
+# Outlines, pins and macros of the final DEFs against release 1.1's
+include mk/outline.mk

@@ -6,9 +6,11 @@ CHECK := $(CURDIR)/build/check
 SIGNOFF_CORES ?= 6
 FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: check check-model check-xcheck check-function check-eco-function check-mutants check-coverage check-early check-floorplan
+.PHONY: check check-model check-xcheck check-function check-eco-function check-mutants check-coverage check-early check-floorplan \
+  check-outline
 
-check: check-model check-xcheck check-function check-eco-function check-mutants check-coverage check-early check-floorplan
+check: check-model check-xcheck check-function check-eco-function check-mutants check-coverage check-early check-floorplan \
+  check-outline
 	@echo "check: every stage passed"
 
 check-model:
@@ -48,3 +50,18 @@ check-early: place-cdm_lane $(call results,cdm_cancel)/1_2_yosys.v
 	signoff run signoff/cdm_top.toml --early $(EARLY_TOP_NETLIST) --out $(CHECK)/cdm_top.early
 
 check-floorplan: check-cdm_lane
+
+# The outline comparison on a hand-made pair: changed.def moves one pin and
+# turns one macro of unchanged.def, and both must be named.
+OUTLINE_CASE := tests/cases/outline
+check-outline:
+	@mkdir -p $(CHECK)/outline
+	$(PYTHON) scripts/def_outline.py compare $(OUTLINE_CASE)/unchanged.def $(OUTLINE_CASE)/reference.txt
+	@$(PYTHON) scripts/def_outline.py compare $(OUTLINE_CASE)/changed.def $(OUTLINE_CASE)/reference.txt \
+	  > $(CHECK)/outline/changed.txt; status=$$?; cat $(CHECK)/outline/changed.txt; \
+	test $$status = 1 || { echo "check-outline: changed.def gave exit status $$status, not 1"; exit 1; }; \
+	grep -q '^pin data_in\[0\]: placed ' $(CHECK)/outline/changed.txt || \
+	  { echo "check-outline: the moved pin data_in[0] is not named"; exit 1; }; \
+	grep -q '^macro u_delay/u_macro: orientation ' $(CHECK)/outline/changed.txt || \
+	  { echo "check-outline: the turned macro u_delay/u_macro is not named"; exit 1; }
+	@echo "check-outline: changed.def fails on the moved pin and the turned macro, unchanged.def passes"

@@ -19,8 +19,7 @@ ECO_STAMPS := $(ECO)/stamps
 define eco_stamp_recipe
 	@mkdir -p $(@D)
 	@for file in $(1); do test -f $$file || { echo "$(notdir $@): missing $$file"; exit 1; }; done; \
-	new=$$(mktemp $@.new.XXXXXX); cat $(1) | sha256sum > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $@): inputs changed"; fi
+	cat $(1) | sha256sum | $(call update_stamp,$(notdir $@))
 endef
 
 .PHONY: eco-tree eco-synth-cdm_lane eco-logic-cdm_lane eco-cdm_lane

@@ -18,7 +18,7 @@ SIGNOFF_LEVELS := cdm_lane cdm_cancel cdm_top cdm_lane_eco cdm_top_eco
 SIGNOFF_RELEASE ?=
 SIGNOFF_STEPS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) scan-shift flat-timing metrics check-xcheck \
   pads-diff pad-rules eco-scan-shift eco-flat-timing eco-metrics eco-xcheck eco-routing-diff \
-  $(if $(SIGNOFF_RELEASE),$(addprefix release-,$(SIGNOFF_LEVELS)))
+  outline-check $(if $(SIGNOFF_RELEASE),$(addprefix release-,$(SIGNOFF_LEVELS)))
 SIGNOFF_STEP_TARGETS := $(addprefix step-,$(SIGNOFF_STEPS))
 SIGNOFF_STATUS := $(SIGNOFF_RUNS)/steps
 SIGNOFF_JOBS ?= 3
@@ -60,6 +60,8 @@ step-eco-scan-shift step-eco-flat-timing: eco-cdm_top
 step-eco-metrics: step-signoff-cdm_top_eco
 step-eco-xcheck: eco-tree
 step-eco-routing-diff: eco-cdm_lane
+# The outline check reads the final DEF of every level of both databases.
+step-outline-check: $(addprefix finish-,cdm_lane cdm_cancel cdm_top) eco-cdm_lane eco-cdm_top
 $(SIGNOFF_STEP_TARGETS): step-%:
 	@mkdir -p $(SIGNOFF_STATUS)
 	@if $(MAKE) --no-print-directory $*; then echo 0 > $(SIGNOFF_STATUS)/$*; \

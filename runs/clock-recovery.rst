@@ -1,0 +1,94 @@
+Clock, hold and power recovery: release 1.2
+==========================================
+
+Release 1.1 signed off with more repair than the design needs.
+Almost two thirds of the cells that the flow adds after synthesis are hold buffers, most of them on scan links, and the top's registers are clocked late to meet the partitions, with a chain of buffers at the root of ``axi_clk``.
+This record measures where that repair sits, and what taking it out gains.
+
+Baseline
+--------
+
+``make census`` (``scripts/census.py``) counts each finished level's cells by origin and its hold buffers by what they serve, and gives each clock's insertion delay and skew at SS and FF and sign-off's power by component.
+It read release 1.1's release run at ``ff3ccba`` (``runs/eighth-clean-signoff.rst``): the final databases of ``lane-19``, ``cancel-16``, ``top-18``, ``lane-eco-07`` and ``top-eco-06``, sign-off's own extraction of each, and each run's ``report.json``::
+
+    make census BUILD=<release 1.1 build folder> OUT=release-1.1.txt
+
+Arrivals are the late ones of the rising edge at the level's own registers, with the SDC's derates and propagated clocks.
+Skew is the spread of those arrivals, and ``report_clock_skew`` is given beside it.
+A hold buffer counts by its instance name at any depth of the hierarchy (``hold`` followed by a number).
+Counted only at the top module, as an earlier quick count did, the lane has 5,045 and the cancellation 7,616::
+
+                                                           cdm_lane  cdm_cancel  cdm_top  cdm_lane_eco  cdm_top_eco
+    -----------------------------------------------------  --------  ----------  -------  ------------  -----------
+    cells (standard cells)                                   46,129      50,664   22,313        49,055       22,313
+    cell area, um2                                          6,289.5     7,166.0  2,881.4       6,685.1      2,881.4
+      synthesis                                              37,609      38,479   11,694        37,609       11,694
+      synthesis (ECO logic)                                       0           0        0         2,729            0
+      hold repair                                             6,078       8,402    6,515         6,138        6,515
+      setup and slew repair                                   1,062       1,639    3,175         1,075        3,175
+      port buffers                                              208         689      407           208          407
+      ECO boundary buffers                                        0           0        0           106            0
+      clock tree                                                464       1,166      520           482          520
+      tie cells                                                 708         289        2           708            2
+    hold buffers, % of cells                                   13.2        16.6     29.2          12.5         29.2
+    hold buffers named at the top module                      5,045       7,616    6,515         5,105        6,515
+    macros and partitions                                         5           2        9             5            9
+    physical cells                                           60,051      48,965   80,000        66,244       80,000
+    hold chains                                               3,974       4,925    2,955         4,028        2,955
+      buffers: scan link, same leaf net                       1,132          22        0         1,169            0
+      buffers: scan link, same clock gate, different leaf     1,113         288       60         1,122           60
+      buffers: scan link, different clock gate                  874       4,848    1,023           885        1,023
+      buffers: scan path from a port or other cell               10          10        4            13            4
+      buffers: scan link shared with logic                    1,618         238      490         1,618          490
+      buffers: register D input                                 280         917    1,797           280        1,797
+      buffers: macro or partition pin                           572         234      281           572          281
+      buffers: output port                                        0           0        0             0            0
+      buffers: other logic                                      479       1,845    2,860           479        2,860
+    scan links                                                4,477       5,896    2,857         4,800        2,857
+      of them buffered                                        3,238       3,677      765         3,291          765
+    clock tree cells, clk                                       464       1,166      473           482          473
+    clock tree cells, axi_clk                                     -           -       47             -           47
+    clk SS mean arrival, ps                                   260.2       301.7    612.9         262.2        612.9
+    clk SS skew, ps                                            39.5        59.9    104.5          68.7        104.5
+    clk SS report_clock_skew, ps                              202.7       234.3    445.3         211.3        445.3
+    clk FF mean arrival, ps                                   161.7       186.6    386.7         163.0        386.7
+    clk FF skew, ps                                            39.8        48.6     75.9          45.3         75.9
+    clk FF report_clock_skew, ps                              148.9       158.0    291.4         155.2        291.4
+    axi_clk SS mean arrival, ps                                   -           -    606.0             -        606.0
+    axi_clk SS skew, ps                                           -           -     11.9             -         11.9
+    axi_clk SS report_clock_skew, ps                              -           -     46.2             -         46.2
+    axi_clk FF mean arrival, ps                                   -           -    328.8             -        328.8
+    axi_clk FF skew, ps                                           -           -     12.2             -         12.2
+    axi_clk FF report_clock_skew, ps                              -           -     43.3             -         43.3
+    power, mW                                                46.107      35.627  253.882        46.640      256.008
+      clock, mW                                               3.858       4.278    3.760         4.066        3.759
+      sequential, mW                                          5.687       4.863    2.916         6.019        2.911
+      combinational, mW                                       7.409      11.803    3.207         7.487        3.210
+      macro, mW                                              29.152      14.683  243.999        29.068      246.128
+      leakage, mW                                             0.679       0.297    0.537         0.682        0.537
+      hold buffers, mW                                        0.914       0.387    1.148         0.906        1.196
+      clock tree cells, mW                                    3.844       4.255    3.721         4.052        3.720
+      setup and slew repair, mW                               0.892       2.586    1.136         0.884        1.108
+    utilisation, %                                             54.7        61.5     82.0          57.0         82.0
+    IR drop, %                                                0.306       0.285    2.282         0.303        2.283
+    setup slack func SS, ps                                    35.5        11.3     18.2          14.3         18.2
+    setup slack shift SS, ps                                5,422.5     5,423.2  5,295.2       5,425.8      5,302.4
+    hold slack func FF, ps                                     12.5        10.1      3.4           9.3          3.4
+    hold slack shift FF, ps                                    12.5        10.1      5.7           9.3          5.7
+
+The census stops with exit status 1 on a missing database, extraction, report or figure.
+Pointed at an empty folder it printed ``census: cdm_lane: no database .../6_final.odb`` and exited 1.
+
+What the baseline shows:
+
+- Every scan link between two LVT registers on one leaf holds only about 20 ps at FF, since the SDFH's clock-to-QN is about 34 ps against an SI hold time of 6 ps and 8 ps of uncertainty.
+  The lane repairs hold to 20 ps, so 1,368 of its 2,341 such links took a buffer.
+  The cancellation repairs to 15 ps and buffered only 29 of 1,898.
+- Links between leaves add the skew between them, and links between clock gates more.
+  Chains ordered by location alone join registers on different leaves at 2,136 of the lane's 4,477 links and at 3,998 of the cancellation's 5,896, and most of those took buffers (3,324 of the cancellation's 3,428 links between clock gates, with 4,848 buffers).
+- The top's registers arrive at 612.9 ps at SS, the partitions' clock pins at 312.8 ps.
+  ``clk`` passes 3 repair buffers and 9 ``delaybuf`` buffers before the register tree's root, and ``axi_clk`` passes 14 buffers at its port.
+- Every clock buffer of every tree is a BUFx24.
+  Swapping the lane's 270 BUFx24 for BUFx12f at sign-off's activity read 1.0 mW less (35.607 to 34.593 mW of cell and memory power, in an OpenSTA session with sign-off's extraction and activity, timing not judged).
+- The power goal is for the whole block.
+  Of ``top-eco-06``'s 256.0 mW, 24 mW are the top's SRAMs and 222.2 mW the partitions' own runs (four ECO lanes at 46.64 mW and the cancellation at 35.63 mW), so most of the 8.0 mW to be saved must come from the lanes.
