@@ -105,6 +105,9 @@ set new_registers {}
 foreach cell [$logic getInsts] {
   set master_name [[$cell getMaster] getName]
   if { [regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $master_name -> drive flavour] } {
+    if { [info exists ::env(SCAN_FLOP_FLAVOUR)] && $::env(SCAN_FLOP_FLAVOUR) != "" } {
+      set flavour $::env(SCAN_FLOP_FLAVOUR)
+    }
     set master_name SDFHx${drive}_ASAP7_75t_$flavour
   } elseif { [string match DFF* $master_name] } {
     utl::error FLW 808 "[$cell getName] ($master_name) has no scan twin."

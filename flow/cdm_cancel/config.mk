@@ -28,6 +28,12 @@ export OUTPUT_BUFFER_DISTANCE = 20
 # Each macro's clock pins get a leaf buffer of their own (cts_post.tcl).
 export MACRO_CLOCK_BUFFERS = 1
 
+# The register files' clock buffers hang two levels above their leaves, as in
+# the lane, and registers with setup to spare become RVT (cts_post.tcl). The
+# first tree took 3,450 hold buffers with neither and 1,888 with both.
+export MACRO_CLOCK_ADVANCE = 2
+export REGISTER_SWAP_SLACK = 40
+
 # Hold inside the partition reads worse in flat timing than alone (top-14:
 # a scan link at +2.6 ps alone and -0.1 ps flat, against the flow's margin
 # of 10), so the cancellation repairs to 15. At 20 the repair after the tree

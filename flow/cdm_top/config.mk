@@ -83,6 +83,8 @@ export MACRO_ROWS_HALO_Y = 1
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/cdm_top/scan_stitch.tcl
 export SCAN_CHAIN_TCL = $(REPO)/flow/common/scan_chain.tcl
+# The top's own chains. Chains 3 to 12 pass to the partitions.
+export SCAN_ORDER_CHAINS = 0 1 2
 export POST_RESIZE_TCL = $(REPO)/flow/common/resize_post.tcl
 # The top's own long nets read more slew at sign-off than the partitions'
 # (top-10: 204 ps on scan_out[3], 140 um of M2 from its last buffer), so
@@ -96,18 +98,41 @@ export OUTPUT_BUFFER_DISTANCE = 20
 
 # CLOCK TREE
 # As in the partitions, the SRAM clock pins hang on the register tree and the
-# SDC is read again once the tree is built. The partitions stay on the tree
-# builder's macro tree, which allows for the insertion delay of their views.
-# axi_clk is then balanced to clk (clock_balance.tcl).
+# SDC is read again once the tree is built. Before the tree, both clocks get
+# trunks of their own (clock_trunk.tcl): clk's reaches the partitions' clock
+# pins and the root of the register tree, and axi_clk's runs beside it. The
+# tree builder then builds only below the two roots.
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
-export PRE_CTS_TCL = $(REPO)/flow/common/cts_pre.tcl
+export PRE_CTS_TCL = $(REPO)/flow/cdm_top/cts_pre.tcl
+export CTS_PRE_COMMON_TCL = $(REPO)/flow/common/cts_pre.tcl
+export CLOCK_TRUNK_TCL = $(REPO)/flow/cdm_top/clock_trunk.tcl
 export POST_CTS_TCL = $(REPO)/flow/common/cts_post.tcl
 export CLOCK_BALANCE_TCL = $(REPO)/flow/cdm_top/clock_balance.tcl
+
+# The clock buffer of the trunks and the tree, as in the partitions.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+
+# The trunks' buffer and the greatest distance between two of them, in um.
+# An SLVT BUFx12f every 90 um reached the lanes' pins 65 ps sooner than an
+# LVT one every 60 um.
+export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_TRUNK_STEP = 90
+
+# Stages added to the register root's leg beyond a lane's depth, and to
+# axi_clk's beyond that, so that the top's registers meet the partitions'
+# and axi_clk meets clk (see the top floorplan document).
+export CLOCK_TRUNK_REGISTER_STAGES = 2
+export CLOCK_TRUNK_AXI_STAGES = 3
 
 # Each SRAM's clock pins get a leaf buffer of their own (cts_post.tcl), as in
 # the partitions.
 export MACRO_CLOCK_BUFFERS = 1
+
+# As in the partitions, the SRAMs are clocked two levels above their leaves,
+# and registers with setup to spare become RVT (cts_post.tcl).
+export MACRO_CLOCK_ADVANCE = 2
+export REGISTER_SWAP_SLACK = 30
 
 # Registers farther than this from their leaf's buffer move to a nearer leaf
 # (cts_post.tcl).

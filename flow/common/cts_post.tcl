@@ -8,7 +8,27 @@
 # a twin of the chosen leaf's buffer beside it, fed from the same net. The
 # leaf's registers then no longer share a wire that runs to the macro's edge:
 # in lane-10 a register on that wire read 69.9 ps of clock slew at TT.
+# MACRO_CLOCK_ADVANCE feeds that buffer from as many levels above the leaf
+# buffer, so that the macro is clocked that much ahead of its registers. Its
+# inputs hold for 50 ps, and in release 1.1 most hold buffers in front of
+# memories served that, while its outputs come 218 ps after the clock.
 set ::cdm_macro_clock_buffers [dict create]
+proc cdm_clock_source { net levels } {
+  for { set level 0 } { $level < $levels } { incr level } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    # Buffers only: above a clock gate or an inverter the clock differs.
+    set input [[$driver getInst] findITerm A]
+    if { ![string match BUF* [[[$driver getInst] getMaster] getName]] || $input == "NULL" || [$input getNet] == "NULL" } {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $net
+}
+
 proc cdm_macro_clock_net { block leaf driver macro } {
   set key "[$leaf getName] [$macro getName]"
   if { [dict exists $::cdm_macro_clock_buffers $key] } {
@@ -31,7 +51,8 @@ proc cdm_macro_clock_net { block leaf driver macro } {
   set buffer [odb::dbInst_create $block $master "clkbuf_macro_$index"]
   set net [odb::dbNet_create $block "clknet_macro_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  set advance [expr { [info exists ::env(MACRO_CLOCK_ADVANCE)] ? $::env(MACRO_CLOCK_ADVANCE) : 0 }]
+  [$buffer findITerm [[$input getMTerm] getName]] connect [cdm_clock_source [$input getNet] $advance]
   [$buffer findITerm [[$driver getMTerm] getName]] connect $net
   lassign [$leaf_buffer getLocation] x y
   $buffer setOrient [$leaf_buffer getOrient]
@@ -147,7 +168,21 @@ if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
   source $::env(CLOCK_BALANCE_TCL)
 }
 
-# 3. Port budgets count from the tree's mean arrival, which exists only now,
+# 3. Scan chains are ordered again by clock leaf (scan_chain.tcl). In
+#    release 1.1 chains ordered by location alone joined registers on
+#    different leaves, and most hold buffers served those links.
+source $::env(SCAN_CHAIN_TCL)
+set scan_chains [expr { [info exists ::env(SCAN_ORDER_CHAINS)] ? $::env(SCAN_ORDER_CHAINS) : {} }]
+if { $scan_chains == {} } {
+  for { set chain 0 } { $chain < $::env(SCAN_CHAINS) } { incr chain } {
+    lappend scan_chains $chain
+  }
+}
+foreach chain $scan_chains {
+  cdm_order_chain_by_leaf $chain 20.0
+}
+
+# 4. Port budgets count from the tree's mean arrival, which exists only now,
 #    so the constraints are read again before timing repair. The loads that
 #    they set are timed only after a new estimate.
 set ::clock_tree_built 1
@@ -156,6 +191,28 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_worst_slack -max
 report_worst_slack -min
+
+# 5. An LVT register whose paths in and out keep REGISTER_SWAP_SLACK ps of
+#    setup slack becomes RVT, which costs them about 11 ps at SS. Its QN then
+#    comes about 11 ps later at FF, so that its scan link and its other short
+#    paths need fewer hold buffers, and it draws less power.
+if { [info exists ::env(REGISTER_SWAP_SLACK)] && $::env(REGISTER_SWAP_SLACK) != "" } {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if { ![regexp {^(SDFHx\d)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base] } {
+      continue
+    }
+    set name [$inst getName]
+    set slack [expr { min([get_property [get_pins $name/D] slack_max], [get_property [get_pins $name/QN] slack_max]) }]
+    if { $slack > $::env(REGISTER_SWAP_SLACK) } {
+      $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+      incr swapped
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 979 "$swapped registers became RVT."
+  report_worst_slack -max
+}
 
 repair_timing_helper
 detailed_placement

@@ -91,3 +91,160 @@ proc cdm_stitch_chain { chain registers column_width } {
   $buffer setPlacementStatus PLACED
   utl::info FLW 912 "Scan chain $chain: [llength $order] registers in $columns columns."
 }
+
+# SCAN ORDER BY CLOCK LEAF
+# Once the tree is built, each chain is ordered again leaf by leaf, so that
+# consecutive registers share a leaf net and their link sees no skew. The
+# chain keeps its registers and its ports, only the order changes. The leaf
+# groups follow one another up and down in columns of group_width um, and
+# inside a group each register takes the nearest one left.
+proc cdm_chain_next { net } {
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match SDFH* $master] && [[$iterm getMTerm] getName] == "SI" } {
+        return $iterm
+      }
+      if { [regexp {^scan_out_\d+_buffer$} [$inst getName]] } {
+        return $iterm
+      }
+      if { [string match BUF* $master] } {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return "NULL"
+}
+
+proc cdm_chain_registers { chain } {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set registers {}
+  while { 1 } {
+    set next [cdm_chain_next $net]
+    if { $next == "NULL" } {
+      utl::error FLW 914 "Scan chain $chain breaks after [llength $registers] registers."
+    }
+    set inst [$next getInst]
+    if { [regexp {^scan_out_\d+_buffer$} [$inst getName]] } {
+      return [list $registers $next]
+    }
+    lappend registers $inst
+    if { [llength $registers] > [llength [$block getInsts]] } {
+      utl::error FLW 915 "Scan chain $chain loops."
+    }
+    set net [[$inst findITerm QN] getNet]
+  }
+}
+
+proc cdm_center { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc cdm_order_chain_by_leaf { chain group_width } {
+  set block [ord::get_db_block]
+  set group_width [expr { $group_width * [$block getDbUnitsPerMicron] }]
+  lassign [cdm_chain_registers $chain] registers scan_out
+
+  # Leaf groups and their centres
+  set groups [dict create]
+  foreach inst $registers {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set centres {}
+  dict for {leaf members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [cdm_center $inst] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    lappend centres [list $leaf [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]]
+  }
+
+  # Group order, up and down in columns from the west
+  set centres [lsort -real -index 1 $centres]
+  set west [lindex $centres 0 1]
+  set columns {}
+  foreach centre $centres {
+    dict lappend columns [expr { int(([lindex $centre 1] - $west) / $group_width) }] $centre
+  }
+  set group_order {}
+  set upwards 1
+  foreach column [lsort -integer [dict keys $columns]] {
+    set direction [expr { $upwards ? "-increasing" : "-decreasing" }]
+    foreach centre [lsort -real $direction -index 2 [dict get $columns $column]] {
+      lappend group_order [lindex $centre 0]
+    }
+    set upwards [expr { !$upwards }]
+  }
+
+  # Nearest neighbour inside each group
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set box [[lindex [$scan_in getBPins] 0] getBBox]
+  set last_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set last_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set order {}
+  foreach leaf $group_order {
+    set left {}
+    foreach inst [dict get $groups $leaf] {
+      lappend left [list $inst {*}[cdm_center $inst]]
+    }
+    while { [llength $left] > 0 } {
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach entry $left {
+        set distance [expr { abs([lindex $entry 1] - $last_x) + abs([lindex $entry 2] - $last_y) }]
+        if { $best_distance < 0 || $distance < $best_distance } {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lassign [lindex $left $best] inst last_x last_y
+      lappend order $inst
+      set left [lreplace $left $best $best]
+    }
+  }
+
+  # Relink, and drop buffers that fed only a scan input before
+  set old_nets {}
+  set previous [$scan_in getNet]
+  foreach inst $order {
+    set input [$inst findITerm SI]
+    lappend old_nets [[$input getNet] getName]
+    $input disconnect
+    $input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  lappend old_nets [[$scan_out getNet] getName]
+  $scan_out disconnect
+  $scan_out connect $previous
+  set removed 0
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    while { $net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+      set driver [lindex [$net getITerms] 0]
+      set inst [$driver getInst]
+      if { ![$driver isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]] } {
+        break
+      }
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set net $input
+    }
+  }
+  utl::info FLW 916 "Scan chain $chain: [llength $order] registers in [llength $group_order] leaf groups, $removed buffers removed."
+}

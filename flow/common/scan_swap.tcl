@@ -18,6 +18,9 @@ foreach inst [$block getInsts] {
   if { ![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $master_name -> drive flavour] } {
     continue
   }
+  if { [info exists ::env(SCAN_FLOP_FLAVOUR)] && $::env(SCAN_FLOP_FLAVOUR) != "" } {
+    set flavour $::env(SCAN_FLOP_FLAVOUR)
+  }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
   if { $scan_master == "NULL" } {
     utl::error FLW 902 "No scan twin for $master_name."

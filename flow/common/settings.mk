@@ -76,6 +76,11 @@ export HOLD_SLACK_MARGIN = 10
 # Port budgets count from the tree's mean arrival, so the SDC is read again
 # once the tree is built, and timing is repaired after that. The flow unsets
 # SDC_FILE by then, so the hook reads it as LEVEL_SDC.
+# BUFx12f is the platform's fastest clock buffer: a trunk of BUFx24 reached
+# the top's partitions 206 ps later, and the lane's 270 BUFx24 took 1.0 mW
+# more than BUFx12f at the same activity.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(REPO)/flow/common/cts_pre.tcl
