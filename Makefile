@@ -61,7 +61,7 @@ place_variables := SCAN_CHAINS SCAN_STITCH_TCL SCAN_CHAIN_TCL SLEW_MARGIN OUTPUT
 cts_orfs_stages := cts
 cts_variables := LEVEL_SDC SLEW_MARGIN MACRO_CLOCK_BUFFERS MACRO_CLOCK_ADVANCE FAR_SINK_DISTANCE SCAN_CHAINS SCAN_CHAIN_TCL SCAN_ORDER_CHAINS REGISTER_SWAP_SLACK
 route_orfs_stages := grt route
-route_variables := SLEW_MARGIN
+route_variables := SLEW_MARGIN LEVEL_SDC POWER_RECOVERY_SLACK POWER_RECOVERY_CANDIDATE
 finish_orfs_stages := final
 
 # Stamp of one stage. Its settings, too, go through a temporary file of each

@@ -141,6 +141,12 @@ export FAR_SINK_DISTANCE = 40
 export HOLD_SLACK_MARGIN = 10
 
 
+# ROUTING
+# Power recovery as in the partitions (power_recovery.tcl).
+export PRE_FILLCELL_TCL = $(REPO)/flow/common/power_recovery.tcl
+export POWER_RECOVERY_SLACK = 20
+export POWER_RECOVERY_CANDIDATE = 60
+
 # FINISH
 # The partitions' layouts go into the top's GDS. The SRAMs ship no layout.
 export ADDITIONAL_GDS = $(REPO)/build/flow/cdm_lane/results/asap7/cdm_lane/base/6_final.gds \

@@ -87,6 +87,14 @@ export PRE_CTS_TCL = $(REPO)/flow/common/cts_pre.tcl
 export POST_CTS_TCL = $(REPO)/flow/common/cts_post.tcl
 
 
+# ROUTING
+# Cells with setup to spare move to a slower flavour once the level is
+# routed (power_recovery.tcl). Every path keeps 20 ps at the flow's SS
+# extraction, and only cells with 60 ps are tried.
+export PRE_FILLCELL_TCL = $(REPO)/flow/common/power_recovery.tcl
+export POWER_RECOVERY_SLACK = 20
+export POWER_RECOVERY_CANDIDATE = 60
+
 # FINISH
 # After routing, every supply via onto a memory's M4 bar gets a pad that is
 # legal without the memory's layout (memory_pads.tcl).
