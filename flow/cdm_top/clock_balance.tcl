@@ -72,7 +72,7 @@ proc cdm_leaf_groups { block radius size } {
       if { [string match clkload* $name] } {
         continue
       }
-      if { ![regexp {^clkbuf_(leaf_\d+_clknet_trunk_clk_registers_\d+|macro_\d+)$} $name] } {
+      if { ![regexp {^clkbuf_(leaf_\d+_clknet_trunk_clk_registers_\d+(_regs)?|macro_\d+)$} $name] } {
         set loads {}
         break
       }

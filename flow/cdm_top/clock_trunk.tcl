@@ -5,10 +5,10 @@
 # port to that channel and splits there into a balanced tree: a centre node
 # between the outer lanes, a west and an east node between each pair of
 # lanes, and a leg to every pin. The top's registers hang on a root buffer at
-# the end of one more leg, as deep as a lane's, and the tree builder builds
-# only below it. axi_clk runs beside clk's trunk over the same stages and then
-# returns to its own registers, so that both clocks see the same cells and
-# wire at every corner. See the top floorplan document, section Clock tree.
+# the end of one more leg from the west node, and the tree builder builds
+# only below it. axi_clk runs beside clk's trunk to the west node and then
+# to its own registers, so that both clocks see the same cells and wire at
+# every corner. See the top floorplan document, section Clock tree.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set ::cdm_trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
@@ -150,34 +150,37 @@ set lane_depth [expr { $half_stages + $pin_stages }]
 set leg [cdm_trunk_leg $spine cancel [list $centre [list [lindex $cancel_pin 0] $channel_y] $cancel_pin] $lane_depth]
 [$cancel_inst findITerm clk] connect $leg
 
-# Register root, as deep as a lane's pin. CLOCK_TRUNK_REGISTER_STAGES adds
-# stages to it where the register tree comes out shorter than the lanes'.
+# Register root. Its leg leaves the west node beside lanes 0 and 1 and runs
+# to the registers' centroid, so that the root sees the lanes' trunk and a
+# leg of its own. CLOCK_TRUNK_REGISTER_STAGES adds stages to that leg.
 set register_root [cdm_centroid [dict get $sinks clk]]
-set register_stages [expr { $lane_depth + $::env(CLOCK_TRUNK_REGISTER_STAGES) }]
-set register_net [cdm_trunk_leg $spine clk_registers [list $centre [list [lindex $register_root 0] $channel_y] $register_root] \
-  $register_stages]
+set register_points [list $west [list [lindex $register_root 0] $channel_y] $register_root]
+set register_stages [expr { [cdm_stages $register_points] + $::env(CLOCK_TRUNK_REGISTER_STAGES) }]
+set register_net [cdm_trunk_leg $west_net clk_registers $register_points $register_stages]
 foreach iterm [dict get $sinks clk] {
   $iterm connect $register_net
 }
 set ::cdm_register_root [$register_net getName]
 
 # AXI_CLK TRUNK
-# Beside clk's trunk to its centre node, two rows north, then out to the
-# axi_clk registers over as many stages as clk's register leg, and
-# CLOCK_TRUNK_AXI_STAGES more.
+# Beside clk's trunk, two rows north, to the centre and the west node, then
+# out to the axi_clk registers. Its registers' tree is far smaller than clk's,
+# so CLOCK_TRUNK_AXI_STAGES adds stages to its last leg.
 foreach iterm [dict get $sinks axi_clk] {
   $iterm disconnect
 }
 set offset [expr { round(2.16 * $units) }]
 set port [cdm_port_location axi_clk]
-set axi_rise [list $port [list [expr { [lindex $port 0] - $offset }] [expr { $channel_y + $offset }]] \
-  [list [lindex $centre 0] [expr { $channel_y + $offset }]]]
+set axi_centre [list [lindex $centre 0] [expr { $channel_y + $offset }]]
+set axi_west [list [lindex $west 0] [expr { $channel_y + $offset }]]
+set axi_rise [list $port [list [expr { [lindex $port 0] - $offset }] [expr { $channel_y + $offset }]] $axi_centre]
 set axi_port_stage [cdm_trunk_leg [dict get $port_net axi_clk] axi_port [list $port $port] 1]
 set axi_spine [cdm_trunk_leg $axi_port_stage axi_spine $axi_rise [cdm_stages $rise]]
+set axi_west_net [cdm_trunk_leg $axi_spine axi_west [list $axi_centre $axi_west] $half_stages]
 set axi_root [cdm_centroid [dict get $sinks axi_clk]]
-set axi_net [cdm_trunk_leg $axi_spine axi_registers \
-  [list [lindex $axi_rise end] [list [lindex $axi_root 0] [expr { $channel_y + $offset }]] $axi_root] \
-  [expr { $register_stages + $::env(CLOCK_TRUNK_AXI_STAGES) }]]
+set axi_points [list $axi_west [list [lindex $axi_root 0] [lindex $axi_west 1]] $axi_root]
+set axi_net [cdm_trunk_leg $axi_west_net axi_registers $axi_points \
+  [expr { [cdm_stages $axi_points] + $::env(CLOCK_TRUNK_AXI_STAGES) }]]
 foreach iterm [dict get $sinks axi_clk] {
   $iterm connect $axi_net
 }

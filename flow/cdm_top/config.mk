@@ -119,11 +119,11 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
 export CLOCK_TRUNK_STEP = 90
 
-# Stages added to the register root's leg beyond a lane's depth, and to
-# axi_clk's beyond that, so that the top's registers meet the partitions'
-# and axi_clk meets clk (see the top floorplan document).
-export CLOCK_TRUNK_REGISTER_STAGES = 2
-export CLOCK_TRUNK_AXI_STAGES = 3
+# Stages added to the register root's leg, and to axi_clk's last leg, so
+# that the top's registers meet the partitions' and axi_clk meets clk (see
+# the top floorplan document).
+export CLOCK_TRUNK_REGISTER_STAGES = 1
+export CLOCK_TRUNK_AXI_STAGES = 5
 
 # Each SRAM's clock pins get a leaf buffer of their own (cts_post.tcl), as in
 # the partitions.
