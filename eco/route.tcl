@@ -13,6 +13,44 @@ dict for {name pins} $frozen_pins {
   }
 }
 
+# A new cell that drives a frozen cell far off gets a buffer beside it for
+# that load. Repair cannot buffer in front of a dont_touch pin, and stopped
+# with RSZ-3006 on a new register whose QN reached a frozen repair buffer
+# 90 um away.
+set far_loads 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || [dict exists $frozen_status [[$driver getInst] getName]] || [$net getSigType] == "CLOCK" } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] || ![dict exists $frozen_status [[$iterm getInst] getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > 30 * [$block getDbUnitsPerMicron] } {
+      lappend far $iterm
+    }
+  }
+  if { [llength $far] == 0 } {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] far_load_buffer_$far_loads]
+  set output [odb::dbNet_create $block far_load_$far_loads]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+  incr far_loads
+}
+utl::info FLW 841 "$far_loads new nets got a buffer for their far frozen loads."
+
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
