@@ -42,8 +42,11 @@ foreach net [$block getNets] {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
   foreach iterm $far {
+    set load [$iterm getInst]
+    $load setDoNotTouch 0
     $iterm disconnect
     $iterm connect $output
+    $load setDoNotTouch 1
   }
   $buffer setLocation $driver_x $driver_y
   $buffer setPlacementStatus PLACED
