@@ -14,10 +14,11 @@ dict for {name pins} $frozen_pins {
 }
 
 # A new cell that drives a frozen cell far off gets a buffer beside it for
-# that load. Repair cannot buffer in front of a dont_touch pin, and stopped
-# with RSZ-3006 on a new register whose QN reached a frozen repair buffer
-# 90 um away.
-set far_loads 0
+# that load, after repair. Repair cannot buffer in front of a dont_touch pin:
+# it stopped with RSZ-3006 on a new register whose QN reached a frozen repair
+# buffer 90 um away. Such nets stay out of repair, and moving frozen pins
+# before it left global routes that repair could not read (RSZ-0074).
+set far_loads {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if { $driver == "NULL" || [dict exists $frozen_status [[$driver getInst] getName]] || [$net getSigType] == "CLOCK" } {
@@ -34,25 +35,11 @@ foreach net [$block getNets] {
       lappend far $iterm
     }
   }
-  if { [llength $far] == 0 } {
-    continue
+  if { [llength $far] > 0 } {
+    $net setDoNotTouch 1
+    lappend far_loads [list $net $driver_x $driver_y $far]
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] far_load_buffer_$far_loads]
-  set output [odb::dbNet_create $block far_load_$far_loads]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  foreach iterm $far {
-    set load [$iterm getInst]
-    $load setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $output
-    $load setDoNotTouch 1
-  }
-  $buffer setLocation $driver_x $driver_y
-  $buffer setPlacementStatus PLACED
-  incr far_loads
 }
-utl::info FLW 841 "$far_loads new nets got a buffer for their far frozen loads."
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 estimate_parasitics -global_routing
@@ -65,6 +52,28 @@ report_worst_slack -min
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin 50 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Far frozen loads onto their buffers
+set index 0
+foreach entry $far_loads {
+  lassign $entry net driver_x driver_y far
+  $net setDoNotTouch 0
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] far_load_buffer_$index]
+  set output [odb::dbNet_create $block far_load_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $far {
+    set load [$iterm getInst]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $output
+    $load setDoNotTouch 1
+  }
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+utl::info FLW 841 "[llength $far_loads] new nets got a buffer for their far frozen loads."
 
 # Repair cells and nets take the prefix eco_, as the other new ones, and
 # join the fence.
