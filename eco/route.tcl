@@ -41,8 +41,11 @@ foreach net [$block getNets] {
   }
 }
 
+# Repair times the level on placement parasitics. The incremental router
+# holds routes of the new and changed nets only, and repair stopped with
+# RSZ-0074 when its setup pass reached a frozen net that had none.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 

@@ -6,82 +6,26 @@
 # has less than POWER_RECOVERY_SLACK ps go back, until no path does. Clock
 # tree cells, registers, clock gates and tie cells stay as they are, and so
 # do cells that drive more than eight pins, to keep slews as repaired.
+# The choice is made in a session of its own (power_recovery_timing.tcl),
+# since extract_parasitics drops the router's patches from the database that
+# this stage writes: in lane-23 that left 11 M5 minimum-area markers.
+set list $::env(RESULTS_DIR)/5_2_power_recovery.txt
+exec env POWER_RECOVERY_ODB=$::env(RESULTS_DIR)/5_2_route.odb POWER_RECOVERY_LIST=$list \
+  openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) $::env(POWER_RECOVERY_TIMING_TCL) \
+  >@ stdout 2>@ stderr
+
 set block [ord::get_db_block]
-set db [ord::get_db]
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_worst_slack -max
-report_worst_slack -min
-
-# A level that already has less setup slack keeps what it has.
-set floor [expr { min($::env(POWER_RECOVERY_SLACK), [sta::worst_slack_cmd max]) }]
-set threshold $::env(POWER_RECOVERY_CANDIDATE)
-set swapped [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { ![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> base flavour] } {
-    continue
+set file [open $list]
+set count 0
+while { [gets $file line] >= 0 } {
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if { $inst == "NULL" || $master == "NULL" } {
+    utl::error FLW 944 "Power recovery names $name $master_name, which this database lacks."
   }
-  if { [regexp {^(SDF|DFF|ICG|TIE|TAP|FILL|DECAP|DLL)} $base] } {
-    continue
-  }
-  set target [$db findMaster ${base}_ASAP7_75t_[expr { $flavour == "SL" ? "L" : "R" }]]
-  if { $target == "NULL" } {
-    continue
-  }
-  set slack 1e9
-  set skip 0
-  foreach iterm [$inst getITerms] {
-    if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
-      continue
-    }
-    set net [$iterm getNet]
-    if { [$net getSigType] == "CLOCK" || [llength [$net getITerms]] > 9 } {
-      set skip 1
-      break
-    }
-    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-    set slack [expr { min($slack, [get_property $pin slack_max]) }]
-  }
-  if { $skip || $slack < $threshold } {
-    continue
-  }
-  dict set swapped [$inst getName] $master
-  $inst swapMaster $target
+  $inst swapMaster $master
+  incr count
 }
-utl::info FLW 940 "[dict size $swapped] cells moved to a slower flavour."
-
-# Swapping masters through the database leaves some required times stale in
-# the timer (a slack of -859 ps on a path that had 193 ps), and reading the
-# constraints again times the level afresh.
-read_sdc $::env(LEVEL_SDC)
-
-# Cells on paths below the floor go back, worst paths first
-for { set round 1 } { $round <= 20 } { incr round } {
-  set ends [find_timing_paths -path_delay max -slack_max $floor -group_path_count 100000 -endpoint_path_count 1]
-  if { [llength $ends] == 0 } {
-    break
-  }
-  set restored 0
-  foreach end $ends {
-    foreach pin [[$end path] pins] {
-      set name [get_full_name [get_cells -of_objects $pin]]
-      if { [dict exists $swapped $name] } {
-        [$block findInst $name] swapMaster [dict get $swapped $name]
-        dict unset swapped $name
-        incr restored
-      }
-    }
-  }
-  utl::info FLW 941 "Round $round: [llength $ends] endpoints below $floor ps, $restored cells restored."
-  read_sdc $::env(LEVEL_SDC)
-  if { $restored == 0 } {
-    utl::error FLW 942 "[llength $ends] endpoints stay below $floor ps with no recovered cell on their paths."
-  }
-}
-utl::info FLW 943 "[dict size $swapped] cells stay in a slower flavour."
-report_worst_slack -max
-report_worst_slack -min
+close $file
+utl::info FLW 945 "$count cells took a slower flavour."

@@ -92,6 +92,7 @@ export POST_CTS_TCL = $(REPO)/flow/common/cts_post.tcl
 # routed (power_recovery.tcl). Every path keeps 20 ps at the flow's SS
 # extraction, and only cells with 60 ps are tried.
 export PRE_FILLCELL_TCL = $(REPO)/flow/common/power_recovery.tcl
+export POWER_RECOVERY_TIMING_TCL = $(REPO)/flow/common/power_recovery_timing.tcl
 export POWER_RECOVERY_SLACK = 20
 export POWER_RECOVERY_CANDIDATE = 60
 

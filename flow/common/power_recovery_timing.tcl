@@ -1,0 +1,93 @@
+# POWER RECOVERY, TIMING
+# The session that power_recovery.tcl starts on the routed level: it times
+# the level on its own SS extraction, swaps, swaps back and writes the cells
+# that keep their slower flavour to POWER_RECOVERY_LIST.
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(POWER_RECOVERY_ODB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max
+report_worst_slack -min
+
+# A level that already has less setup slack keeps what it has.
+set floor [expr { min($::env(POWER_RECOVERY_SLACK), [sta::worst_slack_cmd max]) }]
+set threshold $::env(POWER_RECOVERY_CANDIDATE)
+set swapped [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> base flavour] } {
+    continue
+  }
+  if { [regexp {^(SDF|DFF|ICG|TIE|TAP|FILL|DECAP|DLL)} $base] } {
+    continue
+  }
+  set target [$db findMaster ${base}_ASAP7_75t_[expr { $flavour == "SL" ? "L" : "R" }]]
+  if { $target == "NULL" } {
+    continue
+  }
+  set slack 1e9
+  set skip 0
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { [$net getSigType] == "CLOCK" || [llength [$net getITerms]] > 9 } {
+      set skip 1
+      break
+    }
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    set slack [expr { min($slack, [get_property $pin slack_max]) }]
+  }
+  if { $skip || $slack < $threshold } {
+    continue
+  }
+  dict set swapped [$inst getName] $master
+  $inst swapMaster $target
+}
+utl::info FLW 940 "[dict size $swapped] cells moved to a slower flavour."
+
+# Swapping masters through the database leaves some required times stale in
+# the timer (a slack of -859 ps on a path that had 193 ps), and reading the
+# constraints again times the level afresh.
+read_sdc $::env(LEVEL_SDC)
+
+# Cells on paths below the floor go back, worst paths first
+for { set round 1 } { $round <= 20 } { incr round } {
+  set ends [find_timing_paths -path_delay max -slack_max $floor -group_path_count 100000 -endpoint_path_count 1]
+  if { [llength $ends] == 0 } {
+    break
+  }
+  set restored 0
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if { [dict exists $swapped $name] } {
+        [$block findInst $name] swapMaster [dict get $swapped $name]
+        dict unset swapped $name
+        incr restored
+      }
+    }
+  }
+  utl::info FLW 941 "Round $round: [llength $ends] endpoints below $floor ps, $restored cells restored."
+  read_sdc $::env(LEVEL_SDC)
+  if { $restored == 0 } {
+    utl::error FLW 942 "[llength $ends] endpoints stay below $floor ps with no recovered cell on their paths."
+  }
+}
+utl::info FLW 943 "[dict size $swapped] cells stay in a slower flavour."
+report_worst_slack -max
+report_worst_slack -min
+
+set file [open $::env(POWER_RECOVERY_LIST) w]
+dict for {name master} $swapped {
+  puts $file [list $name [[[$block findInst $name] getMaster] getName]]
+}
+close $file
