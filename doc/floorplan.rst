@@ -320,13 +320,21 @@ Scan
 
 Synthesis maps every register to DFFHQN, since every other flop of the library
 is kept out of synthesis. After the floorplan each DFFHQN is replaced by the
-SDFH of the same drive, with SE on ``scan_en``. After global placement the
-registers are cut into two chains by location: chain 0 takes the western half
-of the registers and chain 1 the eastern half. Inside its half a chain runs up
-and down in an even number of columns about 5 um wide, so it starts and ends at
-the south edge, where the scan pins are. SDFH has only QN, so each chain inverts
-at every register. Each partition has one clock, so each chain stays in one
-clock domain.
+SDFH of the same drive, with SE on ``scan_en``. In the lane the SDFH is the
+RVT one (``SCAN_FLOP_FLAVOUR``), for the reason given under Clock tree. After
+global placement the registers are cut into two chains by location: chain 0
+takes the western half of the registers and chain 1 the eastern half. Each
+partition has one clock, so each chain stays in one clock domain. SDFH has only
+QN, so each chain inverts at every register.
+
+Once the tree is built, ``cdm_order_chain_by_leaf`` (``flow/common/scan_chain.tcl``)
+orders each chain again by clock leaf, before timing repair. A chain keeps its
+registers, its ports and its length. Its registers are grouped by the net on
+their clock pins, the groups follow each other up and down in columns 20 um
+wide from the west, and inside a group each register is followed by the nearest
+one left. Consecutive registers then share a leaf, so their link sees no skew,
+except where one group ends and the next begins. The lane's chains cross 122
+and 119 leaf groups, the cancellation's 297 and 326.
 
 Clock tree
 ----------
@@ -334,21 +342,63 @@ Clock tree
 The tree builder puts SRAMs and register files on a macro tree of their own, which clocks them well ahead of the registers they exchange data with.
 Before the tree is built, ``flow/common/cts_pre.tcl`` therefore takes every memory clock pin off its clock net and notes the registers on that net.
 After the tree, ``flow/common/cts_post.tcl`` joins each pin to the leaf net, among those of these registers, whose buffer stands nearest to the pin, so a memory is clocked with its neighbours.
-Up to ``lane-07`` the pin joined the leaf of the nearest register instead.
-That leaf's buffer could stand 30 um from the memory's west edge, and the extra wire took the 28 registers of one first-stage leaf to 112 ps of clock slew at TT (``lane-07``, limit 60 ps).
+Each memory gets a buffer of its own, a twin of that leaf's buffer beside it, fed from two levels above the leaf buffer (``MACRO_CLOCK_ADVANCE``).
+The memories' inputs hold for 50 ps while their outputs come 218 ps after the clock, so a memory clocked about two buffer delays ahead of its registers needs few hold buffers and loses no read time.
 The hook then reads the SDC again with the tree built, because the port budgets count from the mean clock arrival, and repairs setup and hold.
+
+Every tree is built from BUFx12f (``CTS_BUF_LIST``).
+Release 1.1 used BUFx24 throughout, and at sign-off's activity the lane's 270 BUFx24 drew 1.0 mW more than BUFx12f would.
 
 The flow's SDC leaves ``scan_en`` free so that hold repair covers the shift paths.
 At the functional period its setup has no meaning, since the shift mode times it at 10 ns, so the flow SDC makes it a false path for setup only.
 The first lane tree without that exception showed 3,935 failing ``SE`` endpoints at -221 ps.
 
-In the lane (run ``lane-06``) the registers see a mean insertion delay of 239 ps at the slow corner and 148 ps at the fast one, with 36 ps of skew.
-The clock gates sit about 170 ps earlier than their registers, which the enable paths must absorb.
-Hold repair added 2,452 buffers after the tree and 214 more after global routing.
-The cancellation needed 6,190 and 301.
-Of the 5,950 hold buffers left in its final database, 3,133 drive a scan input directly and 1,921 more drive another hold buffer, so most of them serve the scan links.
-The chains are ordered by location only, so neighbouring registers behind different ones of the cancellation's 41 clock gates follow each other on a chain, with their clock arrivals apart (not measured link by link).
-Ordering each chain by clock gate inside its columns should remove most of these buffers.
+Hold repair
+~~~~~~~~~~~
+
+In release 1.1 hold buffers were 13% of the lane's cells and 17% of the cancellation's (6,078 and 8,402, ``lane-19`` and ``cancel-16``), and most of them served scan links.
+A link between two LVT registers on one leaf holds about 20 ps at FF, from a clock-to-QN of 34 ps against an SI hold time of 6 ps and 8 ps of uncertainty.
+The lane repairs hold to 20 ps, so 1,368 of its 2,341 such links took a buffer, and chains ordered by location joined registers on different leaves at 2,136 links, where the skew between leaves comes on top.
+The cancellation repairs to 15 ps and had 3,428 links between clock gates, 3,324 of them buffered.
+
+Three changes remove most of these buffers, with the repair margins as they were:
+
+- The chains are ordered by clock leaf after the tree (Scan).
+- The lane's registers are RVT, whose link on one leaf holds about 31 ps at FF, for about 11 ps of setup at SS.
+  In the cancellation and at the top, a register whose paths in and out keep 40 ps (cancellation) or 30 ps (top) of setup slack after the tree becomes RVT before repair (``REGISTER_SWAP_SLACK``), which turned 5,806 of the cancellation's 5,901 registers.
+- The memories are clocked two levels early (Clock tree).
+
+.. list-table:: Hold buffers that the repair after the tree inserted
+   :header-rows: 1
+
+   * - tree
+     - lane
+     - cancellation
+   * - release 1.1 (``lane-19``, ``cancel-16``)
+     - 5,897
+     - 6,259
+   * - chains by leaf, BUFx12f trees, RVT lane
+     - 2,236
+     - 3,450
+   * - and memories two levels early
+     - 1,568
+     - 3,320
+   * - and RVT registers with slack in the cancellation
+     -
+     - 1,888
+
+Repair after global routing then added 21 in the lane and 172 in the cancellation.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+Once a level is routed, ``flow/common/power_recovery.tcl`` moves logic cells with setup slack to spare to the next slower flavour of the same footprint (SLVT to LVT, LVT to RVT), before the fill cells.
+No wire changes.
+A session of its own (``power_recovery_timing.tcl``) times the routed level on its own SS extraction, swaps every cell with more than 60 ps at once, and swaps back the cells on every path left below 20 ps until none is, so sign-off's setup floor is never reached.
+The flow's session then swaps the chosen cells.
+The first version chose in the flow's session, which holds both corners, and its extraction dropped the router's patches from the database, so that ``lane-23`` missed setup by 80 ps and carried 11,791 V1 enclosure markers (``runs/clock-recovery.rst``).
+Registers, clock gates, clock tree and tie cells stay as they are, and so does every cell that drives more than eight pins, so that slews stay as repaired.
+On release 1.1's routed lane it moved 12,462 cells and left the worst setup slack at 34.8 ps, and sign-off's activity then read 0.24 mW less.
 
 Checks
 ------

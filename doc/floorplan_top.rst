@@ -234,14 +234,55 @@ Each bump is modelled as a 16 um pad, that is five feed points along the strap u
 Clock tree
 ~~~~~~~~~~
 
-The top uses the partitions' hooks: the four residual SRAMs hang on the register tree, and the SDC is read again once the tree is built.
-The partitions' clock pins stay on the tree builder's macro tree, which allows for the insertion delay in their views (239 ps in the lane and 264 ps in the cancellation at the slow corner).
-To meet the partitions' registers, the tree delays the top's own registers to a mean arrival of 642 ps at the slow corner.
+Both clocks enter at the south-east corner, 375 um east of the centre of the lanes' row.
+Before the tree builder runs, ``flow/cdm_top/clock_trunk.tcl`` builds a trunk for each clock from the floorplan, finding the ports, the partitions and their clock pins, and the registers of each clock by query.
+All five partitions have their clock pins in the 11.88 um channel below the lanes, so ``clk``'s trunk rises from the port to that channel and splits there into a balanced tree:
 
-``axi_clk`` reaches only the AXI4-Lite front end and came out of the tree at 141 ps.
-Because the two clocks exchange data every ``axi_clk`` cycle, ``flow/cdm_top/clock_balance.tcl`` adds buffers at its root until its mean arrival is within 25 ps of ``clk``'s.
-In run ``top-05`` that took 16 buffers (662 ps against 642 ps).
-The chain is long, and its 5% derate is part of what the paths between the clocks must absorb, so a later pass should spread that delay along ``axi_clk``'s own tree instead of a chain at its root.
+- a buffer at the port and a spine to the centre node, midway between the outer lanes' pins,
+- two legs to a west and an east node, midway between each pair of lanes,
+- a leg from each node to each of its lanes' pins, and one from the centre node to the cancellation's pin, as deep as a lane's and shorter in wire,
+- a leg from the west node to the root of the register tree, at the centroid of the top's registers.
+
+The trunk is made of SLVT BUFx12f, at most 90 um apart along each leg.
+A trunk of LVT BUFx24 every 60 um, as the tree builder would use, reached the lanes' pins 100 ps later.
+The tree builder then builds only below the register root and below the clock gates on it (``-clk_nets``), with BUFx12f as in the partitions, and leaves the trunks alone.
+No clock passes a chain of buffers at its root.
+
+The register tree must meet the partitions' registers, which see the insertion delay of their views (about 235 ps in the lane at the slow corner) after their pins.
+The register leg leaves the trunk at the west node beside lanes 0 and 1, so the register root sees the lanes' trunk and a leg of its own, with one stage added to it (``CLOCK_TRUNK_REGISTER_STAGES``).
+``axi_clk``'s trunk runs beside ``clk``'s, two rows north, over the same cells and wire to the west node, and then to the centroid of the AXI4-Lite front end.
+Its registers' own tree is far smaller than ``clk``'s, so five stages are added to that last leg (``CLOCK_TRUNK_AXI_STAGES``).
+Both clocks therefore reach their registers through the same kinds of cells and wire, and track each other at every corner.
+
+The residual SRAMs hang on the register tree two levels above their leaves, as the partitions' memories do, and registers with setup to spare become RVT before repair (floorplan document, sections Clock tree and Hold repair).
+
+.. list-table:: Mean clock arrival at the slow corner after the tree, with release 1.1's partition views
+   :header-rows: 1
+
+   * - tree
+     - top registers
+     - ``axi_clk`` registers
+     - lanes' pins
+     - cancellation's pin
+     - hold buffers after the tree
+   * - release 1.1 (tree builder, ``axi_clk`` chain)
+     - 642 ps
+     - within 25 ps of ``clk``
+     - 
+     - 
+     - 
+   * - trunks of BUFx24 every 60 um
+     - 532 ps
+     - 443 ps
+     - 355 to 359 ps
+     - 300 ps
+     - 1,359
+   * - trunks of SLVT BUFx12f every 90 um, register leg from the west node
+     - 485 ps
+     - 453 ps
+     - 251 to 254 ps
+     - 220 ps
+     - 2,073
 
 Routing layers
 ~~~~~~~~~~~~~~

@@ -1,7 +1,6 @@
 # REPAIR OF THE NEW LOGIC
-# Global routes of the new and changed nets give the parasitics. The frozen
-# cells and nets are dont_touch, so repair sizes and buffers only the new
-# logic. Repair buffers join the fence, and the detailed placer then moves
+# The frozen cells and nets are dont_touch, so repair sizes and buffers only
+# the new logic. Repair buffers join the fence, and the detailed placer then moves
 # only them.
 foreach inst $frozen_insts {
   $inst setDoNotTouch 1

@@ -19,6 +19,8 @@ How the layout is changed
 - The keep-out strip beside the integration macro is the only place where they may go. Every frozen cell is locked, and a fence keeps the detailed placer in the strip (``eco/place.tcl``).
 - The 324 new flip-flops join scan chain 1, cut 0.8 um from the strip, and hang on a new clock branch beside a frozen leaf buffer. The table's 128 entries sit behind one clock-gate wrapper.
 - Repair sizes and buffers only the new logic, with the frozen cells and nets marked dont_touch (``eco/route.tcl``). The frozen nets whose pins changed lose their wires; every other frozen net keeps them.
+- Repair times the level on placement parasitics. On release 1.2's frozen lane, timed on the incremental router's routes, its setup pass reached a frozen net that had none and stopped (RSZ-0074).
+- A net from a new cell to a frozen cell more than 30 um off stays out of repair and then gets a BUFx4 beside its driver for those loads. Repair cannot buffer in front of a dont_touch pin, and on release 1.2's frozen lane it stopped (RSZ-3006) on a new ``scaled_power`` register whose QN reached a frozen repair buffer 90 um away.
 - Detailed routing runs in a session of its own (``eco/cdm_lane_route.tcl``). On ``lane-15`` it stopped once with DRT-1231 on the SE pin of ``u_despread/out_sample[22]``, a frozen flip-flop 40 um from the strip on a net that the ECO had not touched. That cell's five nets then lose their wires too, and routing starts again in a new session. A restart inside the same session (``lane-eco-02``) kept the first attempt's partial routes and stayed at 960 markers for 60 iterations.
 - The new cells join module instances of the names that they carry (``u_config/u_gain_table``, ``u_power/u_gain_scale``), since OpenROAD reads the lane's SPEF through the frozen database's module instances and found none of the 2,000 new names without them.
 - The flow's own final stage writes the report, SPEF and GDS.

@@ -17,9 +17,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # A level that already has less setup slack keeps what it has.
-set floor [expr { min($::env(POWER_RECOVERY_SLACK), [sta::worst_slack_cmd max]) }]
+set floor [expr { min($::env(POWER_RECOVERY_SLACK), [sta::time_sta_ui [sta::worst_slack_cmd max]]) }]
+utl::info FLW 946 "Every path keeps $floor ps."
 set threshold $::env(POWER_RECOVERY_CANDIDATE)
 set swapped [dict create]
+set swaps {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { ![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> base flavour] } {
@@ -49,18 +51,21 @@ foreach inst [$block getInsts] {
   if { $skip || $slack < $threshold } {
     continue
   }
-  dict set swapped [$inst getName] $master
-  $inst swapMaster $target
+  dict set swapped [$pin instance] [list [$inst getName] [$master getName]]
+  lappend swaps [list [$pin instance] [$target getName]]
+}
+
+# The timer's replace_cell, since a swap through the database alone left the
+# timer on the old cells: in lane-23 every path kept its slack in this
+# session and sign-off read -80 ps.
+foreach swap $swaps {
+  replace_cell {*}$swap
 }
 utl::info FLW 940 "[dict size $swapped] cells moved to a slower flavour."
-
-# Swapping masters through the database leaves some required times stale in
-# the timer (a slack of -859 ps on a path that had 193 ps), and reading the
-# constraints again times the level afresh.
 read_sdc $::env(LEVEL_SDC)
 
 # Cells on paths below the floor go back, worst paths first
-for { set round 1 } { $round <= 20 } { incr round } {
+for { set round 1 } { 1 } { incr round } {
   set ends [find_timing_paths -path_delay max -slack_max $floor -group_path_count 100000 -endpoint_path_count 1]
   if { [llength $ends] == 0 } {
     break
@@ -68,17 +73,17 @@ for { set round 1 } { $round <= 20 } { incr round } {
   set restored 0
   foreach end $ends {
     foreach pin [[$end path] pins] {
-      set name [get_full_name [get_cells -of_objects $pin]]
-      if { [dict exists $swapped $name] } {
-        [$block findInst $name] swapMaster [dict get $swapped $name]
-        dict unset swapped $name
+      set cell [$pin instance]
+      if { [dict exists $swapped $cell] } {
+        replace_cell $cell [lindex [dict get $swapped $cell] 1]
+        dict unset swapped $cell
         incr restored
       }
     }
   }
   utl::info FLW 941 "Round $round: [llength $ends] endpoints below $floor ps, $restored cells restored."
   read_sdc $::env(LEVEL_SDC)
-  if { $restored == 0 } {
+  if { $restored == 0 || $round == 100 } {
     utl::error FLW 942 "[llength $ends] endpoints stay below $floor ps with no recovered cell on their paths."
   }
 }
@@ -87,7 +92,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 set file [open $::env(POWER_RECOVERY_LIST) w]
-dict for {name master} $swapped {
+dict for {cell entry} $swapped {
+  set name [lindex $entry 0]
   puts $file [list $name [[[$block findInst $name] getMaster] getName]]
 }
 close $file
