@@ -75,7 +75,7 @@ foreach entry $far_loads {
   $buffer setPlacementStatus PLACED
   incr index
 }
-utl::info FLW 841 "[llength $far_loads] new nets got a buffer for their far frozen loads."
+utl::info FLW 842 "[llength $far_loads] new nets got a buffer for their far frozen loads."
 
 # Repair cells and nets take the prefix eco_, as the other new ones, and
 # join the fence.
