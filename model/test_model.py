@@ -9,6 +9,7 @@ import pytest
 HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
 import cdm_model as cdm  # noqa: E402
+import gen_cases  # noqa: E402
 
 CHIRPS = np.arange(cdm.POINTS)
 
@@ -212,8 +213,9 @@ def read_hex(path):
     return [int(line, 16) for line in path.read_text().split()]
 
 
-@pytest.mark.parametrize("case", sorted(path.name for path in (HERE.parent / "tests" / "cases").iterdir()
-                                        if path.is_dir()))
+# Every case that gen_cases.py writes. tests/cases/outline holds the outline
+# comparison's hand-made DEFs and is no model case.
+@pytest.mark.parametrize("case", sorted(gen_cases.CASES))
 def test_case_files_replay(case):
     folder = HERE.parent / "tests" / "cases" / case
     sizes = read_hex(folder / "sizes.hex")

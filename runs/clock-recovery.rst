@@ -92,3 +92,87 @@ What the baseline shows:
   Swapping the lane's 270 BUFx24 for BUFx12f at sign-off's activity read 1.0 mW less (35.607 to 34.593 mW of cell and memory power, in an OpenSTA session with sign-off's extraction and activity, timing not judged).
 - The power goal is for the whole block.
   Of ``top-eco-06``'s 256.0 mW, 24 mW are the top's SRAMs and 222.2 mW the partitions' own runs (four ECO lanes at 46.64 mW and the cancellation at 35.63 mW), so most of the 8.0 mW to be saved must come from the lanes.
+
+Trials at the tree
+------------------
+
+Each idea was judged after the tree, in trees of its own started from release 1.1's synthesis (the top also from its views), before any was routed.
+The hold buffers are those that the repair after the tree inserted (``RSZ-0032`` in ``4_1_cts.log``); release 1.1's were 5,897 in the lane and 6,259 in the cancellation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change, added to the row above
+     - lane hold buffers
+     - cancellation hold buffers
+     - setup after repair, lane / cancellation
+   * - ``lane-20``, ``cancel-17`` (``f433eee`` and edits)
+     - chains ordered by clock leaf after the tree, RVT registers in the lane
+     - 2,264
+     - 3,693
+     - +27.1 / +7.4 ps
+   * - ``lane-21``, ``cancel-18``
+     - BUFx12f trees
+     - 2,236
+     - 3,450
+     - +36.8 / +8.1 ps
+   * - ``lane-22``, ``cancel-19``
+     - memories clocked two levels above their leaves
+     - 1,568
+     - 3,320
+     - +24.9 / +6.5 ps
+   * - ``cancel-20``
+     - registers with 30 ps of setup to spare become RVT
+     -
+     - 1,888
+     - / +2.8 ps
+
+Setup is the flow's own estimate after the repair.
+The cancellation's registers swap at 40 ps in the committed flow, to keep more of that margin.
+
+The tally of hold chains in ``lane-21``'s tree showed what the changes left: 123 of its 2,236 buffers served scan links.
+Followed to the next register or memory, 380 of its 650-odd chains led into a memory, whose inputs hold for 50 ps.
+Clocking the memories earlier took most of those out, at the cost of setup into the memories.
+
+The top's trunk took four trials, all with release 1.1's partition views (``top-19`` to ``top-22``).
+Arrivals are the flow's own at the slow corner after the tree (``FLW-0970`` and ``FLW-0978``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - trunk
+     - top registers
+     - ``axi_clk`` registers
+     - lanes' pins
+     - cancellation's pin
+   * - ``top-19``
+     - LVT BUFx24 every 60 um, register leg from the centre node
+     - 531.9 ps
+     - 443.3 ps
+     - 354.9 to 358.9 ps
+     - 299.6 ps
+   * - ``top-20``
+     - LVT BUFx12f every 60 um, a buffer at each port
+     - 456.5 ps
+     - 374.7 ps
+     - 307.6 to 309.9 ps
+     - 271.4 ps
+   * - ``top-21``
+     - SLVT BUFx12f every 90 um, two stages added to the register leg
+     - 435.4 ps
+     - 378.2 ps
+     - 251.8 to 253.8 ps
+     - 221.4 ps
+   * - ``top-22``
+     - register leg from the west node, memories two levels early, RVT registers with slack
+     - 485.0 ps
+     - 453.0 ps
+     - 250.6 to 254.3 ps
+     - 219.6 ps
+
+In ``top-21`` the register leg was only 30 um long, so its five stages stood in a heap at the register root, a chain in all but name.
+From the west node the leg runs 100 um and spreads its stages along it.
+``top-22``'s hold repair after the tree inserted 2,073 buffers, 575 endpoints, and left setup at +5.4 ps in the flow's estimate.
+One more stage on ``axi_clk``'s last leg (five in all) brings it to within about 12 ps of ``clk`` there.

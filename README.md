@@ -10,7 +10,7 @@ It has three levels: `cdm_top`, the hardened lane `cdm_lane` placed four times, 
 
 ![cdm_top routed](runs/cdm_top-final.png)
 
-Release 1.1 is tagged `v1.1`. It is made from `ff3ccba`; the commits after it up to the tag change only this README and `runs/`.
+Release 1.1 is the block as built at `ff3ccba`, the commit its release run was made from; the tag `v1.1` stands on `614fde3`, which adds only this README's figures and `runs/`.
 Its release run (`runs/eighth-clean-signoff.rst`) was one `make signoff SIGNOFF_RELEASE=1` from a fresh clone beside the locked limits, run to its end in one call: every level of both databases passed with `--record` and again under the release bars (`--release`), `lock` passed everywhere, and every own check passed.
 
 | level | frozen database | ECO database |
@@ -25,6 +25,11 @@ The M4-M5 supply vias that land on the memories' M4 bars had pads of the bars' h
 Release 1.1 gives each of these vias, at every level, a pad of 240 x 90 nm that meets the deck alone (`runs/memory-pads.rst`).
 The change is a metal-only stage after routing (`flow/common/memory_pads.tcl`), and `make pads-diff` shows at every level that cells, macros, pins and signal wires are those of the routed database.
 Every figure equals release 1.0's, except the tops' DRC count, which fell from 6,110 to 0, and the RTL simulation's wall time.
+
+Release 1.2 takes back the repair that release 1.1 reached sign-off with, and this branch carries that work (`runs/clock-recovery.rst`), with the RTL, the sign-off constraints, the outlines, the pins and the macro placement unchanged.
+Scan chains are ordered again by clock leaf once the tree is built, the lane's registers are RVT and other registers with setup to spare become RVT, the memories are clocked two levels above their leaves, every tree is built from BUFx12f, and the top's clocks reach the partitions and the register tree over trunks designed from the floorplan, with no buffer chain at either clock's root.
+After routing, a power recovery stage moves logic cells with setup to spare to a slower flavour of the same footprint.
+Release 1.2's release run has not been made yet, so the figures below are release 1.1's unless they name a later run.
 
 The late change is taken as an ECO on the frozen routed lane (`runs/eco.rst`): 2,926 new cells on 40% of the keep-out strip beside the integration macro, every frozen cell in place, 46,269 of 46,464 frozen nets with their wires unchanged, setup +14.3 ps and hold +9.3 ps.
 The ECO top is the frozen top with the ECO lane's views and GDS, and sign-off's frozen check finds nothing changed in it.
@@ -66,9 +71,11 @@ The specification's section Size gives the count per unit.
 
 ## Releases
 
-Release 1.1 is the commit tagged `v1.1`, made from `ff3ccba` and recorded in `runs/eighth-clean-signoff.rst`, with the memory pad change in `runs/memory-pads.rst`.
+Each release is named by the commit that its release run was made from; a tag, where the checkout has one, is a convenience beside it.
+
+Release 1.1 is `ff3ccba`, recorded in `runs/eighth-clean-signoff.rst`, with the memory pad change in `runs/memory-pads.rst` (tag `v1.1`, on `614fde3`, which adds only records).
 It signs off all five levels, both tops included, with `--record` and under the release bars.
-Release 1.0 is the commit tagged `v1.0` (`b348f13`), recorded in `runs/sixth-clean-signoff.rst`.
+Release 1.0 is `b348f13` (tag `v1.0`), recorded in `runs/sixth-clean-signoff.rst`.
 It signed off the lane, the cancellation partition and the ECO lane, and left both tops at SIGNOFF OPEN on the M4.W.3 `tool:` row, which `--release` did not accept.
 The RTL, constraints and every layout stage up to routing are the same in both.
 
@@ -108,12 +115,15 @@ make eco-cdm_top            # the frozen top with the ECO lane
 make -j4 views              # hand-off views of every level of both databases under build/handoff/ (doc/integration.rst)
 make -j4 views-eco          # the ECO database's alone (views-frozen: the frozen one's)
 make report-final-cdm_lane_eco  # picture of a finished ECO level in runs/ (report-final-LEVEL for the others)
+make census                 # cells by origin, hold buffers, clock trees and power of every finished level (scripts/census.py)
+make outline-check          # each final DEF's die area, pins and macros against release 1.1's (runs/outlines/)
 make check                  # the test command, as run by CI
 ```
 
 `build/` holds every result. Stages rerun when the content of their inputs changes.
 `make signoff` runs `signoff run --record` on each level of both databases (`signoff/cdm_lane_eco.toml` and `signoff/cdm_top_eco.toml` for the ECO), then the project's own checks on each database: scan shift (`scripts/scan_shift.sh`), flat timing across both levels (`scripts/flat_timing.sh`), the design metrics (`scripts/metrics.py`) and the four-state reset simulation, and for the ECO also the comparison of the frozen and the ECO lane's routing, net by net (`scripts/routing_diff.py`).
 On the frozen database it also compares each level's final DEF with its routed database, which only the memory pad stage may change (`scripts/pad_stage_diff.py`), and runs the rule deck on the stock and the new memory supply via, each drawn alone (`scripts/pad_rules.py`).
+On both databases it compares each final DEF's die area, pins and macros with release 1.1's (`make outline-check`, `scripts/def_outline.py`), which exits 1 on any difference.
 With `SIGNOFF_RELEASE=1` every level also gets a `signoff run --release` of its own, into `build/signoff/release/`, since `signoff` refuses `--release` together with `--record`.
 Its steps run side by side as soon as their inputs are built (`SIGNOFF_JOBS`, default 3), each keeps the exit status of its own make in `build/signoff/steps/`, and the target lists every step that failed.
 The ECO follows the frozen levels: the lane ECO starts once the frozen lane is routed, the top ECO once the frozen top is, and each ECO level's sign-off waits for its hand-off views.
@@ -122,5 +132,5 @@ From a clean checkout, with `NUM_CORES=6 NUM_CORES_cdm_cancel=8 NUM_CORES_cdm_to
 
 ## Test command
 
-`make check` runs the reference-model tests, `signoff run --only lock,design,bench` on the three levels and on the two ECO levels (on the patched tree), `signoff run --only mutants` at the top, `signoff run --only coverage` on each level, the flow of `cdm_lane` through global placement, `signoff run --early` on every level, the floorplan and scan check of the placed lane, and the four-state reset simulation.
+`make check` runs the reference-model tests, `signoff run --only lock,design,bench` on the three levels and on the two ECO levels (on the patched tree), `signoff run --only mutants` at the top, `signoff run --only coverage` on each level, the flow of `cdm_lane` through global placement, `signoff run --early` on every level, the floorplan and scan check of the placed lane, the four-state reset simulation, and the outline comparison on a hand-made DEF that it must find changed (`check-outline`).
 `.ci/run` passed from a clean clone with an empty `HOME` in 643 s at `ff3ccba` (beside one sign-off run of the release run), 757 s at `d2f6c88` and 667 s at `79aab44`, 824 s at `997a2fb`, 814 s at `47efa24` (893 s at `78a1aa3`, on a machine busy with other runs; 648 s at `a5bfefa` before the ECO configurations joined it).
