@@ -255,6 +255,7 @@ Its registers' own tree is far smaller than ``clk``'s, so five stages are added 
 Both clocks therefore reach their registers through the same kinds of cells and wire, and track each other at every corner.
 
 The residual SRAMs hang on the register tree two levels above their leaves, as the partitions' memories do, and registers with setup to spare become RVT before repair (floorplan document, sections Clock tree and Hold repair).
+The top's own chains 0 to 2 are cut by location after global placement and ordered again by clock leaf after the tree, as the partitions' chains are (floorplan document, section Scan), and chains 3 to 12 pass to the partitions.
 
 .. list-table:: Mean clock arrival at the slow corner after the tree, with release 1.1's partition views
    :header-rows: 1

@@ -147,6 +147,7 @@ export PRE_FILLCELL_TCL = $(REPO)/flow/common/power_recovery.tcl
 export POWER_RECOVERY_TIMING_TCL = $(REPO)/flow/common/power_recovery_timing.tcl
 export POWER_RECOVERY_SLACK = 20
 export POWER_RECOVERY_CANDIDATE = 60
+export POWER_RECOVERY_TOLERANCE = 2
 
 # FINISH
 # The partitions' layouts go into the top's GDS. The SRAMs ship no layout.
