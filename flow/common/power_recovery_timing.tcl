@@ -13,6 +13,12 @@ read_sdc $::env(LEVEL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# The timer takes the coupling capacitance only through a SPEF: straight
+# from the extraction, lane-24's worst path read +64.6 ps, and -79.3 ps from
+# the SPEF, as at sign-off.
+write_spef $::env(RESULTS_DIR)/5_2_power_recovery.spef
+read_spef $::env(RESULTS_DIR)/5_2_power_recovery.spef
 report_worst_slack -max
 report_worst_slack -min
 
