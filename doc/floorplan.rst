@@ -394,11 +394,10 @@ Power recovery
 
 Once a level is routed, ``flow/common/power_recovery.tcl`` moves logic cells with setup slack to spare to the next slower flavour of the same footprint (SLVT to LVT, LVT to RVT), before the fill cells.
 No wire changes.
-A session of its own (``power_recovery_timing.tcl``) times the routed level on its own SS extraction, swaps every cell with more than 60 ps at once, and swaps back the cells on every path left below 20 ps until none is, so sign-off's setup floor is never reached.
-The flow's session then swaps the chosen cells.
-The first version chose in the flow's session, which holds both corners, and its extraction dropped the router's patches from the database, so that ``lane-23`` missed setup by 80 ps and carried 11,791 V1 enclosure markers (``runs/clock-recovery.rst``).
+A session of its own (``power_recovery_timing.tcl``) times the routed level at SS from a SPEF of its own extraction, swaps every cell with more than 60 ps at once with the timer's ``replace_cell``, and swaps back the cells on every path left below 20 ps until none is, so sign-off's setup floor is never reached.
+The flow's session then swaps the chosen cells in the database.
+The first versions dropped the router's patches (an extraction in the flow's own session), left the timer on the old cells (a swap through the database alone) and missed the coupling capacitance (timing straight from the extraction, not from a SPEF), and ``lane-23`` and ``lane-24`` missed setup by 80 ps at sign-off (``runs/clock-recovery.rst``).
 Registers, clock gates, clock tree and tie cells stay as they are, and so does every cell that drives more than eight pins, so that slews stay as repaired.
-On release 1.1's routed lane it moved 12,462 cells and left the worst setup slack at 34.8 ps, and sign-off's activity then read 0.24 mW less.
 
 Checks
 ------

@@ -176,3 +176,28 @@ In ``top-21`` the register leg was only 30 um long, so its five stages stood in 
 From the west node the leg runs 100 um and spreads its stages along it.
 ``top-22``'s hold repair after the tree inserted 2,073 buffers, 575 endpoints, and left setup at +5.4 ps in the flow's estimate.
 One more stage on ``axi_clk``'s last leg (five in all) brings it to within about 12 ps of ``clk`` there.
+
+First full build
+----------------
+
+The partitions were then built to GDS with every change above and the first power recovery (``lane-23``, ``cancel-21``, at ``11250cd``), and signed off with ``signoff run`` outside ``make signoff``.
+Both failed, on setup, routing, DRC and LVS:
+
+- Setup missed by 79.6 ps in the lane and 121.1 ps in the cancellation (94 and 169 endpoints at SS), on paths that the power recovery had moved to RVT.
+  The recovery swapped through the database alone, which left the timer on the old cells, so every path kept its slack in its own session (16.7 ps in the lane).
+- The recovery's extraction ran in the flow's session and dropped the router's patches from the database that the stage wrote: 11,791 V1 enclosure markers and 2,513 corner spacing markers in the lane, 10,808 and 4,291 in the cancellation, and 10 and 4 wires that the GDS lacked.
+
+Hold, clocks and power came out as intended otherwise: hold +17.9 ps and +10.8 ps at FF, and 44.095 and 33.845 mW (46.107 and 35.627 in release 1.1), a figure that the over-eager recovery lowers.
+The recovery now chooses its cells in a session of its own with the timer's ``replace_cell`` and hands a list to the flow's session, which only swaps them (``a9e0fc2``, ``e550b85``).
+Built so, the partitions routed clean (``lane-24``, ``cancel-22``), but the lane still missed setup by 79.3 ps at sign-off on the same path, and the flow's own final report read the same.
+The recovery's session had timed that path at +64.6 ps: straight from the extraction the timer takes no coupling capacitance, and only a SPEF of it gives sign-off's figure.
+The session now writes and reads a SPEF of its extraction (``693cbbe``), and the partitions' recovery was run again on their routed databases (``lane-25``, ``cancel-23``).
+
+The ECO lane, derived with the committed scripts on ``lane-23``, stopped twice in its repair, which release 1.1's frozen lane had not met:
+
+- RSZ-3006 on a new ``scaled_power`` register whose QN reached a frozen repair buffer 90 um away, since repair cannot buffer in front of a dont_touch pin.
+  Nets from new cells to frozen cells more than 30 um off now stay out of repair and get a BUFx4 beside their driver afterwards (76 nets).
+- RSZ-0074 when the setup pass reached a frozen net that the incremental router held no route for.
+  Repair now times on placement parasitics.
+
+With both, the ECO lane on ``lane-23`` reached detailed routing; it was stopped there, since its frozen lane was about to be built again.

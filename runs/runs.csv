@@ -68,3 +68,16 @@ cancel-16,ff3ccba,cdm_cancel,signoff,11.3,0.0,10.1,0,0,7166,61.5,50664
 lane-eco-07,ff3ccba,cdm_lane,eco-signoff,14.3,0.0,9.3,0,0,6685,57.0,49055
 top-18,ff3ccba,cdm_top,signoff,18.2,0.0,3.4,0,0,2881,82.0,22313
 top-eco-06,ff3ccba,cdm_top,eco-signoff,18.2,0.0,3.4,0,0,2881,82.0,22313
+lane-20,dd703fb+edits,cdm_lane,cts,27.1,,20.0,,,,,
+cancel-17,dd703fb+edits,cdm_cancel,cts,7.4,,15.0,,,,,
+lane-21,dd703fb+edits,cdm_lane,cts,36.8,,20.0,,,,,
+cancel-18,dd703fb+edits,cdm_cancel,cts,8.1,,15.0,,,,,
+lane-22,dd703fb+edits,cdm_lane,cts,24.9,,20.1,,,,,
+cancel-19,dd703fb+edits,cdm_cancel,cts,6.5,,15.0,,,,,
+cancel-20,dd703fb+edits,cdm_cancel,cts,2.8,,15.0,,,,,
+top-19,dd703fb+edits,cdm_top,cts,3.6,,10.0,,,,,
+top-20,dd703fb+edits,cdm_top,cts,8.4,,10.0,,,,,
+top-21,dd703fb+edits,cdm_top,cts,6.9,,10.0,,,,,
+top-22,d8f8cd7+edits,cdm_top,cts,5.4,,10.0,,,,,
+lane-23,11250cd,cdm_lane,signoff,-79.6,,17.9,,,5927,,
+cancel-21,11250cd,cdm_cancel,signoff,-121.1,,10.8,,,6648,,
