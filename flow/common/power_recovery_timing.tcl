@@ -76,10 +76,21 @@ for { set round 1 } { 1 } { incr round } {
   if { [llength $ends] == 0 } {
     break
   }
+  # The cells on each worst path, and the swapped cells that load its nets,
+  # whose input pins changed with their flavour
   set restored 0
   foreach end $ends {
+    set cells {}
     foreach pin [[$end path] pins] {
-      set cell [$pin instance]
+      lappend cells [$pin instance]
+      set net [$pin net]
+      if { $net != "NULL" } {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+          lappend cells [$load instance]
+        }
+      }
+    }
+    foreach cell $cells {
       if { [dict exists $swapped $cell] } {
         replace_cell $cell [lindex [dict get $swapped $cell] 1]
         dict unset swapped $cell
@@ -89,13 +100,13 @@ for { set round 1 } { 1 } { incr round } {
   }
   utl::info FLW 941 "Round $round: [llength $ends] endpoints below $floor ps, $restored cells restored."
   read_sdc $::env(LEVEL_SDC)
-  # Without a swapped cell on its worst path, an endpoint lost its slack to
-  # the changed pin loads of swapped cells beside the path: lane-24 read one
-  # such endpoint a hair below its floor. Up to POWER_RECOVERY_TOLERANCE ps
-  # of that may stand.
+  # Without a swapped cell on its worst path or its nets, an endpoint lost
+  # its slack to changes further off: lane-24 read one such endpoint a hair
+  # below its floor. Up to POWER_RECOVERY_TOLERANCE ps of that may stand, and
+  # never below 5 ps, sign-off's floor.
   if { $restored == 0 } {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    if { $worst >= $floor - $::env(POWER_RECOVERY_TOLERANCE) } {
+    if { $worst >= min($floor, max($floor - $::env(POWER_RECOVERY_TOLERANCE), 5.0)) } {
       utl::info FLW 947 "[llength $ends] endpoints stay below $floor ps by side loads alone, the worst at $worst ps."
       break
     }
