@@ -8,14 +8,18 @@
 # do cells that drive more than eight pins, to keep slews as repaired.
 # The choice is made in a session of its own (power_recovery_timing.tcl),
 # since extract_parasitics drops the router's patches from the database that
-# this stage writes: in lane-23 that left 11 M5 minimum-area markers.
+# this stage writes: in lane-23 that left 11 M5 minimum-area markers. A
+# third session (power_recovery_check.tcl) times the chosen swaps afresh,
+# since the timer's replace_cell leaves some slacks wrong.
 set list $::env(RESULTS_DIR)/5_2_power_recovery.txt
-exec env POWER_RECOVERY_ODB=$::env(RESULTS_DIR)/5_2_route.odb POWER_RECOVERY_LIST=$list \
-  openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) $::env(POWER_RECOVERY_TIMING_TCL) \
-  >@ stdout 2>@ stderr
+foreach script [list $::env(POWER_RECOVERY_TIMING_TCL) $::env(POWER_RECOVERY_CHECK_TCL)] {
+  exec env POWER_RECOVERY_ODB=$::env(RESULTS_DIR)/5_2_route.odb POWER_RECOVERY_LIST=$list \
+    openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
+}
 
 set block [ord::get_db_block]
 set file [open $list]
+gets $file header
 set count 0
 while { [gets $file line] >= 0 } {
   lassign $line name master_name

@@ -17,8 +17,16 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 # The timer takes the coupling capacitance only through a SPEF: straight
 # from the extraction, lane-24's worst path read +64.6 ps, and -79.3 ps from
 # the SPEF, as at sign-off.
-write_spef $::env(RESULTS_DIR)/5_2_power_recovery.spef
-read_spef $::env(RESULTS_DIR)/5_2_power_recovery.spef
+# replace_cell drops the parasitics of the nets on a swapped cell, so the
+# SPEF is read again after every batch of swaps: cancel-23 read -12.5 ps
+# with every swap taken back, against +6.7 ps before.
+set spef $::env(RESULTS_DIR)/5_2_power_recovery.spef
+write_spef $spef
+proc cdm_retime { spef } {
+  read_spef $spef
+  read_sdc $::env(LEVEL_SDC)
+}
+cdm_retime $spef
 report_worst_slack -max
 report_worst_slack -min
 
@@ -51,7 +59,12 @@ foreach inst [$block getInsts] {
       set skip 1
       break
     }
+    # Clock nets behind the clock gates are not all marked as such.
     set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if { [sta::is_clock $pin] } {
+      set skip 1
+      break
+    }
     set slack [expr { min($slack, [get_property $pin slack_max]) }]
   }
   if { $skip || $slack < $threshold } {
@@ -68,14 +81,18 @@ foreach swap $swaps {
   replace_cell {*}$swap
 }
 utl::info FLW 940 "[dict size $swapped] cells moved to a slower flavour."
-read_sdc $::env(LEVEL_SDC)
+cdm_retime $spef
 
 # Cells on paths below the floor go back, worst paths first
+set fan_in_done 0
 for { set round 1 } { 1 } { incr round } {
   set ends [find_timing_paths -path_delay max -slack_max $floor -group_path_count 100000 -endpoint_path_count 1]
   if { [llength $ends] == 0 } {
     break
   }
+  # Path ends die with the next read_sdc, pins do not.
+  set end_pins [lmap end $ends { [$end path] pin }]
+
   # The cells on each worst path, and the swapped cells that load its nets,
   # whose input pins changed with their flavour
   set restored 0
@@ -99,18 +116,40 @@ for { set round 1 } { 1 } { incr round } {
     }
   }
   utl::info FLW 941 "Round $round: [llength $ends] endpoints below $floor ps, $restored cells restored."
-  read_sdc $::env(LEVEL_SDC)
-  # Without a swapped cell on its worst path or its nets, an endpoint lost
-  # its slack to changes further off: lane-24 read one such endpoint a hair
-  # below its floor. Up to POWER_RECOVERY_TOLERANCE ps of that may stand, and
-  # never below 5 ps, sign-off's floor.
+  cdm_retime $spef
+  # An endpoint can lose slack with no swapped cell on its worst path or its
+  # nets (cancel-23: four endpoints at -12.6 ps). The swapped cells in its
+  # fan-in go back then, and if that is not enough, every swap does.
   if { $restored == 0 } {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
     if { $worst >= min($floor, max($floor - $::env(POWER_RECOVERY_TOLERANCE), 5.0)) } {
       utl::info FLW 947 "[llength $ends] endpoints stay below $floor ps by side loads alone, the worst at $worst ps."
       break
     }
-    utl::error FLW 942 "[llength $ends] endpoints stay below $floor ps with no recovered cell on their paths, the worst at $worst ps."
+    set cone 0
+    if { !$fan_in_done } {
+      foreach end_pin $end_pins {
+        foreach cell [get_fanin -to $end_pin -flat -only_cells] {
+          if { [dict exists $swapped $cell] } {
+            replace_cell $cell [lindex [dict get $swapped $cell] 1]
+            dict unset swapped $cell
+            incr cone
+          }
+        }
+      }
+      set fan_in_done 1
+    }
+    if { $cone == 0 } {
+      dict for {cell entry} $swapped {
+        replace_cell $cell [lindex $entry 1]
+      }
+      utl::warn FLW 949 "[llength $ends] endpoints stayed below $floor ps, the worst at $worst ps, so all [dict size $swapped] swaps went back."
+      set swapped [dict create]
+      cdm_retime $spef
+      break
+    }
+    utl::info FLW 942 "[llength $ends] endpoints below $floor ps with no swapped cell on their paths: $cone cells of their fan-in restored."
+    cdm_retime $spef
   }
   if { $round == 100 } {
     utl::error FLW 948 "[llength $ends] endpoints still below $floor ps after 100 rounds."
@@ -121,6 +160,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 set file [open $::env(POWER_RECOVERY_LIST) w]
+puts $file [list allowed [expr { min($floor, max($floor - $::env(POWER_RECOVERY_TOLERANCE), 5.0)) }]]
 dict for {cell entry} $swapped {
   set name [lindex $entry 0]
   puts $file [list $name [[[$block findInst $name] getMaster] getName]]

@@ -94,6 +94,7 @@ export POST_CTS_TCL = $(REPO)/flow/common/cts_post.tcl
 # the level had if that was less, less 2 ps that side loads may take.
 export PRE_FILLCELL_TCL = $(REPO)/flow/common/power_recovery.tcl
 export POWER_RECOVERY_TIMING_TCL = $(REPO)/flow/common/power_recovery_timing.tcl
+export POWER_RECOVERY_CHECK_TCL = $(REPO)/flow/common/power_recovery_check.tcl
 export POWER_RECOVERY_SLACK = 20
 export POWER_RECOVERY_CANDIDATE = 60
 export POWER_RECOVERY_TOLERANCE = 2
