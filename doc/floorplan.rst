@@ -394,10 +394,16 @@ Power recovery
 
 Once a level is routed, ``flow/common/power_recovery.tcl`` moves logic cells with setup slack to spare to the next slower flavour of the same footprint (SLVT to LVT, LVT to RVT), before the fill cells.
 No wire changes.
-A session of its own (``power_recovery_timing.tcl``) times the routed level at SS from a SPEF of its own extraction, swaps every cell with more than 60 ps at once with the timer's ``replace_cell``, and swaps back the cells on every path left below 20 ps until none is, so sign-off's setup floor is never reached.
-The flow's session then swaps the chosen cells in the database.
-The first versions dropped the router's patches (an extraction in the flow's own session), left the timer on the old cells (a swap through the database alone) and missed the coupling capacitance (timing straight from the extraction, not from a SPEF), and ``lane-23`` and ``lane-24`` missed setup by 80 ps at sign-off (``runs/clock-recovery.rst``).
-Registers, clock gates, clock tree and tie cells stay as they are, and so does every cell that drives more than eight pins, so that slews stay as repaired.
+Registers, clock gates, clock tree cells and tie cells stay as they are, and so does every cell that drives more than eight pins, so that slews stay as repaired.
+
+The hook runs two sessions of its own on the routed database and then swaps the chosen cells in the flow's session:
+
+- ``power_recovery_timing.tcl`` times the level at SS from a SPEF of its own extraction, swaps every cell with more than 60 ps at once with the timer's ``replace_cell``, and swaps back the cells on every path left below 20 ps (or below the level's own worst slack, if that is less), together with the swapped cells that load the path's nets, until no path is.
+- ``power_recovery_check.tcl`` swaps the chosen cells in the database before anything is timed, times the level afresh from a SPEF, and empties the list if any path is then below what the first session allowed, at most 2 ps under its floor and never under 5 ps, sign-off's floor.
+
+The check is there because the first session's figures cannot be trusted once ``replace_cell`` has run: it drops parasitics, and with every swap taken back ``cancel-23``'s session still read -12.5 ps against +6.7 ps before.
+In ``lane-25`` and ``cancel-23`` the check found the choice below its floor (5.1 ps against 6.9 ps in the lane), so neither level swapped a cell, and both came out of routing with under 10 ps of setup slack to give (``runs/clock-recovery.rst``).
+Earlier versions dropped the router's patches (an extraction in the flow's own session), left the timer on the old cells (a swap through the database alone) and missed the coupling capacitance (timing straight from the extraction), and ``lane-23`` and ``lane-24`` missed setup by 80 ps at sign-off.
 
 Checks
 ------

@@ -191,7 +191,17 @@ Hold, clocks and power came out as intended otherwise: hold +17.9 ps and +10.8 p
 The recovery now chooses its cells in a session of its own with the timer's ``replace_cell`` and hands a list to the flow's session, which only swaps them (``a9e0fc2``, ``e550b85``).
 Built so, the partitions routed clean (``lane-24``, ``cancel-22``), but the lane still missed setup by 79.3 ps at sign-off on the same path, and the flow's own final report read the same.
 The recovery's session had timed that path at +64.6 ps: straight from the extraction the timer takes no coupling capacitance, and only a SPEF of it gives sign-off's figure.
-The session now writes and reads a SPEF of its extraction (``693cbbe``), and the partitions' recovery was run again on their routed databases (``lane-25``, ``cancel-23``).
+The session now writes and reads a SPEF of its extraction (``693cbbe``).
+
+Even so, ``replace_cell`` drops parasitics: in the cancellation, with every swap taken back, the session read -12.5 ps against +6.7 ps before it swapped anything.
+A third session now swaps the chosen cells in the database before anything is timed and times the level afresh, and empties the list if any path is then below what the recovery allows (``2130c41``).
+Run again on the routed databases of ``lane-24`` and ``cancel-22`` (``lane-25``, ``cancel-23``), the check refused both choices::
+
+    [WARNING FLW-0950] With 11793 swaps the worst setup slack is 5.1030291307777675 ps, below 6.897216332595065 ps, so none is made.
+    [WARNING FLW-0949] 4 endpoints stayed below 6.655453992314308 ps, the worst at -12.39985896698084 ps, so all 4631 swaps went back.
+
+So neither partition swaps a cell, and the stage's own choice is not yet good enough to keep.
+Both partitions came out of routing with under 10 ps of setup slack (8.9 ps in the lane, 6.7 ps in the cancellation, in the flow's SPEF timing), against 35.5 ps and 11.3 ps in release 1.1: the RVT registers and the memories clocked early took most of it.
 
 The ECO lane, derived with the committed scripts on ``lane-23``, stopped twice in its repair, which release 1.1's frozen lane had not met:
 
@@ -201,3 +211,318 @@ The ECO lane, derived with the committed scripts on ``lane-23``, stopped twice i
   Repair now times on placement parasitics.
 
 With both, the ECO lane on ``lane-23`` reached detailed routing; it was stopped there, since its frozen lane was about to be built again.
+
+Partitions built and signed off
+-------------------------------
+
+``lane-25`` and ``cancel-23`` are the partitions at ``2130c41``: every change above, and the power recovery with its check, which swapped no cell in either.
+``signoff run`` passed every check of both but ``record``, whose figures are release 1.1's and are recorded anew by the release run (``make signoff``):
+
+- ``cdm_lane``: 27 passed; ``record`` failed on cell area, power and setup slack, which moved past their tolerance.
+- ``cdm_cancel``: 27 passed; ``record`` failed on cell area, power and wire length.
+
+The census against release 1.1, with ``make census BUILD=<that build> CENSUS_LEVELS="cdm_lane cdm_cancel"`` and ``scripts/census.py --compare``::
+
+    cdm_lane                                                before    after  change
+    -----------------------------------------------------  -------  -------  ------
+    cells (standard cells)                                  46,129   41,749  -4,380
+    cell area, um2                                         6,289.5  5,927.4  -362.0
+      synthesis                                             37,609   37,609       0
+      synthesis (ECO logic)                                      0        0       0
+      hold repair                                            6,078    1,589  -4,489
+      setup and slew repair                                  1,062    1,157     +95
+      port buffers                                             208      208       0
+      ECO boundary buffers                                       0        0       0
+      clock tree                                               464      478     +14
+      tie cells                                                708      708       0
+    hold buffers, % of cells                                  13.2      3.8    -9.4
+    hold buffers named at the top module                     5,045      830  -4,215
+    macros and partitions                                        5        5       0
+    physical cells                                          60,051   60,611    +560
+    hold chains                                              3,974      834  -3,140
+      buffers: scan link, same leaf net                      1,132        1  -1,131
+      buffers: scan link, same clock gate, different leaf    1,113       20  -1,093
+      buffers: scan link, different clock gate                 874       94    -780
+      buffers: scan path from a port or other cell              10       13      +3
+      buffers: scan link shared with logic                   1,618        9  -1,609
+      buffers: register D input                                280      298     +18
+      buffers: macro or partition pin                          572      186    -386
+      buffers: output port                                       0        0       0
+      buffers: other logic                                     479      968    +489
+    scan links                                               4,477    4,477       0
+      of them buffered                                       3,238       77  -3,161
+    clock tree cells, clk                                      464      478     +14
+    clock tree cells, axi_clk                                    -        -       -
+    clk SS mean arrival, ps                                  260.2    247.3   -12.9
+    clk SS skew, ps                                           39.5     44.2    +4.8
+    clk SS report_clock_skew, ps                             202.7    214.2   +11.4
+    clk FF mean arrival, ps                                  161.7    144.5   -17.2
+    clk FF skew, ps                                           39.8     44.5    +4.7
+    clk FF report_clock_skew, ps                             148.9    146.8    -2.1
+    axi_clk SS mean arrival, ps                                  -        -       -
+    axi_clk SS skew, ps                                          -        -       -
+    axi_clk SS report_clock_skew, ps                             -        -       -
+    axi_clk FF mean arrival, ps                                  -        -       -
+    axi_clk FF skew, ps                                          -        -       -
+    axi_clk FF report_clock_skew, ps                             -        -       -
+    power, mW                                               46.107   44.336  -1.772
+      clock, mW                                              3.858    2.864  -0.995
+      sequential, mW                                         5.687    5.516  -0.171
+      combinational, mW                                      7.409    6.802  -0.607
+      macro, mW                                             29.152   29.154  +0.001
+      leakage, mW                                            0.679    0.666  -0.013
+      hold buffers, mW                                       0.914    0.242  -0.672
+      clock tree cells, mW                                   3.844    2.847  -0.997
+      setup and slew repair, mW                              0.892    0.967  +0.075
+    utilisation, %                                            54.7     52.7    -2.0
+    IR drop, %                                               0.306    0.306   0.000
+    setup slack func SS, ps                                   35.5      8.9   -26.6
+    setup slack shift SS, ps                               5,422.5  5,395.9   -26.6
+    hold slack func FF, ps                                    12.5     17.9    +5.4
+    hold slack shift FF, ps                                   12.5     17.9    +5.4
+
+    cdm_cancel                                              before    after  change
+    -----------------------------------------------------  -------  -------  ------
+    cells (standard cells)                                  50,664   45,372  -5,292
+    cell area, um2                                         7,166.0  6,648.2  -517.7
+      synthesis                                             38,479   38,479       0
+      synthesis (ECO logic)                                      0        0       0
+      hold repair                                            8,402    3,032  -5,370
+      setup and slew repair                                  1,639    1,706     +67
+      port buffers                                             689      689       0
+      ECO boundary buffers                                       0        0       0
+      clock tree                                             1,166    1,177     +11
+      tie cells                                                289      289       0
+    hold buffers, % of cells                                  16.6      6.7    -9.9
+    hold buffers named at the top module                     7,616    2,571  -5,045
+    macros and partitions                                        2        2       0
+    physical cells                                          48,965   51,402  +2,437
+    hold chains                                              4,925    1,385  -3,540
+      buffers: scan link, same leaf net                         22        4     -18
+      buffers: scan link, same clock gate, different leaf      288        2    -286
+      buffers: scan link, different clock gate               4,848      367  -4,481
+      buffers: scan path from a port or other cell              10       11      +1
+      buffers: scan link shared with logic                     238        0    -238
+      buffers: register D input                                917      960     +43
+      buffers: macro or partition pin                          234       88    -146
+      buffers: output port                                       0        0       0
+      buffers: other logic                                   1,845    1,600    -245
+    scan links                                               5,896    5,881     -15
+      of them buffered                                       3,677      279  -3,398
+    clock tree cells, clk                                    1,166    1,177     +11
+    clock tree cells, axi_clk                                    -        -       -
+    clk SS mean arrival, ps                                  301.7    277.3   -24.4
+    clk SS skew, ps                                           59.9     64.4    +4.5
+    clk SS report_clock_skew, ps                             234.3    230.7    -3.6
+    clk FF mean arrival, ps                                  186.6    163.3   -23.3
+    clk FF skew, ps                                           48.6     50.7    +2.0
+    clk FF report_clock_skew, ps                             158.0    147.3   -10.7
+    axi_clk SS mean arrival, ps                                  -        -       -
+    axi_clk SS skew, ps                                          -        -       -
+    axi_clk SS report_clock_skew, ps                             -        -       -
+    axi_clk FF mean arrival, ps                                  -        -       -
+    axi_clk FF skew, ps                                          -        -       -
+    axi_clk FF report_clock_skew, ps                             -        -       -
+    power, mW                                               35.627   34.058  -1.569
+      clock, mW                                              4.278    3.081  -1.197
+      sequential, mW                                         4.863    4.686  -0.177
+      combinational, mW                                     11.803   11.609  -0.195
+      macro, mW                                             14.683   14.682  -0.001
+      leakage, mW                                            0.297    0.279  -0.018
+      hold buffers, mW                                       0.387    0.151  -0.236
+      clock tree cells, mW                                   4.255    3.058  -1.197
+      setup and slew repair, mW                              2.586    2.638  +0.053
+    utilisation, %                                            61.5     57.4    -4.1
+    IR drop, %                                               0.285    0.265  -0.021
+    setup slack func SS, ps                                   11.3      6.7    -4.6
+    setup slack shift SS, ps                               5,423.2  5,389.6   -33.6
+    hold slack func FF, ps                                    10.1     10.9    +0.8
+    hold slack shift FF, ps                                   10.1     10.9    +0.8
+
+    cdm_top                                                 before  after  change
+    -----------------------------------------------------  -------  -----  ------
+    cells (standard cells)                                  22,313      -       -
+    cell area, um2                                         2,881.4      -       -
+      synthesis                                             11,694      -       -
+      synthesis (ECO logic)                                      0      -       -
+      hold repair                                            6,515      -       -
+      setup and slew repair                                  3,175      -       -
+      port buffers                                             407      -       -
+      ECO boundary buffers                                       0      -       -
+      clock tree                                               520      -       -
+      tie cells                                                  2      -       -
+    hold buffers, % of cells                                  29.2      -       -
+    hold buffers named at the top module                     6,515      -       -
+    macros and partitions                                        9      -       -
+    physical cells                                          80,000      -       -
+    hold chains                                              2,955      -       -
+      buffers: scan link, same leaf net                          0      -       -
+      buffers: scan link, same clock gate, different leaf       60      -       -
+      buffers: scan link, different clock gate               1,023      -       -
+      buffers: scan path from a port or other cell               4      -       -
+      buffers: scan link shared with logic                     490      -       -
+      buffers: register D input                              1,797      -       -
+      buffers: macro or partition pin                          281      -       -
+      buffers: output port                                       0      -       -
+      buffers: other logic                                   2,860      -       -
+    scan links                                               2,857      -       -
+      of them buffered                                         765      -       -
+    clock tree cells, clk                                      473      -       -
+    clock tree cells, axi_clk                                   47      -       -
+    clk SS mean arrival, ps                                  612.9      -       -
+    clk SS skew, ps                                          104.5      -       -
+    clk SS report_clock_skew, ps                             445.3      -       -
+    clk FF mean arrival, ps                                  386.7      -       -
+    clk FF skew, ps                                           75.9      -       -
+    clk FF report_clock_skew, ps                             291.4      -       -
+    axi_clk SS mean arrival, ps                              606.0      -       -
+    axi_clk SS skew, ps                                       11.9      -       -
+    axi_clk SS report_clock_skew, ps                          46.2      -       -
+    axi_clk FF mean arrival, ps                              328.8      -       -
+    axi_clk FF skew, ps                                       12.2      -       -
+    axi_clk FF report_clock_skew, ps                          43.3      -       -
+    power, mW                                              253.882      -       -
+      clock, mW                                              3.760      -       -
+      sequential, mW                                         2.916      -       -
+      combinational, mW                                      3.207      -       -
+      macro, mW                                            243.999      -       -
+      leakage, mW                                            0.537      -       -
+      hold buffers, mW                                       1.148      -       -
+      clock tree cells, mW                                   3.721      -       -
+      setup and slew repair, mW                              1.136      -       -
+    utilisation, %                                            82.0      -       -
+    IR drop, %                                               2.282      -       -
+    setup slack func SS, ps                                   18.2      -       -
+    setup slack shift SS, ps                               5,295.2      -       -
+    hold slack func FF, ps                                     3.4      -       -
+    hold slack shift FF, ps                                    5.7      -       -
+
+    cdm_lane_eco                                            before  after  change
+    -----------------------------------------------------  -------  -----  ------
+    cells (standard cells)                                  49,055      -       -
+    cell area, um2                                         6,685.1      -       -
+      synthesis                                             37,609      -       -
+      synthesis (ECO logic)                                  2,729      -       -
+      hold repair                                            6,138      -       -
+      setup and slew repair                                  1,075      -       -
+      port buffers                                             208      -       -
+      ECO boundary buffers                                     106      -       -
+      clock tree                                               482      -       -
+      tie cells                                                708      -       -
+    hold buffers, % of cells                                  12.5      -       -
+    hold buffers named at the top module                     5,105      -       -
+    macros and partitions                                        5      -       -
+    physical cells                                          66,244      -       -
+    hold chains                                              4,028      -       -
+      buffers: scan link, same leaf net                      1,169      -       -
+      buffers: scan link, same clock gate, different leaf    1,122      -       -
+      buffers: scan link, different clock gate                 885      -       -
+      buffers: scan path from a port or other cell              13      -       -
+      buffers: scan link shared with logic                   1,618      -       -
+      buffers: register D input                                280      -       -
+      buffers: macro or partition pin                          572      -       -
+      buffers: output port                                       0      -       -
+      buffers: other logic                                     479      -       -
+    scan links                                               4,800      -       -
+      of them buffered                                       3,291      -       -
+    clock tree cells, clk                                      482      -       -
+    clock tree cells, axi_clk                                    -      -       -
+    clk SS mean arrival, ps                                  262.2      -       -
+    clk SS skew, ps                                           68.7      -       -
+    clk SS report_clock_skew, ps                             211.3      -       -
+    clk FF mean arrival, ps                                  163.0      -       -
+    clk FF skew, ps                                           45.3      -       -
+    clk FF report_clock_skew, ps                             155.2      -       -
+    axi_clk SS mean arrival, ps                                  -      -       -
+    axi_clk SS skew, ps                                          -      -       -
+    axi_clk SS report_clock_skew, ps                             -      -       -
+    axi_clk FF mean arrival, ps                                  -      -       -
+    axi_clk FF skew, ps                                          -      -       -
+    axi_clk FF report_clock_skew, ps                             -      -       -
+    power, mW                                               46.640      -       -
+      clock, mW                                              4.066      -       -
+      sequential, mW                                         6.019      -       -
+      combinational, mW                                      7.487      -       -
+      macro, mW                                             29.068      -       -
+      leakage, mW                                            0.682      -       -
+      hold buffers, mW                                       0.906      -       -
+      clock tree cells, mW                                   4.052      -       -
+      setup and slew repair, mW                              0.884      -       -
+    utilisation, %                                            57.0      -       -
+    IR drop, %                                               0.303      -       -
+    setup slack func SS, ps                                   14.3      -       -
+    setup slack shift SS, ps                               5,425.8      -       -
+    hold slack func FF, ps                                     9.3      -       -
+    hold slack shift FF, ps                                    9.3      -       -
+
+    cdm_top_eco                                             before  after  change
+    -----------------------------------------------------  -------  -----  ------
+    cells (standard cells)                                  22,313      -       -
+    cell area, um2                                         2,881.4      -       -
+      synthesis                                             11,694      -       -
+      synthesis (ECO logic)                                      0      -       -
+      hold repair                                            6,515      -       -
+      setup and slew repair                                  3,175      -       -
+      port buffers                                             407      -       -
+      ECO boundary buffers                                       0      -       -
+      clock tree                                               520      -       -
+      tie cells                                                  2      -       -
+    hold buffers, % of cells                                  29.2      -       -
+    hold buffers named at the top module                     6,515      -       -
+    macros and partitions                                        9      -       -
+    physical cells                                          80,000      -       -
+    hold chains                                              2,955      -       -
+      buffers: scan link, same leaf net                          0      -       -
+      buffers: scan link, same clock gate, different leaf       60      -       -
+      buffers: scan link, different clock gate               1,023      -       -
+      buffers: scan path from a port or other cell               4      -       -
+      buffers: scan link shared with logic                     490      -       -
+      buffers: register D input                              1,797      -       -
+      buffers: macro or partition pin                          281      -       -
+      buffers: output port                                       0      -       -
+      buffers: other logic                                   2,860      -       -
+    scan links                                               2,857      -       -
+      of them buffered                                         765      -       -
+    clock tree cells, clk                                      473      -       -
+    clock tree cells, axi_clk                                   47      -       -
+    clk SS mean arrival, ps                                  612.9      -       -
+    clk SS skew, ps                                          104.5      -       -
+    clk SS report_clock_skew, ps                             445.3      -       -
+    clk FF mean arrival, ps                                  386.7      -       -
+    clk FF skew, ps                                           75.9      -       -
+    clk FF report_clock_skew, ps                             291.4      -       -
+    axi_clk SS mean arrival, ps                              606.0      -       -
+    axi_clk SS skew, ps                                       11.9      -       -
+    axi_clk SS report_clock_skew, ps                          46.2      -       -
+    axi_clk FF mean arrival, ps                              328.8      -       -
+    axi_clk FF skew, ps                                       12.2      -       -
+    axi_clk FF report_clock_skew, ps                          43.3      -       -
+    power, mW                                              256.008      -       -
+      clock, mW                                              3.759      -       -
+      sequential, mW                                         2.911      -       -
+      combinational, mW                                      3.210      -       -
+      macro, mW                                            246.128      -       -
+      leakage, mW                                            0.537      -       -
+      hold buffers, mW                                       1.196      -       -
+      clock tree cells, mW                                   3.720      -       -
+      setup and slew repair, mW                              1.108      -       -
+    utilisation, %                                            82.0      -       -
+    IR drop, %                                               2.283      -       -
+    setup slack func SS, ps                                   18.2      -       -
+    setup slack shift SS, ps                               5,302.4      -       -
+    hold slack func FF, ps                                     3.4      -       -
+    hold slack shift FF, ps                                    5.7      -       -
+
+- Hold buffers fell to 26% of release 1.1's in the lane and 36% in the cancellation.
+  Buffered scan links fell from 3,238 to 77 and from 3,677 to 279.
+- Clock power fell by 1.0 mW in the lane and 1.2 mW in the cancellation, most of it from the BUFx12f trees.
+- Setup slack fell to 8.9 ps and 6.7 ps, against a floor of 5 ps (release 1.1's figure or 5 ps, whichever is lower), and hold rose to 17.9 ps in the lane.
+- From these, the ECO top comes to about 246 mW if the top's own cells draw about 8.5 mW (4 x 44.9 mW of ECO lanes, 34.1 mW of cancellation, 23.9 mW of SRAMs); that is an estimate, since the top has not yet been built on these partitions.
+
+What this record leaves open
+----------------------------
+
+- The top and the ECO levels are not yet built on ``lane-25`` and ``cancel-23``: the top's figures here are from its trees on release 1.1's views (``top-19`` to ``top-22``).
+- The power recovery swaps nothing: its first session's figures go wrong once ``replace_cell`` has run, and its check refuses the choice. A choice made from fresh timing alone is the next step.
+- The register swap after the tree (``REGISTER_SWAP_SLACK``) queries slacks between swaps made through the database, which can leave the timer stale; repair after global routing works on fresh timing, but the choice itself is not made on it.
+- The hand-off views, the layout pictures and ``runs/signoff.csv`` are release 1.1's until the release run.

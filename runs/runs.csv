@@ -81,3 +81,7 @@ top-21,dd703fb+edits,cdm_top,cts,6.9,,10.0,,,,,
 top-22,d8f8cd7+edits,cdm_top,cts,5.4,,10.0,,,,,
 lane-23,11250cd,cdm_lane,signoff,-79.6,,17.9,,,5927,,
 cancel-21,11250cd,cdm_cancel,signoff,-121.1,,10.8,,,6648,,
+lane-24,e550b85,cdm_lane,signoff,-79.3,,17.9,,0,5927,52.7,
+cancel-22,e550b85,cdm_cancel,flow,,,,,,,,
+lane-25,2130c41,cdm_lane,signoff,8.9,0.0,17.9,0,0,5927,52.7,41749
+cancel-23,2130c41,cdm_cancel,signoff,6.7,0.0,10.9,0,0,6648,57.4,45372
