@@ -30,7 +30,8 @@ Release 1.2 takes back the repair that release 1.1 reached sign-off with, and th
 Scan chains are ordered again by clock leaf once the tree is built, the lane's registers are RVT and other registers with setup to spare become RVT, the memories are clocked two levels above their leaves, every tree is built from BUFx12f, and the top's clocks reach the partitions and the register tree over trunks designed from the floorplan, with no buffer chain at either clock's root.
 After routing, a power recovery stage moves logic cells with setup to spare to a slower flavour of the same footprint.
 Release 1.2's release run has not been made yet, so the figures below are release 1.1's unless they name a later run.
-In the partitions built so far, hold buffers fell from 6,078 to about 1,600 in the lane and from 8,402 to about 2,060 in the cancellation, and the top's registers reached 485 ps at the slow corner after the tree (642 ps in release 1.1); the top and the ECO have not yet been built on these partitions, and the power recovery stage swaps no cell yet, because its own check refuses its choice (`runs/clock-recovery.rst`).
+The partitions built so far (`lane-25`, `cancel-23` at `2130c41`) pass every sign-off check but `record`, whose figures are release 1.1's: hold buffers fell from 6,078 to 1,589 in the lane and from 8,402 to 3,032 in the cancellation, power from 46.107 to 44.336 mW and from 35.627 to 34.058 mW, and setup slack to +8.9 ps and +6.7 ps.
+The top's registers reached 485 ps at the slow corner after the tree on release 1.1's views (`top-22`; 642 ps in release 1.1). The top and the ECO have not yet been built on these partitions, and the power recovery stage swaps no cell yet, because its own check refuses its choice (`runs/clock-recovery.rst`).
 
 The late change is taken as an ECO on the frozen routed lane (`runs/eco.rst`): 2,926 new cells on 40% of the keep-out strip beside the integration macro, every frozen cell in place, 46,269 of 46,464 frozen nets with their wires unchanged, setup +14.3 ps and hold +9.3 ps.
 The ECO top is the frozen top with the ECO lane's views and GDS, and sign-off's frozen check finds nothing changed in it.
