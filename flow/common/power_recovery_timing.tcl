@@ -17,9 +17,10 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 # The timer takes the coupling capacitance only through a SPEF: straight
 # from the extraction, lane-24's worst path read +64.6 ps, and -79.3 ps from
 # the SPEF, as at sign-off.
-# replace_cell drops the parasitics of the nets on a swapped cell, so the
-# SPEF is read again after every batch of swaps: cancel-23 read -12.5 ps
-# with every swap taken back, against +6.7 ps before.
+# The SPEF is read again after every batch of swaps. That does not make the
+# figures right once replace_cell has run: cancel-23's session still read
+# -12.5 ps with every swap taken back, against +6.7 ps before, and
+# power_recovery_check.tcl times the choice afresh for that reason.
 set spef $::env(RESULTS_DIR)/5_2_power_recovery.spef
 write_spef $spef
 proc cdm_retime { spef } {
