@@ -396,14 +396,18 @@ Once a level is routed, ``flow/common/power_recovery.tcl`` moves logic cells wit
 No wire changes.
 Registers, clock gates, clock tree cells and tie cells stay as they are, and so does every cell that drives more than eight pins, so that slews stay as repaired.
 
-The hook runs two sessions of its own on the routed database and then swaps the chosen cells in the flow's session:
+Each round is an OpenROAD session of its own, ``power_recovery_timing.tcl``, on the routed database. It makes the round's swaps in the database before anything is timed, and times the level at SS from a SPEF of its own extraction, with the SDC read again once the wires are known (the SDC sets the ports' budgets from the tree's arrivals).
 
-- ``power_recovery_timing.tcl`` times the level at SS from a SPEF of its own extraction, swaps every cell with more than 60 ps at once with the timer's ``replace_cell``, and swaps back the cells on every path left below 20 ps (or below the level's own worst slack, if that is less), together with the swapped cells that load the path's nets, until no path is.
-- ``power_recovery_check.tcl`` swaps the chosen cells in the database before anything is timed, times the level afresh from a SPEF, and empties the list if any path is then below what the first session allowed, at most 2 ps under its floor and never under 5 ps, sign-off's floor.
+- The first session lists every cell with more than 60 ps. Its header gives the floor, 20 ps or the level's own worst slack if that is less, and the slack allowed, at most 2 ps under the floor and never under 5 ps, sign-off's floor.
+- Each of at most four more sessions times the list. If the worst setup slack is at least the allowed, the list stands. If not, the swapped cells on the worst path to each endpoint below the floor leave the list, with the swapped cells that load the path's nets; if no such cell exists, those in the endpoints' fan-in leave it.
+- If the fourth round still misses, or no swapped cell is left to take out, no cell is swapped.
+- The flow's session then swaps the listed cells.
 
-The check is there because the first session's figures cannot be trusted once ``replace_cell`` has run: it drops parasitics, and with every swap taken back ``cancel-23``'s session still read -12.5 ps against +6.7 ps before.
-In ``lane-25`` and ``cancel-23`` the check found the choice below its floor (5.1 ps against 6.9 ps in the lane), so neither level swapped a cell, and both came out of routing with under 10 ps of setup slack to give (``runs/clock-recovery.rst``).
+The timer never sees a swap. The version before this one swapped with the timer's ``replace_cell`` and then took cells back; its figures went wrong (``cancel-23``'s session read -12.5 ps with every swap taken back, against +6.7 ps before), and a later check in a fresh session refused the choice in both partitions, so neither swapped a cell.
 Earlier versions dropped the router's patches (an extraction in the flow's own session), left the timer on the old cells (a swap through the database alone) and missed the coupling capacitance (timing straight from the extraction), and ``lane-23`` and ``lane-24`` missed setup by 80 ps at sign-off.
+
+On the routed databases of ``lane-25`` and ``cancel-23`` (scratch runs ``pr-lane-01`` and ``pr-cancel-01``), the lane listed 12,536 cells, took out 614 and then 15, and kept 11,907 at a worst slack of 8.0 ps (8.9 ps unswapped) in three rounds; the cancellation listed 5,185, took out 206 and kept 4,979 at 6.8 ps (6.7 ps unswapped) in two.
+The stage took about four minutes at either level.
 
 Checks
 ------

@@ -145,7 +145,7 @@ export HOLD_SLACK_MARGIN = 10
 # Power recovery as in the partitions (power_recovery.tcl).
 export PRE_FILLCELL_TCL = $(REPO)/flow/common/power_recovery.tcl
 export POWER_RECOVERY_TIMING_TCL = $(REPO)/flow/common/power_recovery_timing.tcl
-export POWER_RECOVERY_CHECK_TCL = $(REPO)/flow/common/power_recovery_check.tcl
+export POWER_RECOVERY_ROUNDS = 4
 export POWER_RECOVERY_SLACK = 20
 export POWER_RECOVERY_CANDIDATE = 60
 export POWER_RECOVERY_TOLERANCE = 2

@@ -91,10 +91,11 @@ export POST_CTS_TCL = $(REPO)/flow/common/cts_post.tcl
 # Cells with setup to spare move to a slower flavour once the level is
 # routed (power_recovery.tcl). Only cells with 60 ps of setup slack are
 # tried, and every path keeps 20 ps at the flow's SS extraction, or what
-# the level had if that was less, less 2 ps that side loads may take.
+# the level had if that was less, less 2 ps that side loads may take. Each
+# of at most four rounds times the swaps afresh.
 export PRE_FILLCELL_TCL = $(REPO)/flow/common/power_recovery.tcl
 export POWER_RECOVERY_TIMING_TCL = $(REPO)/flow/common/power_recovery_timing.tcl
-export POWER_RECOVERY_CHECK_TCL = $(REPO)/flow/common/power_recovery_check.tcl
+export POWER_RECOVERY_ROUNDS = 4
 export POWER_RECOVERY_SLACK = 20
 export POWER_RECOVERY_CANDIDATE = 60
 export POWER_RECOVERY_TOLERANCE = 2
