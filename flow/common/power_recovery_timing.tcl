@@ -32,6 +32,13 @@ proc cdm_time_level { swaps } {
     $inst swapMaster $master
   }
   set ::clock_tree_built 1
+  # The level is timed in sign-off's functional mode, as its .func.sdc reads
+  # the SDC. Read as the flow reads it, the hold uncertainty that the flow
+  # alone sets at the memories' clock pins took the clock's setup uncertainty
+  # off their paths: the dev15 cancellation then swapped cells on a path to
+  # a register file that the flow read at +18.3 ps and sign-off at -9.7 ps.
+  # The shift mode's setup has over 5 ns to spare at every level.
+  set ::sdc_mode func
   read_sdc $::env(LEVEL_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
   define_process_corner -ext_model_index 0 X
