@@ -397,6 +397,10 @@ No wire changes.
 Registers, clock gates, clock tree cells and tie cells stay as they are, and so does every cell that drives more than eight pins, so that slews stay as repaired.
 
 Each round is an OpenROAD session of its own, ``power_recovery_timing.tcl``, on the routed database. It makes the round's swaps in the database before anything is timed, and times the level at SS from a SPEF of its own extraction, with the SDC read again once the wires are known (the SDC sets the ports' budgets from the tree's arrivals).
+The SDC is read in sign-off's functional mode (``::sdc_mode`` set to ``func``, as the level's ``.func.sdc`` reads it).
+Read as the flow reads it, the 28 ps of hold uncertainty that the flow alone sets at the memories' clock pins replaces the clock's setup uncertainty there, so the flow times every path into a memory with 28 ps less setup uncertainty than sign-off.
+In ``cancel-24`` (at ``3a1b802``) that let the recovery swap cells on a path into a register file that the flow read at +18.3 ps and sign-off at -9.7 ps.
+The flow's own repair still times those paths so; sign-off has passed them in every release so far, but the flow does not see their last 28 ps.
 
 - The first session lists every cell with more than 60 ps. Its header gives the floor, 20 ps or the level's own worst slack if that is less, and the slack allowed, at most 2 ps under the floor and never under 5 ps, sign-off's floor.
 - Each of at most four more sessions times the list. If the worst setup slack is at least the allowed, the list stands. If not, the swapped cells on the worst path to each endpoint below the floor leave the list, with the swapped cells that load the path's nets; if no such cell exists, those in the endpoints' fan-in leave it.
@@ -406,7 +410,7 @@ Each round is an OpenROAD session of its own, ``power_recovery_timing.tcl``, on 
 The timer never sees a swap. The version before this one swapped with the timer's ``replace_cell`` and then took cells back; its figures went wrong (``cancel-23``'s session read -12.5 ps with every swap taken back, against +6.7 ps before), and a later check in a fresh session refused the choice in both partitions, so neither swapped a cell.
 Earlier versions dropped the router's patches (an extraction in the flow's own session), left the timer on the old cells (a swap through the database alone) and missed the coupling capacitance (timing straight from the extraction), and ``lane-23`` and ``lane-24`` missed setup by 80 ps at sign-off.
 
-On the routed databases of ``lane-25`` and ``cancel-23`` (scratch runs ``pr-lane-01`` and ``pr-cancel-01``), the lane listed 12,536 cells, took out 614 and then 15, and kept 11,907 at a worst slack of 8.0 ps (8.9 ps unswapped) in three rounds; the cancellation listed 5,185, took out 206 and kept 4,979 at 6.8 ps (6.7 ps unswapped) in two.
+On the routed databases of ``lane-25`` and ``cancel-23`` (``lane-27`` and ``cancel-25``, at ``ffbca52``), the lane listed 12,536 cells, took out 614 and then 15, and kept 11,907 at a worst slack of 8.0 ps (8.9 ps unswapped) in three rounds; the cancellation listed 5,185, took out 223 and kept 4,962 at 6.8 ps (6.7 ps unswapped) in two.
 The stage took about four minutes at either level.
 
 Checks

@@ -48,6 +48,13 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# The incremental router takes in every net that is made or changed from here
+# on, repair's and the far loads' included. Opened only after them, it left
+# the far loads' nets and 14 repair nets without a route, and the detailed
+# router without a guide for them (the ECO lane of dev15: 72 open nets at
+# sign-off).
+global_route -start_incremental
+
 # The first trial met setup here with 0.3 ps to spare and missed it by
 # 38 ps at sign-off, in the first stage of the gain scaling, so setup is
 # repaired with 50 ps of margin.
@@ -106,7 +113,6 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 840 "Repair added [llength $repair_insts] cells."
 
-global_route -start_incremental
 global_connect
 detailed_placement
 check_placement -verbose

@@ -519,6 +519,44 @@ The census against release 1.1, with ``make census BUILD=<that build> CENSUS_LEV
 - Setup slack fell to 8.9 ps and 6.7 ps, against a floor of 5 ps (release 1.1's figure or 5 ps, whichever is lower), and hold rose to 17.9 ps in the lane.
 - From these, the ECO top comes to about 246 mW if the top's own cells draw about 8.5 mW (4 x 44.9 mW of ECO lanes, 34.1 mW of cancellation, 23.9 mW of SRAMs); that is an estimate, since the top has not yet been built on these partitions.
 
+Power recovery from fresh timing
+--------------------------------
+
+The recovery now times every round in a session of its own, with the swaps made in the database before anything is timed (``3a1b802``), and in sign-off's functional mode (``ffbca52``); the floorplan document's section Power recovery gives the method.
+Both builds reused ``lane-25``'s and ``cancel-23``'s routing, since the recovery runs after it, and are dev builds outside ``make signoff``'s release run.
+
+- ``cancel-24`` (``3a1b802``) kept 4,979 swaps and failed sign-off's setup by 9.7 ps on one path into a register file.
+  The flow had read that path at +18.3 ps: read as the flow reads it, the SDC's flow-only hold uncertainty at the memories' clock pins takes the clock's 28 ps of setup uncertainty off those paths.
+  ``lane-26`` was not signed off.
+- ``lane-27`` and ``cancel-25`` (``ffbca52``) time in the functional mode, and passed every sign-off check (``record`` not compared, since no lock lies beside that build).
+
+The census of ``lane-27`` and ``cancel-25`` against ``lane-25`` and ``cancel-23`` (``scripts/census.py --compare``), the rows that moved::
+
+    cdm_lane                        before    after  change
+    -----------------------------  -------  -------  ------
+    power, mW                       44.336   44.112  -0.224
+      clock, mW                      2.864    2.822  -0.041
+      sequential, mW                 5.516    5.513  -0.003
+      combinational, mW              6.802    6.623  -0.180
+      leakage, mW                    0.666    0.653  -0.014
+    setup slack func SS, ps            8.9      8.0    -0.9
+    setup slack shift SS, ps       5,395.9  5,366.7   -29.2
+    hold slack func FF, ps            17.9     17.9     0.0
+
+    cdm_cancel                      before    after  change
+    -----------------------------  -------  -------  ------
+    power, mW                       34.058   33.904  -0.154
+      clock, mW                      3.081    3.034  -0.046
+      sequential, mW                 4.686    4.685  -0.001
+      combinational, mW             11.609   11.502  -0.106
+      leakage, mW                    0.279    0.273  -0.006
+    setup slack func SS, ps            6.7      6.8    +0.1
+    setup slack shift SS, ps       5,389.6  5,356.7   -33.0
+    hold slack func FF, ps            10.9     10.8    -0.1
+
+- 11,907 of the lane's 41,749 cells and 4,962 of the cancellation's 45,372 took a slower flavour, for 0.5% of the lane's power and 0.5% of the cancellation's; four lanes and the cancellation save about 1.05 mW at the top.
+- Cells, area and every hold figure stay as they were: no wire or cell is added.
+
 What this record leaves open
 ----------------------------
 

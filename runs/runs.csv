@@ -85,3 +85,8 @@ lane-24,e550b85,cdm_lane,signoff,-79.3,,17.9,,0,5927,52.7,
 cancel-22,e550b85,cdm_cancel,flow,,,,,,,,
 lane-25,2130c41,cdm_lane,signoff,8.9,0.0,17.9,0,0,5927,52.7,41749
 cancel-23,2130c41,cdm_cancel,signoff,6.7,0.0,10.9,0,0,6648,57.4,45372
+top-24,260bc11,cdm_top,cts,6.6,,,,,,,
+lane-26,3a1b802,cdm_lane,flow,,,,,,5927,52.7,41749
+cancel-24,3a1b802,cdm_cancel,signoff,-9.7,,,,,6648,57.4,45372
+lane-27,ffbca52,cdm_lane,signoff,8.0,0.0,17.9,0,0,5927,52.7,41749
+cancel-25,ffbca52,cdm_cancel,signoff,6.8,0.0,10.8,0,0,6648,57.4,45372
