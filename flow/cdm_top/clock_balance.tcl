@@ -7,18 +7,21 @@ set units [$block getDbUnitsPerMicron]
 # others do not see, and the cube input registers there came 63 ps after the
 # mean. Below the register tree's root such buffers come out again, and the
 # leaf groups below take their place.
-set root [$block findNet $::cdm_register_root]
-if { $root == "NULL" } {
-  utl::error FLW 976 "No register tree root net $::cdm_register_root."
+set nets {}
+foreach name $::cdm_register_roots {
+  set root [$block findNet $name]
+  if { $root == "NULL" } {
+    utl::error FLW 976 "No register tree root net $name."
+  }
+  lappend nets $root
 }
 set repair_buffers {}
-set nets [list $root]
 while { [llength $nets] > 0 } {
   set net [lindex $nets 0]
   set nets [lrange $nets 1 end]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [$iterm isOutputSignal] || [regexp {^clkbuf_leaf_} [$inst getName]] } {
+    if { [$iterm isOutputSignal] } {
       continue
     }
     if { ![string match BUF* [[$inst getMaster] getName]] } {
@@ -46,6 +49,13 @@ foreach inst $repair_buffers {
   odb::dbNet_destroy $output
 }
 utl::info FLW 977 "[llength $repair_buffers] repair buffers taken out of the register tree."
+# Repair buffers below a leaf hid a far register from the far-sink step: in
+# top-25 u_gather.pipe_addr[10] hung 200 um from its leaf behind two of
+# them, and read 80 ps of clock slew at TT and 660 ps of arrival at SS.
+if { [info exists ::env(FAR_SINK_DISTANCE)] && $::env(FAR_SINK_DISTANCE) != "" } {
+  set moved [cdm_far_sinks $block [expr { $::env(FAR_SINK_DISTANCE) * $units }]]
+  utl::info FLW 972 "$moved registers moved to a nearer leaf."
+}
 
 # LEAF GROUPS
 # The tree builder drives the leaf buffers of each register region straight
@@ -72,7 +82,7 @@ proc cdm_leaf_groups { block radius size } {
       if { [string match clkload* $name] } {
         continue
       }
-      if { ![regexp {^clkbuf_(leaf_\d+_clknet_trunk_clk_registers_\d+(_regs)?|macro_\d+)$} $name] } {
+      if { ![regexp {^clkbuf_(leaf_\d+_clknet_trunk_clk_registers(_west)?_\d+(_regs)?|macro_\d+)$} $name] } {
         set loads {}
         break
       }
@@ -126,11 +136,34 @@ proc cdm_leaf_groups { block radius size } {
 estimate_parasitics -placement
 utl::info FLW 973 "[cdm_leaf_groups $block [expr { 30.0 * $units }] 4] leaf group buffers inserted."
 
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+
+# MACRO CLOCK BUFFERS
+# A memory's own clock buffer is fed from two levels above its leaf
+# (MACRO_CLOCK_ADVANCE), and at the top that net's driver stands far off:
+# beside the leaf buffer, top-25's two buffers read 172 ps of slew at their
+# inputs, against sign-off's 150 ps. Each moves halfway towards its driver,
+# so that the wire is split between its input and its output.
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^clkbuf_macro_\d+$} [$inst getName]] } {
+    continue
+  }
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if { $driver == "NULL" } {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr { ($x + $driver_x) / 2 }] [expr { ($y + $driver_y) / 2 }]
+  incr moved
+}
+utl::info FLW 982 "$moved macro clock buffers moved halfway towards their drivers."
+
 # ARRIVALS
 # Mean arrival at the slow corner of each clock's registers, and of the
 # partitions' clock pins, for the run's log.
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 utl::info FLW 970 [format "Mean arrival at the slow corner: clk %.1f ps, axi_clk %.1f ps." \
   [mean_clock_arrival clk slow] [mean_clock_arrival axi_clk slow]]

@@ -150,17 +150,39 @@ set lane_depth [expr { $half_stages + $pin_stages }]
 set leg [cdm_trunk_leg $spine cancel [list $centre [list [lindex $cancel_pin 0] $channel_y] $cancel_pin] $lane_depth]
 [$cancel_inst findITerm clk] connect $leg
 
-# Register root. Its leg leaves the west node beside lanes 0 and 1 and runs
-# to the registers' centroid, so that the root sees the lanes' trunk and a
-# leg of its own. CLOCK_TRUNK_REGISTER_STAGES adds stages to that leg.
-set register_root [cdm_centroid [dict get $sinks clk]]
-set register_points [list $west [list [lindex $register_root 0] $channel_y] $register_root]
-set register_stages [expr { [cdm_stages $register_points] + $::env(CLOCK_TRUNK_REGISTER_STAGES) }]
-set register_net [cdm_trunk_leg $west_net clk_registers $register_points $register_stages]
+# Register roots. Each leg leaves the west node beside lanes 0 and 1 and runs
+# to its registers' centroid, so that each root sees the lanes' trunk and a
+# leg of its own. The registers west of CLOCK_TRUNK_WEST_X um (the cube
+# input and the residual SRAMs' logic) have a root of their own: on one tree
+# with the rest, whose centroid lies 180 um east of them, they came 55 ps
+# after its mean in top-25, and 91 of the top's 317 registers at its ports
+# missed sign-off's port skew. CLOCK_TRUNK_REGISTER_STAGES and
+# CLOCK_TRUNK_WEST_STAGES add stages to the two legs.
+set west_limit [expr { $::env(CLOCK_TRUNK_WEST_X) * $units }]
+set west_sinks {}
+set main_sinks {}
 foreach iterm [dict get $sinks clk] {
-  $iterm connect $register_net
+  lassign [$iterm getAvgXY] found x y
+  if { $x < $west_limit } {
+    lappend west_sinks $iterm
+  } else {
+    lappend main_sinks $iterm
+  }
 }
-set ::cdm_register_root [$register_net getName]
+set ::cdm_register_roots {}
+set register_nets {}
+foreach {name group extra} [list clk_registers $main_sinks $::env(CLOCK_TRUNK_REGISTER_STAGES) \
+                                 clk_registers_west $west_sinks $::env(CLOCK_TRUNK_WEST_STAGES)] {
+  set root [cdm_centroid $group]
+  set points [list $west [list [lindex $root 0] $channel_y] $root]
+  set net [cdm_trunk_leg $west_net $name $points [expr { [cdm_stages $points] + $extra }]]
+  foreach iterm $group {
+    $iterm connect $net
+  }
+  lappend register_nets $net
+  lappend ::cdm_register_roots [$net getName]
+}
+utl::info FLW 993 "[llength $main_sinks] clk sinks on the main register root, [llength $west_sinks] on the west one."
 
 # AXI_CLK TRUNK
 # Beside clk's trunk, two rows north, to the centre and the west node, then
@@ -190,7 +212,7 @@ utl::info FLW 991 "$::cdm_trunk_buffers clock trunk buffers placed, lane legs $l
 # It builds below the two root nets and below every clock gate on them, and
 # leaves the trunks alone.
 set roots {}
-foreach net [list $register_net $axi_net] {
+foreach net [concat $register_nets [list $axi_net]] {
   lappend roots [$net getName]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]

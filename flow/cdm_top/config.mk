@@ -125,6 +125,11 @@ export CLOCK_TRUNK_STEP = 90
 export CLOCK_TRUNK_REGISTER_STAGES = 1
 export CLOCK_TRUNK_AXI_STAGES = 5
 
+# Registers west of this, in um, hang on a register root of their own, whose
+# leg takes CLOCK_TRUNK_WEST_STAGES more stages (clock_trunk.tcl).
+export CLOCK_TRUNK_WEST_X = 100
+export CLOCK_TRUNK_WEST_STAGES = 5
+
 # Each SRAM's clock pins get a leaf buffer of their own (cts_post.tcl), as in
 # the partitions.
 export MACRO_CLOCK_BUFFERS = 1
@@ -139,6 +144,14 @@ export REGISTER_SWAP_SLACK = 30
 export FAR_SINK_DISTANCE = 40
 
 export HOLD_SLACK_MARGIN = 10
+
+# The partitions' timing views carry no derate on their own arcs, so a path
+# into a lane reads about 5% of the lane's part better at the top than in
+# flat timing: in top-25 a path from the top's registers into lane 0 read
+# +1 ps in the flow and -27.1 ps flat, with 273 ps of the lane's input
+# buffers and 206 ps of its clock tree inside the view. Setup is repaired
+# with 25 ps to spare.
+export SETUP_SLACK_MARGIN = 25
 
 
 # ROUTING
