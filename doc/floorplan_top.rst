@@ -241,15 +241,19 @@ All five partitions have their clock pins in the 11.88 um channel below the lane
 - a buffer at the port and a spine to the centre node, midway between the outer lanes' pins,
 - two legs to a west and an east node, midway between each pair of lanes,
 - a leg from each node to each of its lanes' pins, and one from the centre node to the cancellation's pin, as deep as a lane's and shorter in wire,
-- a leg from the west node to the root of the register tree, at the centroid of the top's registers.
+- two legs from the west node to the roots of the register trees: one at the centroid of the registers west of 100 um (``CLOCK_TRUNK_WEST_X``), the cube input and the logic beside the residual SRAMs, and one at the centroid of the rest.
 
 The trunk is made of SLVT BUFx12f, at most 90 um apart along each leg.
 A trunk of LVT BUFx24 every 60 um, as the tree builder would use, reached the lanes' pins 100 ps later.
-The tree builder then builds only below the register root and below the clock gates on it (``-clk_nets``), with BUFx12f as in the partitions, and leaves the trunks alone.
+The tree builder then builds only below the register roots and below the clock gates on them (``-clk_nets``), with BUFx12f as in the partitions, and leaves the trunks alone.
 No clock passes a chain of buffers at its root.
 
 The register tree must meet the partitions' registers, which see the insertion delay of their views (about 235 ps in the lane at the slow corner) after their pins.
-The register leg leaves the trunk at the west node beside lanes 0 and 1, so the register root sees the lanes' trunk and a leg of its own, with one stage added to it (``CLOCK_TRUNK_REGISTER_STAGES``).
+The register legs leave the trunk at the west node beside lanes 0 and 1, so each register root sees the lanes' trunk and a leg of its own, with one stage added to the main leg (``CLOCK_TRUNK_REGISTER_STAGES``) and five to the west one (``CLOCK_TRUNK_WEST_STAGES``).
+With one register tree for the whole top (``top-25``), the registers at the die's south-west corner, 180 um west of the tree's centroid, came at 560 ps against a mean of 506 ps after routing, and 91 of the 317 registers at the top's ports missed sign-off's port skew of 47 ps; hold repair then put up to 14 buffers on each of the cube's input bits.
+The west tree is smaller and shallower, so its leg takes more stages; at the tree the cube input registers came at 479 ps against a mean of 495 ps (the same measure, placement parasitics), and the registers at the ports spread from 462 to 531 ps.
+After the tree, ``clock_balance.tcl`` takes out the repair buffers that the tree builder put anywhere below the register roots, leaves included, and moves registers that lie more than 40 um from their leaf to a nearer one: in ``top-25`` one register hung 200 um from its leaf behind two such buffers and read 80 ps of clock slew at TT, over sign-off's 60 ps.
+The residual SRAMs' own clock buffers, fed two levels above their leaves, stand halfway between their drivers and their leaves; beside the leaves their inputs read 172 ps of slew, over sign-off's 150 ps.
 ``axi_clk``'s trunk runs beside ``clk``'s, two rows north, over the same cells and wire to the west node, and then to the centroid of the AXI4-Lite front end.
 Its registers' own tree is far smaller than ``clk``'s, so five stages are added to that last leg (``CLOCK_TRUNK_AXI_STAGES``).
 Both clocks therefore reach their registers through the same kinds of cells and wire, and track each other at every corner.

@@ -557,6 +557,39 @@ The census of ``lane-27`` and ``cancel-25`` against ``lane-25`` and ``cancel-23`
 - 11,907 of the lane's 41,749 cells and 4,962 of the cancellation's 45,372 took a slower flavour, for 0.5% of the lane's power and 0.5% of the cancellation's; four lanes and the cancellation save about 1.05 mW at the top.
 - Cells, area and every hold figure stay as they were: no wire or cell is added.
 
+Top on the new partitions
+-------------------------
+
+``top-25`` is the top at ``ffbca52`` on ``lane-27``'s and ``cancel-25``'s views, built through to its GDS (dev build ``dev15``, in ``make signoff`` without the release bars; stopped by hand before the top's own sign-off had ended).
+At the tree the flow read ``clk``'s registers at 487.2 ps and ``axi_clk``'s at 465.1 ps, the lanes' pins at 250.5 to 254.3 ps and the cancellation's at 219.5 ps, and hold repair took 2,194 buffers; 2,918 hold buffers stood in the finished top.
+What sign-off and the project's checks found:
+
+- ``clocks``: port skew at SS, TT and FF. 91 of the 317 registers at the top's ports came more than 47 ps after the mean of ``clk``'s registers, the worst, ``u_cube_input.beat_data[49]``, 74 ps after it.
+  In an OpenSTA session on the finished top with sign-off's SS extraction, the cube input registers came at 560 ps and the residual logic beside them at 561 ps against a mean of 506 ps: both lie at the die's south-west corner, 180 um west of the register tree's centroid, behind H-tree and group buffers of 58 and 70 ps.
+  The same session puts the mean of the top's registers at 506 ps, above the 500 ps that this release aims for.
+- ``clocks``: clock slew at TT, 80.6 ps on ``u_gather.pipe_addr[10]``, whose leaf stood 200 um away behind two repair buffers (its arrival was 660 ps).
+- ``electrical``: 172 ps of slew at the inputs of the residual SRAMs' own clock buffers, against 150 ps; their drivers, two levels above the leaves, stand far off.
+- ``flat-timing``: setup -27.4 ps at SS on 19 endpoints, from the cancellation and the top's registers into the lanes. The flow read those paths at +1 ps on the lanes' views, which carry no derate on the lanes' own 273 ps of input buffers and 206 ps of clock tree.
+- ``signoff-cdm_lane_eco``: 72 nets open, the ECO's far-load nets and 14 repair nets, which the incremental router had never taken in.
+
+A trial that fed late leaves from one level higher (``top-26``) made the cube input later still (578 ps at the tree against 573), since the leaves then hung on the far end of a longer wire.
+The changes that stand (``b478362``):
+
+- The registers west of 100 um hang on a register root of their own, with a leg from the west node that takes five more stages than its length asks for (four in ``top-27``, five in ``top-28``).
+- Repair buffers below the leaves come out, and far registers move to a nearer leaf afterwards as well.
+- The SRAMs' own clock buffers stand halfway to their drivers.
+- Setup at the top is repaired with 25 ps to spare (``SETUP_SLACK_MARGIN``), for the views' missing derates.
+- The ECO opens the incremental router before its repair (``6a172a5``).
+
+At the tree, from ``top-25``'s placement, on placement parasitics in an OpenSTA session (for top-25 these means came 17 ps above those read from sign-off's extraction of the routed top)::
+
+    run     clk mean  clk range   cube input  residual  port registers  over 47 ps  hold buffers
+    ------  --------  ----------  ----------  --------  --------------  ----------  ------------
+    top-25     523.0  472 to 691         573       572      495 to 597          88         2,194
+    top-26     521.7  472 to 615         578       571      495 to 615          88         2,545
+    top-27     492.3  448 to 533         466       459      448 to 531           0         1,298
+    top-28     495.2  461 to 533         479       473      462 to 531           0         1,319
+
 What this record leaves open
 ----------------------------
 

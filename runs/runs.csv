@@ -90,3 +90,7 @@ lane-26,3a1b802,cdm_lane,flow,,,,,,5927,52.7,41749
 cancel-24,3a1b802,cdm_cancel,signoff,-9.7,,,,,6648,57.4,45372
 lane-27,ffbca52,cdm_lane,signoff,8.0,0.0,17.9,0,0,5927,52.7,41749
 cancel-25,ffbca52,cdm_cancel,signoff,6.8,0.0,10.8,0,0,6648,57.4,45372
+top-25,ffbca52,cdm_top,signoff,,,,,,,,
+top-26,ffbca52+edits,cdm_top,cts,29.3,,10.0,,,,,
+top-27,ffbca52+edits,cdm_top,cts,29.0,,10.0,,,,,
+top-28,ffbca52+edits,cdm_top,cts,29.0,,10.0,,,,,

@@ -150,8 +150,8 @@ export HOLD_SLACK_MARGIN = 10
 # flat timing: in top-25 a path from the top's registers into lane 0 read
 # +1 ps in the flow and -27.1 ps flat, with 273 ps of the lane's input
 # buffers and 206 ps of its clock tree inside the view. Setup is repaired
-# with 25 ps to spare.
-export SETUP_SLACK_MARGIN = 25
+# with 35 ps to spare, so that flat timing keeps sign-off's 5 ps.
+export SETUP_SLACK_MARGIN = 35
 
 
 # ROUTING
