@@ -258,6 +258,9 @@ The residual SRAMs' own clock buffers, fed two levels above their leaves, stand 
 Its registers' own tree is far smaller than ``clk``'s, so five stages are added to that last leg (``CLOCK_TRUNK_AXI_STAGES``).
 Both clocks therefore reach their registers through the same kinds of cells and wire, and track each other at every corner.
 
+The partitions' timing views carry no derate on their own arcs, so the flow reads a path into a lane up to about 5% of the lane's part better than flat timing does: in ``top-25`` a path from the top's registers into lane 0 read +1 ps in the flow and -27.1 ps flat.
+The top therefore repairs setup with 35 ps to spare (``SETUP_SLACK_MARGIN``).
+
 The residual SRAMs hang on the register tree two levels above their leaves, as the partitions' memories do, and registers with setup to spare become RVT before repair (floorplan document, sections Clock tree and Hold repair).
 The top's own chains 0 to 2 are cut by location after global placement and ordered again by clock leaf after the tree, as the partitions' chains are (floorplan document, section Scan), and chains 3 to 12 pass to the partitions.
 

@@ -578,7 +578,7 @@ The changes that stand (``b478362``):
 - The registers west of 100 um hang on a register root of their own, with a leg from the west node that takes five more stages than its length asks for (four in ``top-27``, five in ``top-28``).
 - Repair buffers below the leaves come out, and far registers move to a nearer leaf afterwards as well.
 - The SRAMs' own clock buffers stand halfway to their drivers.
-- Setup at the top is repaired with 25 ps to spare (``SETUP_SLACK_MARGIN``), for the views' missing derates.
+- Setup at the top is repaired with 35 ps to spare (``SETUP_SLACK_MARGIN``, ``10dc3fe``), for the views' missing derates.
 - The ECO opens the incremental router before its repair (``6a172a5``).
 
 At the tree, from ``top-25``'s placement, on placement parasitics in an OpenSTA session (for top-25 these means came 17 ps above those read from sign-off's extraction of the routed top)::
