@@ -48,6 +48,45 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# FROZEN DRIVERS OF FAR NEW CELLS
+# A frozen register whose output also reaches a new cell takes a faster
+# flavour of its own footprint (RVT to LVT, then LVT to SLVT) while that
+# output's slew at the slow corner exceeds 280 ps, against the cells' limit
+# of 320 ps. Its name, place and connections stay. In lane-27 the power
+# registers that the gain scaling reads lie 90 um north of the strip, and
+# their RVT outputs read up to 412 ps at sign-off (the ECO lane of dev15).
+set swapped_drivers 0
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set frozen [$driver getInst]
+    if { ![dict exists $frozen_status [$frozen getName]] || ![string match SDFH* [[$frozen getMaster] getName]] } {
+      continue
+    }
+    set pin [get_pins [$frozen getName]/[[$driver getMTerm] getName]]
+    foreach flavour {L SL} {
+      if { [get_property $pin slew_max] <= 280.0 } {
+        break
+      }
+      if { ![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$frozen getMaster] getName] -> base from] || ($from == "L" && $flavour == "L") } {
+        continue
+      }
+      $frozen setDoNotTouch 0
+      replace_cell [get_cells [$frozen getName]] ${base}_ASAP7_75t_$flavour
+      $frozen setDoNotTouch 1
+      estimate_parasitics -placement
+      incr swapped_drivers
+    }
+  }
+}
+utl::info FLW 846 "$swapped_drivers flavour swaps on frozen registers that drive new cells."
+
 # The incremental router takes in every net that is made or changed from here
 # on, repair's and the far loads' included. Opened only after them, it left
 # the far loads' nets and 14 repair nets without a route, and the detailed
