@@ -141,11 +141,13 @@ foreach pin $lane_pins {
   lassign $pin x y name
   set node [expr { $x < [lindex $centre 0] ? $west : $east }]
   set node_net [expr { $x < [lindex $centre 0] ? $west_net : $east_net }]
-  set leg [cdm_trunk_leg $node_net [string map {u_ {}} $name] [list $node [list $x $channel_y] [list $x $y]] $pin_stages]
+  set leg [cdm_trunk_leg $node_net [string map {u_ {}} $name] [list $node [list $x $channel_y] [list $x $y]] \
+    [expr { $pin_stages + $::env(CLOCK_TRUNK_LANE_STAGES) }]]
   [[$block findInst $name] findITerm clk] connect $leg
 }
 
-# The cancellation's leg is as deep as a lane's, and shorter in wire.
+# The cancellation's leg is as deep as a lane's was before its added
+# stages, and shorter in wire.
 set lane_depth [expr { $half_stages + $pin_stages }]
 set leg [cdm_trunk_leg $spine cancel [list $centre [list [lindex $cancel_pin 0] $channel_y] $cancel_pin] $lane_depth]
 [$cancel_inst findITerm clk] connect $leg

@@ -125,6 +125,12 @@ export CLOCK_TRUNK_STEP = 90
 export CLOCK_TRUNK_REGISTER_STAGES = 1
 export CLOCK_TRUNK_AXI_STAGES = 5
 
+# Stages added to each lane's leg. The lanes' inputs pass up to eight hold
+# buffers inside the lane, and in top-29 paths from the top's registers and
+# the cancellation into the lanes read -31.8 ps in flat timing, against at
+# least +86.7 ps on every path out of the lanes (flow figure).
+export CLOCK_TRUNK_LANE_STAGES = 2
+
 # Registers west of this, in um, hang on a register root of their own, whose
 # leg takes CLOCK_TRUNK_WEST_STAGES more stages (clock_trunk.tcl).
 export CLOCK_TRUNK_WEST_X = 100
@@ -143,7 +149,11 @@ export REGISTER_SWAP_SLACK = 30
 # (cts_post.tcl).
 export FAR_SINK_DISTANCE = 40
 
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 20 ps, 10 more than in the partitions: the top reads
+# the partitions' views, whose arcs carry no derate, and in top-29 flat
+# timing read -5.2 ps at FF from the cancellation into the top's registers,
+# and sign-off -3.5 ps inside the top, where the flow had read 10 ps.
+export HOLD_SLACK_MARGIN = 20
 
 # The partitions' timing views carry no derate on their own arcs, so a path
 # into a lane reads about 5% of the lane's part better at the top than in

@@ -78,16 +78,46 @@ proc cdm_check {} {
   set floor [dict get $header floor]
   set allowed [dict get $header allowed]
   set worst [cdm_time_level $swaps]
-  if { $worst >= $allowed } {
+  set swapped [dict create]
+  foreach swap $swaps {
+    dict set swapped [sta::find_instance [lindex $swap 0]] $swap
+  }
+
+  # A slower cell drives its wire more slowly: in top-29 two swapped
+  # buffers broke the 150 ps slew limit at a partition's pin and at another
+  # buffer's input. A swapped cell that drives a pin over its slew limit
+  # leaves the list.
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set slow_drivers 0
+  foreach line [split $text \n] {
+    if { ![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if { $pin == "NULL" || $pin == "" } {
+      utl::error FLW 954 "The slew report names $name, which the timer does not find."
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    foreach driver [concat [list $pin] $drivers] {
+      set cell [$driver instance]
+      if { [dict exists $swapped $cell] } {
+        dict unset swapped $cell
+        incr slow_drivers
+      }
+    }
+  }
+  if { $slow_drivers > 0 } {
+    utl::info FLW 955 "$slow_drivers swapped cells drive pins over their slew limit and leave the list."
+  }
+  if { $worst >= $allowed && $slow_drivers == 0 } {
     utl::info FLW 941 "With [llength $swaps] swaps the worst setup slack is $worst ps, at least $allowed ps."
     dict set header state pass
     cdm_write_list $header $swaps
     return
   }
-
-  set swapped [dict create]
-  foreach swap $swaps {
-    dict set swapped [sta::find_instance [lindex $swap 0]] $swap
+  if { $worst >= $allowed } {
+    cdm_write_list $header [dict values $swapped]
+    return
   }
   set ends [find_timing_paths -path_delay max -slack_max $floor -group_path_count 100000 -endpoint_path_count 1]
   set restored 0
@@ -122,7 +152,7 @@ proc cdm_check {} {
     }
     set how "in their fan-in"
   }
-  if { $restored == 0 } {
+  if { $restored == 0 && $slow_drivers == 0 } {
     utl::warn FLW 942 "[llength $ends] endpoints are below $floor ps, the worst at $worst ps, with no swapped cell in their fan-in."
     dict set header state fail
     cdm_write_list $header {}
