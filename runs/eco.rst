@@ -21,6 +21,8 @@ How the layout is changed
 - Repair sizes and buffers only the new logic, with the frozen cells and nets marked dont_touch (``eco/route.tcl``). The frozen nets whose pins changed lose their wires; every other frozen net keeps them.
 - Repair times the level on placement parasitics. On release 1.2's frozen lane, timed on the incremental router's routes, its setup pass reached a frozen net that had none and stopped (RSZ-0074).
 - A net from a new cell to a frozen cell more than 30 um off stays out of repair and then gets a BUFx4 beside its driver for those loads. Repair cannot buffer in front of a dont_touch pin, and on release 1.2's frozen lane it stopped (RSZ-3006) on a new ``scaled_power`` register whose QN reached a frozen repair buffer 90 um away.
+- The incremental router is opened before repair, so that it takes in repair's nets and the far loads' buffers. Opened after them (the ECO lane of ``dev15`` at ``ffbca52``), it left the 76 far-load nets and 14 repair nets without a route, and sign-off found 72 nets open.
+- A frozen register whose output also reaches a new cell takes a faster flavour of its own footprint (RVT to LVT, then SLVT) while the slew at its output exceeds 280 ps at the slow corner, against the cells' 320 ps; its name, place and connections stay, which the frozen check allows. On release 1.2's frozen lane the power registers that the gain scaling reads lie 90 um north of the strip, and their RVT outputs read up to 412 ps at sign-off (``dev15`` at ``6a172a5``); 15 of them now take SLVT.
 - Detailed routing runs in a session of its own (``eco/cdm_lane_route.tcl``). On ``lane-15`` it stopped once with DRT-1231 on the SE pin of ``u_despread/out_sample[22]``, a frozen flip-flop 40 um from the strip on a net that the ECO had not touched. That cell's five nets then lose their wires too, and routing starts again in a new session. A restart inside the same session (``lane-eco-02``) kept the first attempt's partial routes and stayed at 960 markers for 60 iterations.
 - The new cells join module instances of the names that they carry (``u_config/u_gain_table``, ``u_power/u_gain_scale``), since OpenROAD reads the lane's SPEF through the frozen database's module instances and found none of the 2,000 new names without them.
 - The flow's own final stage writes the report, SPEF and GDS.

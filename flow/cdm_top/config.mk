@@ -128,8 +128,9 @@ export CLOCK_TRUNK_AXI_STAGES = 5
 # Stages added to each lane's leg. The lanes' inputs pass up to eight hold
 # buffers inside the lane, and in top-29 paths from the top's registers and
 # the cancellation into the lanes read -31.8 ps in flat timing, against at
-# least +86.7 ps on every path out of the lanes (flow figure).
-export CLOCK_TRUNK_LANE_STAGES = 2
+# least +86.7 ps on every path out of the lanes (flow figure). Two stages
+# moved the lanes' pins 27 ps later at the tree (top-30), four about 55 ps.
+export CLOCK_TRUNK_LANE_STAGES = 4
 
 # Registers west of this, in um, hang on a register root of their own, whose
 # leg takes CLOCK_TRUNK_WEST_STAGES more stages (clock_trunk.tcl).
