@@ -94,3 +94,5 @@ top-25,ffbca52,cdm_top,signoff,,,,,,,,
 top-26,ffbca52+edits,cdm_top,cts,29.3,,10.0,,,,,
 top-27,ffbca52+edits,cdm_top,cts,29.0,,10.0,,,,,
 top-28,ffbca52+edits,cdm_top,cts,29.0,,10.0,,,,,
+top-29,10dc3fe,cdm_top,signoff,,,,,,,,
+top-30,6598d0e,cdm_top,cts,40.0,,20.0,,,,,

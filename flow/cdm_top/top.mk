@@ -50,7 +50,8 @@ pin-order:
 # The top's floorplan also reads these files, so that their content joins the
 # floorplan stage's stamp.
 floorplan_variables += TOP_PLAN_TCL PIN_ORDER
-cdm_top_cts_variables := CLOCK_BALANCE_TCL CLOCK_TRUNK_TCL CTS_PRE_COMMON_TCL CLOCK_TRUNK_BUFFER CLOCK_TRUNK_STEP CLOCK_TRUNK_REGISTER_STAGES CLOCK_TRUNK_AXI_STAGES
+cdm_top_cts_variables := CLOCK_BALANCE_TCL CLOCK_TRUNK_TCL CTS_PRE_COMMON_TCL CLOCK_TRUNK_BUFFER CLOCK_TRUNK_STEP CLOCK_TRUNK_REGISTER_STAGES CLOCK_TRUNK_AXI_STAGES \
+  CLOCK_TRUNK_LANE_STAGES CLOCK_TRUNK_WEST_X CLOCK_TRUNK_WEST_STAGES
 
 # BUMPS
 # The supply sources of the top's drop analysis, generated from its grid and
