@@ -260,11 +260,14 @@ Both clocks therefore reach their registers through the same kinds of cells and 
 
 The partitions' timing views carry no derate on their own arcs, so the flow reads a path into a lane up to about 5% of the lane's part better than flat timing does: in ``top-25`` a path from the top's registers into lane 0 read +1 ps in the flow and -27.1 ps flat.
 The top therefore repairs setup with 35 ps to spare (``SETUP_SLACK_MARGIN``).
+That does not reach a path whose missing part lies inside a lane: the lanes' inputs pass up to eight hold buffers there, and in ``top-29`` the paths from the top's registers and from the cancellation into the lanes still read -31.8 ps in flat timing, while every path out of the lanes kept at least +86.7 ps in the flow.
+Each lane's leg therefore takes four more stages (``CLOCK_TRUNK_LANE_STAGES``), which clocks the lanes' pins about 55 ps later at the tree (two stages gave 27 ps, ``top-30``).
+For hold the views' missing derate works the other way: ``top-29`` read -5.2 ps at FF in flat timing from the cancellation into the top's registers, and sign-off -3.5 ps between two of the top's own registers, where the flow had read 10 ps, so the top repairs hold to 20 ps (``HOLD_SLACK_MARGIN``).
 
 The residual SRAMs hang on the register tree two levels above their leaves, as the partitions' memories do, and registers with setup to spare become RVT before repair (floorplan document, sections Clock tree and Hold repair).
 The top's own chains 0 to 2 are cut by location after global placement and ordered again by clock leaf after the tree, as the partitions' chains are (floorplan document, section Scan), and chains 3 to 12 pass to the partitions.
 
-.. list-table:: Mean clock arrival at the slow corner after the tree, with release 1.1's partition views
+.. list-table:: Mean clock arrival at the slow corner after the tree (flow figures), with release 1.1's partition views in the first three rows and those of ``lane-27`` and ``cancel-25`` below
    :header-rows: 1
 
    * - tree
@@ -291,6 +294,24 @@ The top's own chains 0 to 2 are cut by location after global placement and order
      - 251 to 254 ps
      - 220 ps
      - 2,073
+   * - the same (``top-25``)
+     - 487 ps
+     - 465 ps
+     - 251 to 254 ps
+     - 220 ps
+     - 2,194
+   * - and a west register root (``top-28``)
+     - 462 ps
+     - 465 ps
+     - 251 to 258 ps
+     - 220 ps
+     - 1,319
+   * - and four stages more on the lanes' legs, hold to 20 ps (``top-31``)
+     - 457 ps
+     - 465 ps
+     - 301 to 311 ps
+     - 220 ps
+     - 2,046
 
 Routing layers
 ~~~~~~~~~~~~~~
