@@ -164,11 +164,20 @@ export HOLD_SLACK_MARGIN = 20
 # with 35 ps to spare, so that flat timing keeps sign-off's 5 ps.
 export SETUP_SLACK_MARGIN = 35
 
+# Setup uncertainty added at the lanes' clock pins in the flow's sessions
+# from the tree on (view_margin.tcl), in ps: the views read paths into the
+# lanes about 50 ps better than flat timing, and the setup margin above left
+# top-31 at -11.3 ps flat. With 30 ps (top-32) the worst path, from the
+# cancellation into lane 3, read +22.2 ps in the flow and -6.5 ps flat.
+export VIEW_MARGIN_TCL = $(REPO)/flow/cdm_top/view_margin.tcl
+export VIEW_SETUP_MARGIN = 50
+
 
 # ROUTING
 # Power recovery as in the partitions (power_recovery.tcl).
 export PRE_FILLCELL_TCL = $(REPO)/flow/common/power_recovery.tcl
-export POWER_RECOVERY_TIMING_TCL = $(REPO)/flow/common/power_recovery_timing.tcl
+export POWER_RECOVERY_TIMING_TCL = $(REPO)/flow/cdm_top/power_recovery_timing.tcl
+export POWER_RECOVERY_COMMON_TCL = $(REPO)/flow/common/power_recovery_timing.tcl
 export POWER_RECOVERY_ROUNDS = 4
 export POWER_RECOVERY_SLACK = 20
 export POWER_RECOVERY_CANDIDATE = 60
