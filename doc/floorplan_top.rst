@@ -261,7 +261,9 @@ Both clocks therefore reach their registers through the same kinds of cells and 
 The partitions' timing views carry no derate on their own arcs, so the flow reads a path into a lane up to about 5% of the lane's part better than flat timing does: in ``top-25`` a path from the top's registers into lane 0 read +1 ps in the flow and -27.1 ps flat.
 The top therefore repairs setup with 35 ps to spare (``SETUP_SLACK_MARGIN``).
 That does not reach a path whose missing part lies inside a lane: the lanes' inputs pass up to eight hold buffers there, and in ``top-29`` the paths from the top's registers and from the cancellation into the lanes still read -31.8 ps in flat timing, while every path out of the lanes kept at least +86.7 ps in the flow.
-Each lane's leg therefore takes four more stages (``CLOCK_TRUNK_LANE_STAGES``), which clocks the lanes' pins about 55 ps later at the tree (two stages gave 27 ps, ``top-30``).
+Each lane's leg therefore takes four more stages (``CLOCK_TRUNK_LANE_STAGES``), which clocks the lanes' pins about 55 ps later at the tree (two stages gave 27 ps, ``top-30``); flat timing then still missed by 11.3 ps on three paths into the lanes (``top-31``), which the flow had read at +35.5 ps or more.
+From the tree on, the flow therefore adds 50 ps of setup uncertainty at the lanes' clock pins after every read of the SDC, in the tree's session and in the power recovery's (``flow/cdm_top/view_margin.tcl``, ``VIEW_SETUP_MARGIN``), so that repair and the power recovery see paths into the lanes as flat timing does; sign-off reads the SDC alone.
+With 30 ps (``top-32``) the worst of them, from the cancellation into lane 3, read +22.2 ps in the flow and -6.5 ps flat, 58.7 ps apart.
 For hold the views' missing derate works the other way: ``top-29`` read -5.2 ps at FF in flat timing from the cancellation into the top's registers, and sign-off -3.5 ps between two of the top's own registers, where the flow had read 10 ps, so the top repairs hold to 20 ps (``HOLD_SLACK_MARGIN``).
 
 The residual SRAMs hang on the register tree two levels above their leaves, as the partitions' memories do, and registers with setup to spare become RVT before repair (floorplan document, sections Clock tree and Hold repair).

@@ -96,3 +96,6 @@ top-27,ffbca52+edits,cdm_top,cts,29.0,,10.0,,,,,
 top-28,ffbca52+edits,cdm_top,cts,29.0,,10.0,,,,,
 top-29,10dc3fe,cdm_top,signoff,,,,,,,,
 top-30,6598d0e,cdm_top,cts,40.0,,20.0,,,,,
+top-31,4eecceb,cdm_top,signoff,,,,,,,81.7,
+lane-eco-08,85c7643,cdm_lane_eco,signoff,5.5,0.0,14.1,0,0,6325,54.9,44717
+top-32,4eecceb+edits,cdm_top,flat,-6.5,-6.5,9.1,,,,,

@@ -30,8 +30,12 @@ Release 1.2 takes back the repair that release 1.1 reached sign-off with, and th
 Scan chains are ordered again by clock leaf once the tree is built, the lane's registers are RVT and other registers with setup to spare become RVT, the memories are clocked two levels above their leaves, every tree is built from BUFx12f, and the top's clocks reach the partitions and the register tree over trunks designed from the floorplan, with no buffer chain at either clock's root.
 After routing, a power recovery stage moves logic cells with setup to spare to a slower flavour of the same footprint.
 Release 1.2's release run has not been made yet, so the figures below are release 1.1's unless they name a later run.
-The partitions built so far (`lane-25`, `cancel-23` at `2130c41`) pass every sign-off check but `record`, whose figures are release 1.1's: hold buffers fell from 6,078 to 1,589 in the lane and from 8,402 to 3,032 in the cancellation, power from 46.107 to 44.336 mW and from 35.627 to 34.058 mW, and setup slack to +8.9 ps and +6.7 ps.
-The top's registers reached 485 ps at the slow corner after the tree on release 1.1's views (`top-22`; 642 ps in release 1.1). The top and the ECO have not yet been built on these partitions, and the power recovery stage swaps no cell yet, because its own check refuses its choice (`runs/clock-recovery.rst`).
+Dev builds outside the release run (`runs/clock-recovery.rst`) give these figures so far:
+
+- The partitions (`lane-27`, `cancel-25` at `ffbca52`) pass every sign-off check (`record` not compared there). Hold buffers fell from 6,078 to 1,589 in the lane and from 8,402 to 3,032 in the cancellation, power from 46.107 to 44.112 mW and from 35.627 to 33.904 mW, and setup slack to +8.0 ps and +6.8 ps. The power recovery moved 11,907 and 4,962 cells to a slower flavour.
+- The ECO lane on `lane-27` (`85c7643`) passes every check but `rebuilt`, which its committed views now settle.
+- The top on these partitions (`top-29` at `10dc3fe`) drew 242.5 mW at sign-off, against the goal of 248 mW, with 2,918 hold buffers before the tree's last changes. `top-31` (`4eecceb`) passes every sign-off check that ran (all but `ir`, `drc`, `mutants`, `gatesim`, `rtl` and `goals`, which were stopped), with 2,551 hold buffers (6,515 in release 1.1); in an OpenSTA session on its sign-off extraction, its registers come at a mean of 474.6 ps at SS and `axi_clk`'s at 485.7 ps, and no register at its ports lies more than 47 ps from the mean. Flat timing still misses setup by 11.3 ps on three paths into the lanes, which the lanes' views read about 50 ps better than flat timing does; the top's flow now adds that margin at the lanes' clock pins.
+- The cancellation's routing is built again at the release run's thread count, and the top and the ECO top follow it; their views are not yet committed.
 
 The late change is taken as an ECO on the frozen routed lane (`runs/eco.rst`): 2,926 new cells on 40% of the keep-out strip beside the integration macro, every frozen cell in place, 46,269 of 46,464 frozen nets with their wires unchanged, setup +14.3 ps and hold +9.3 ps.
 The ECO top is the frozen top with the ECO lane's views and GDS, and sign-off's frozen check finds nothing changed in it.
