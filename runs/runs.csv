@@ -100,3 +100,4 @@ top-31,4eecceb,cdm_top,signoff,,,,,,,81.7,
 lane-eco-08,85c7643,cdm_lane_eco,signoff,5.5,0.0,14.1,0,0,6325,54.9,44717
 top-32,4eecceb+edits,cdm_top,flat,-6.5,-6.5,9.1,,,,,
 cancel-26,a2680b8,cdm_cancel,signoff,6.8,0.0,10.8,0,0,6648,57.4,45372
+top-33,a2680b8,cdm_top,flat,6.8,0.0,9.1,,,,,

@@ -35,7 +35,7 @@ Dev builds outside the release run (`runs/clock-recovery.rst`) give these figure
 - The partitions (`lane-27`, `cancel-25` at `ffbca52`) pass every sign-off check (`record` not compared there). Hold buffers fell from 6,078 to 1,589 in the lane and from 8,402 to 3,032 in the cancellation, power from 46.107 to 44.112 mW and from 35.627 to 33.904 mW, and setup slack to +8.0 ps and +6.8 ps. The power recovery moved 11,907 and 4,962 cells to a slower flavour.
 - The ECO lane on `lane-27` (`85c7643`) passes every check but `rebuilt`, which its committed views now settle.
 - The top on these partitions (`top-29` at `10dc3fe`) drew 242.5 mW at sign-off, against the goal of 248 mW, with 2,918 hold buffers before the tree's last changes. `top-31` (`4eecceb`) passes every sign-off check that ran (all but `ir`, `drc`, `mutants`, `gatesim`, `rtl` and `goals`, which were stopped), with 2,551 hold buffers (6,515 in release 1.1); in an OpenSTA session on its sign-off extraction, its registers come at a mean of 474.6 ps at SS and `axi_clk`'s at 485.7 ps, and no register at its ports lies more than 47 ps from the mean. Flat timing still misses setup by 11.3 ps on three paths into the lanes, which the lanes' views read about 50 ps better than flat timing does; the top's flow now adds that margin at the lanes' clock pins.
-- Routed again on the release run's 8 threads (`cancel-26`), the cancellation's final DEF and netlist equal `cancel-25`'s byte for byte. The top with the final view margin and the ECO top are not yet built through, and the ECO top's views are not yet committed.
+- Routed again on the release run's 8 threads (`cancel-26`), the cancellation's final DEF and netlist equal `cancel-25`'s byte for byte. The top with the final view margin (`top-33` at `a2680b8`) meets flat timing in the functional mode (setup +6.8 ps at SS, hold +9.1 ps at FF) with 2,551 hold buffers; it and the ECO top on it have not been signed off yet.
 
 The late change is taken as an ECO on the frozen routed lane (`runs/eco.rst`): 2,926 new cells on 40% of the keep-out strip beside the integration macro, every frozen cell in place, 46,269 of 46,464 frozen nets with their wires unchanged, setup +14.3 ps and hold +9.3 ps.
 The ECO top is the frozen top with the ECO lane's views and GDS, and sign-off's frozen check finds nothing changed in it.
