@@ -60,7 +60,8 @@ if {![info exists ::sdc_mode]} {
   set memory_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "name =~ *clk"]
   # A pin's own uncertainty replaces its clock's for setup and hold alike,
   # so the pins keep the clock's 28 ps of setup uncertainty as well.
-  set_clock_uncertainty -setup 28 -hold 28 $memory_clock_pins
+  set_clock_uncertainty -setup 28 $memory_clock_pins
+  set_clock_uncertainty -hold 28 $memory_clock_pins
   set_clock_uncertainty -from clk -to axi_clk -hold 53
   set_clock_uncertainty -from axi_clk -to clk -hold 53
 }
