@@ -240,6 +240,7 @@ module cdm_top (
   cdm_top_loader u_loader (
     .clk             (clk),
     .reset_n         (core_reset_n),
+    .core_alive      (core_alive),
     .core_done       (core_done),
     .scan_mode       (scan_mode),
     .enable          (enable),

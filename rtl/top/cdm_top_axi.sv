@@ -185,9 +185,12 @@ module cdm_top_axi (
   end
 
   // OUTPUTS
-  assign s_axi_awready = awready_q;
-  assign s_axi_wready = wready_q;
-  assign s_axi_arready = arready_q;
+  // The readies see axi_rst_n one cycle after the port does, so axi_alive
+  // holds them low from the cycle after its first low sample: no transfer is
+  // taken while the front end is in reset.
+  assign s_axi_awready = awready_q & axi_alive;
+  assign s_axi_wready = wready_q & axi_alive;
+  assign s_axi_arready = arready_q & axi_alive;
   assign s_axi_bvalid = bvalid_q & !scan_mode;
   assign s_axi_rvalid = rvalid_q & !scan_mode;
 

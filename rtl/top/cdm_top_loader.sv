@@ -2,6 +2,7 @@
 module cdm_top_loader (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             core_alive,       // rst_n as sampled at the port
   input  logic             core_done,
   input  logic             scan_mode,
   input  logic             enable,
@@ -112,7 +113,10 @@ module cdm_top_loader (
     end
   end
 
-  assign cube_ready = ready_q & !scan_mode;
+  // ready_q sees the reset two cycles after the port does. cube_ready falls
+  // in the cycle after the first low sample of rst_n, so that no beat is
+  // taken while the domain is in reset.
+  assign cube_ready = ready_q & core_alive & !scan_mode;
   assign loading = in_gate | discard | beat_valid;
 
   assign load_write = accept & !discard;
