@@ -6,7 +6,7 @@ CHECK := $(CURDIR)/build/check
 SIGNOFF_CORES ?= 6
 FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: check check-model check-xcheck check-function check-eco-function check-mutants check-coverage check-early check-floorplan \
+.PHONY: check check-model check-xcheck check-function check-eco-function check-mutants check-coverage check-early check-floorplan check-views \
   check-outline
 
 check: check-model check-xcheck check-function check-eco-function check-mutants check-coverage check-early check-floorplan \
@@ -65,3 +65,17 @@ check-outline:
 	grep -q '^macro u_delay/u_macro: orientation ' $(CHECK)/outline/changed.txt || \
 	  { echo "check-outline: the turned macro u_delay/u_macro is not named"; exit 1; }
 	@echo "check-outline: changed.def fails on the moved pin and the turned macro, unchanged.def passes"
+
+# Clock tree paths of the views. The hand-made case has a leaf macro with its
+# own tree behind a short wire and a register behind six buffers:
+# write_timing_model alone gives it a max below its min, and the hand-off's
+# rewrite must not. The committed views must pass as they stand.
+VIEW_CASE := tests/cases/views
+check-views:
+	@mkdir -p $(CHECK)/views
+	VIEW_CASE_OUT=$(CHECK)/views PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  sta -no_splash -exit $(VIEW_CASE)/run.tcl > $(CHECK)/views/run.log 2>&1 || { cat $(CHECK)/views/run.log; exit 1; }
+	@$(PYTHON) scripts/check_clock_tree_paths.py $(CHECK)/views/written.lib; status=$$?; \
+	test $$status = 1 || { echo "check-views: the view as written gave exit status $$status, not 1"; exit 1; }
+	$(PYTHON) scripts/check_clock_tree_paths.py $(CHECK)/views/rewritten.lib
+	$(PYTHON) scripts/check_clock_tree_paths.py views/*/*.lib

@@ -56,10 +56,12 @@ $(HANDOFF)/$(1)/$(2)/$(2).v: $(HANDOFF_$(1)_$(2))/6_final.gds
 
 # SPEF, Liberty and, at the slow corner, LEF
 $(HANDOFF)/$(1)/$(2)/$(2)_%.lib: $(HANDOFF_$(1)_$(2))/6_final.gds $(wildcard constraints/$(2)*.sdc) \
-    flow/handoff/views.tcl flow/handoff/libraries.tcl $(addsuffix _%.lib,$(call handoff_partitions,$(1),$(2)))
+    flow/handoff/views.tcl flow/handoff/libraries.tcl flow/handoff/clock_tree_paths.tcl \
+    scripts/check_clock_tree_paths.py $(addsuffix _%.lib,$(call handoff_partitions,$(1),$(2)))
 	@mkdir -p $$(@D)/logs
 	$(call handoff_session,$(1),$(2)) HANDOFF_CORNER=$$* HANDOFF_SDC=$(CURDIR)/$(handoff_view_sdc_$(2)) \
 	  openroad -exit -no_splash -threads $(HANDOFF_THREADS) flow/handoff/views.tcl > $$(@D)/logs/$(2)_$$*.log 2>&1
+	$(PYTHON) scripts/check_clock_tree_paths.py $$@ || { mv $$@ $$@.failed; exit 1; }
 
 $(HANDOFF)/$(1)/$(2)/$(2)_%.spef: $(HANDOFF)/$(1)/$(2)/$(2)_%.lib ;
 

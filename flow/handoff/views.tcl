@@ -1,6 +1,7 @@
 # One session writes one corner's views: with several corners loaded,
 # write_timing_model gives the fast view the slow clock-to-output.
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] clock_tree_paths.tcl]
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
 
@@ -37,7 +38,10 @@ read_spef $out/${design}_$corner.spef
 # The source latency stays out, since the integrating level's tree drives
 # the clock pins.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+set view $out/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $view
+
+write_clock_tree_paths $view
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }
