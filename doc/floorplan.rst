@@ -398,9 +398,7 @@ Registers, clock gates, clock tree cells and tie cells stay as they are, and so 
 
 Each round is an OpenROAD session of its own, ``power_recovery_timing.tcl``, on the routed database. It makes the round's swaps in the database before anything is timed, and times the level at SS from a SPEF of its own extraction, with the SDC read again once the wires are known (the SDC sets the ports' budgets from the tree's arrivals).
 The SDC is read in sign-off's functional mode (``::sdc_mode`` set to ``func``, as the level's ``.func.sdc`` reads it).
-Read as the flow reads it, the 28 ps of hold uncertainty that the flow alone sets at the memories' clock pins replaces the clock's setup uncertainty there, so the flow times every path into a memory with 28 ps less setup uncertainty than sign-off.
-In ``cancel-24`` (at ``3a1b802``) that let the recovery swap cells on a path into a register file that the flow read at +18.3 ps and sign-off at -9.7 ps.
-The flow's own repair still times those paths so; sign-off has passed them in every release so far, but the flow does not see their last 28 ps.
+The flow-only block of each SDC gives the memories' clock pins 28 ps of hold uncertainty and repeats the clock's 28 ps of setup uncertainty there, because a pin's own uncertainty replaces its clock's for setup and hold alike. ``make check-uncertainty`` holds every level's SDC, as the flow reads it, to both figures.
 
 - The first session lists every cell with more than 60 ps. Its header gives the floor, 20 ps or the level's own worst slack if that is less, and the slack allowed, at most 2 ps under the floor and never under 5 ps, sign-off's floor.
 - Each of at most four more sessions times the list. If the worst setup slack is at least the allowed, the list stands. If not, the swapped cells on the worst path to each endpoint below the floor leave the list, with the swapped cells that load the path's nets; if no such cell exists, those in the endpoints' fan-in leave it.

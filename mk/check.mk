@@ -6,10 +6,10 @@ CHECK := $(CURDIR)/build/check
 SIGNOFF_CORES ?= 6
 FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: check check-model check-xcheck check-function check-eco-function check-mutants check-coverage check-early check-floorplan check-views \
+.PHONY: check check-model check-xcheck check-function check-eco-function check-mutants check-coverage check-early check-floorplan check-views check-uncertainty \
   check-outline
 
-check: check-model check-xcheck check-function check-eco-function check-mutants check-coverage check-early check-floorplan \
+check: check-model check-xcheck check-function check-eco-function check-mutants check-coverage check-early check-floorplan check-uncertainty \
   check-outline
 	@echo "check: every stage passed"
 
@@ -79,3 +79,19 @@ check-views:
 	test $$status = 1 || { echo "check-views: the view as written gave exit status $$status, not 1"; exit 1; }
 	$(PYTHON) scripts/check_clock_tree_paths.py $(CHECK)/views/rewritten.lib
 	$(PYTHON) scripts/check_clock_tree_paths.py views/*/*.lib
+
+# Uncertainty of pins, cells and ports in the flow's reading of each level's
+# SDC, on the netlists that check-early synthesizes. The hand-made pair gives
+# one capture pin a hold figure alone (must fail) and both figures (must pass).
+UNCERTAINTY_CASE := tests/cases/uncertainty
+check_uncertainty = CHECK_NETLIST=$(1) CHECK_DESIGN=$(2) CHECK_SDC=$(3) CHECK_OUT=$(CHECK)/uncertainty/$(4).sdc \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 sta -no_splash -exit scripts/check_uncertainty.tcl \
+  > $(CHECK)/uncertainty/$(4).log 2>&1; status=$$?; grep -v '^Warning' $(CHECK)/uncertainty/$(4).log | tail -n 12
+check-uncertainty: check-early
+	@mkdir -p $(CHECK)/uncertainty
+	@$(call check_uncertainty,$(UNCERTAINTY_CASE)/block.v,block,$(UNCERTAINTY_CASE)/pin_hold_only.sdc,pin_hold_only); \
+	test $$status = 1 || { echo "check-uncertainty: pin_hold_only.sdc gave exit status $$status, not 1"; exit 1; }
+	@$(call check_uncertainty,$(UNCERTAINTY_CASE)/block.v,block,$(UNCERTAINTY_CASE)/pin_both.sdc,pin_both); exit $$status
+	@$(call check_uncertainty,$(call results,cdm_lane)/1_2_yosys.v,cdm_lane,constraints/cdm_lane.sdc,cdm_lane); exit $$status
+	@$(call check_uncertainty,$(call results,cdm_cancel)/1_2_yosys.v,cdm_cancel,constraints/cdm_cancel.sdc,cdm_cancel); exit $$status
+	@$(call check_uncertainty,$(EARLY_TOP_NETLIST),cdm_top,constraints/cdm_top.sdc,cdm_top); exit $$status
