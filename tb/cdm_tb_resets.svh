@@ -316,6 +316,200 @@ task automatic trial_axi(input bit write, input int offset);
     axi_write(CONTROL, previous);
 endtask
 
+// READIES ON RESET ENTRY
+// Edge E0 (A0) is the first low sample of rst_n (axi_rst_n). From E1 (A1) to the first high sample the
+// port's readies must be low, so no transfer is taken while the logic behind the port is in reset.
+localparam int ENTRY_BEAT = 200;    // cube beats taken before rst_n falls
+
+bit     entry_core_watch = 1'b0;
+bit     entry_axi_watch = 1'b0;
+int     entry_core_low = 0;         // low samples of rst_n in the watched reset
+int     entry_axi_low = 0;
+longint entry_core_first = -1;      // clk edge index of E0
+longint entry_axi_first = -1;       // clk edge index of A0
+string  entry_label = "";
+
+always @(posedge clk) begin : entry_clk_side
+  string taken;
+  if (!entry_core_watch) begin
+    entry_core_low = 0;
+  end else if (!rst_n) begin
+    if (entry_core_low == 0) begin
+      entry_core_first = cycle;
+      if (cube_valid !== 1'b1 || cube_ready !== 1'b1)
+        fail($sformatf("%s: cube_valid %b cube_ready %b at E0 (edge %0d), so the stream is not open at full rate and the trial shows nothing",
+                       entry_label, cube_valid, cube_ready, cycle));
+    end else if (cube_ready !== 1'b0) begin
+      taken = "";
+      if (cube_valid)
+        taken = ": a beat is taken while the clk domain is in reset";
+      fail($sformatf("%s: cube_ready is %b at E%0d (edge %0d), after the first low sample of rst_n at edge %0d%s",
+                     entry_label, cube_ready, entry_core_low, cycle, entry_core_first, taken));
+    end
+    entry_core_low++;
+  end else if (entry_core_low > 0) begin
+    if (cube_ready !== 1'b0)
+      fail($sformatf("%s: cube_ready is %b at E%0d (edge %0d), the first high sample of rst_n after its first low sample at edge %0d",
+                     entry_label, cube_ready, entry_core_low, cycle, entry_core_first));
+    entry_core_low = 0;
+  end
+end
+
+function automatic string entry_axi_readies();
+  string high;
+  high = "";
+  if (s_axi_awready !== 1'b0)
+    high = {high, $sformatf(" s_axi_awready %b", s_axi_awready)};
+  if (s_axi_wready !== 1'b0)
+    high = {high, $sformatf(" s_axi_wready %b", s_axi_wready)};
+  if (s_axi_arready !== 1'b0)
+    high = {high, $sformatf(" s_axi_arready %b", s_axi_arready)};
+  return high;
+endfunction
+
+always @(posedge axi_clk) begin : entry_axi_side
+  string high;
+  string where;
+  if (!entry_axi_watch) begin
+    entry_axi_low = 0;
+  end else if (!axi_rst_n || entry_axi_low > 0) begin
+    if (!axi_rst_n && entry_axi_low == 0) begin
+      entry_axi_first = cycle;
+    end else begin
+      high = entry_axi_readies();
+      if (!axi_rst_n)
+        where = "after the first low sample of axi_rst_n";
+      else
+        where = "the first high sample of axi_rst_n after its first low sample";
+      if (high != "")
+        fail($sformatf("%s:%s at A%0d (edge %0d), %s at edge %0d, with awvalid %b wvalid %b arvalid %b",
+                       entry_label, high, entry_axi_low, cycle, where, entry_axi_first,
+                       s_axi_awvalid, s_axi_wvalid, s_axi_arvalid));
+    end
+    entry_axi_low = axi_rst_n ? 0 : entry_axi_low + 1;
+  end
+end
+
+// rst_n at its minimum length in the middle of a gate streamed at full rate, with E0 between two axi_clk
+// edges when between is set. The beat on offer stays up through the reset, so any ready high after E0 takes it.
+task automatic entry_core_trial(input bit between);
+  string label;
+  if (between)
+    label = "rst_n between two axi_clk edges with the stream at full rate";
+  else
+    label = "rst_n on an axi_clk edge with the stream at full rate";
+  entry_label = label;
+  note(label);
+  expect_amp(0, 0);
+  clear_frame_tracking();
+  offer_cube(0, cube_lines, 0);
+  set_enable(1'b1);
+  wait_cube_pointer(ENTRY_BEAT);
+
+  @(posedge axi_clk);
+  if (!between)
+    @(negedge clk);
+  entry_core_watch = 1'b1;
+  core_reset(CORE_RESET_CYCLES);
+  cube_stop = 1'b1;
+  @(posedge clk);
+  @(negedge clk);
+  entry_core_watch = 1'b0;
+  note($sformatf("%s: E0 at edge %0d, %0d beats taken in all", label, reset_first_low, cube_pointer));
+endtask
+
+// Offers a write (awvalid and wvalid) or a read of the probe and holds it, with the response never taken.
+task automatic entry_offer(input bit write);
+  s_axi_awaddr = probe_address;
+  s_axi_wdata = probe_value;
+  s_axi_wstrb = 4'hf;
+  s_axi_araddr = probe_address;
+  s_axi_bready = 1'b0;
+  s_axi_rready = 1'b0;
+  s_axi_awvalid = write;
+  s_axi_wvalid = write;
+  s_axi_arvalid = !write;
+endtask
+
+// axi_rst_n at its minimum length with A0 offset axi_clk edges after the edge that first samples the offer
+// (before it for offset -1). With between set, axi_rst_n is driven one clk cycle later within the axi_clk cycle.
+// The master keeps its valids up through the reset, against the AXI reset rule, so that any ready high
+// after A0 is a handshake. The write leaves the probe as it is.
+task automatic entry_axi_trial(input bit write, input int offset, input bit between);
+  string kind;
+  string label;
+  if (write)
+    kind = "write";
+  else
+    kind = "read";
+  if (offset < 0)
+    label = $sformatf("axi_rst_n 1 axi_clk edge ahead of a held %s", kind);
+  else
+    label = $sformatf("axi_rst_n %0d axi_clk edges into a held %s", offset, kind);
+  if (between)
+    label = {label, ", driven between two axi_clk edges"};
+  entry_label = label;
+
+  @(posedge axi_clk);
+  @(negedge clk);
+  entry_axi_watch = 1'b1;
+  fork
+    begin
+      repeat (offset < 0 ? -offset : 0) begin
+        @(posedge axi_clk);
+        @(negedge clk);
+      end
+      entry_offer(write);
+    end
+    begin
+      repeat (offset > 0 ? offset : 0) begin
+        @(posedge axi_clk);
+        @(negedge clk);
+      end
+      if (between)
+        @(negedge clk);
+      axi_rst_n = 1'b0;
+      reset_first_low = next_axi_edge(cycle);
+      repeat (AXI_RESET_CYCLES) @(posedge axi_clk);
+      @(negedge clk);
+      axi_master_idle();
+      axi_rst_n = 1'b1;
+      reset_first_high = next_axi_edge(cycle);
+    end
+  join
+  @(posedge axi_clk);
+  @(negedge clk);
+  entry_axi_watch = 1'b0;
+  axi_check(probe_address, probe_value, label);
+endtask
+
+// The sweep puts A0 from one edge before the offer up to its handshake edge without a reset, so one
+// trial has A1 on the edge where the ready would be high.
+task automatic entry_axi_trials();
+  axi_result_t result;
+  int edges;
+  string kind_name;
+  for (int kind = 0; kind < 2; kind++) begin
+    if (kind == 0) begin
+      kind_name = "write";
+      axi_write_full(probe_address, probe_value, 4'hf, 1, 1'b0, result);
+    end else begin
+      kind_name = "read";
+      axi_read_full(probe_address, 1, 1'b0, result);
+    end
+    if (result.status != AXI_DONE || result.resp !== OKAY) begin
+      fail($sformatf("%s of the probe before the axi_rst_n sweep: %s", kind_name, axi_status_text(result)));
+      continue;
+    end
+    edges = int'((result.accept - result.offer) / 2);
+    note($sformatf("axi_rst_n sweep: a %s offered from idle is taken %0d axi_clk edges after its first sample, A0 from 1 edge before that sample to %0d after",
+                   kind_name, edges, edges));
+    for (int offset = -1; offset <= edges; offset++)
+      for (int phase = 0; phase < 2; phase++)
+        entry_axi_trial(kind == 0, offset, 1'(phase));
+  end
+endtask
+
 task automatic run_resets();
   logic [31:0] data;
   int write_cycles;
@@ -456,4 +650,10 @@ task automatic run_resets();
   finish_case(40000);
   set_enable(1'b0);
   smoke_check(1'b0, "the axi_rst_n trials");
+
+  // every ready low from the cycle after the first low sample, the smoke case after the rst_n trials
+  entry_core_trial(1'b0);
+  entry_core_trial(1'b1);
+  smoke_check(1'b1, "rst_n with the stream at full rate");
+  entry_axi_trials();
 endtask
