@@ -15,7 +15,7 @@ The constraints are arranged as follows:
    * - file
      - use
    * - ``constraints/<level>.sdc``
-     - clocks, derates, drivers, loads and budgets of the functional mode, read by the flow with the scan enable left free, so that hold repair also covers the shift paths (the top's ``scan_mode`` is held low here too)
+     - clocks, derates, drivers, loads and budgets of the functional mode, read by the flow with the scan enable left free, so that hold repair also covers the shift paths (at the top the flow cuts the paths from ``scan_mode``, which sign-off's functional mode holds low)
    * - ``constraints/<level>.func.sdc``
      - sign-off's functional mode: the same file with the scan enable held low by case analysis
    * - ``constraints/<level>.shift.sdc``
@@ -75,7 +75,9 @@ Both resets go straight into the first stage of the top's reset pipelines, so th
 
 The test ports carry no data in ``func``.
 They get 100 ps there only so that no path is left untimed while the flow leaves ``scan_en`` free.
-``scan_mode`` only gates the stream and AXI4-Lite outputs. Left free in the flow, it would add a path from a ``clk`` input to the ``axi_clk`` outputs that no budget can hold, so the flow holds it low as well.
+``scan_mode`` only gates the stream and AXI4-Lite outputs. Sign-off holds it low by case analysis in ``func`` and high in ``shift``.
+Timed in the flow, it would add a path from a ``clk`` input to the ``axi_clk`` outputs that no budget can hold.
+The flow cuts its paths with a false path instead of holding it low, because repair leaves a net under case analysis unbuffered and sign-off still judges that net's slew.
 Chains 0, 1 and 3 to 12 are on ``clk`` and chain 2, the top's own ``axi_clk`` chain, is on ``axi_clk``.
 
 ``clk`` and ``axi_clk`` are both created on their pins with a common origin, and every path between them is timed.

@@ -76,7 +76,7 @@ First review
    * - R10
      - A write in the first cycles after reset can reach lane 0 while its reset pipeline still holds it, and ``cube_ready`` cannot drop in time on assertion.
      - serious
-     - Every ready stays low until a reset-done flag from the deepest reset stage. Assertion and release latencies are stated in cycles.
+     - Every ready stays low until a reset-done flag from the deepest reset stage. On assertion ``cube_ready`` and the AXI readies are gated by their own domain's reset as first sampled, so a port takes no transfer after the first low sample of that reset. Assertion and release latencies are stated in cycles.
      - ``resets``
      - passes (bench, as R1)
    * - R11

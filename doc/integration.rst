@@ -43,7 +43,8 @@ Resets
 ------
 
 Both resets are synchronous and active low, sampled on the rising edge of their own clock, and no flip-flop has an asynchronous reset.
-The chip must hold each reset low for at least its minimum length:
+The chip must hold each reset low for at least its minimum length.
+Edges are counted on the reset's own clock, edge 0 being the first that samples the reset low, and a signal low from edge ``n`` is low in the cycle that edge ``n`` starts:
 
 .. list-table::
    :header-rows: 1
@@ -55,15 +56,19 @@ The chip must hold each reset low for at least its minimum length:
    * - minimum length
      - 16 ``clk`` cycles
      - 8 ``axi_clk`` cycles
-   * - from the first low sample until every port of the domain is quiet
-     - at most 4 ``clk`` cycles
-     - at most 2 ``axi_clk`` cycles
+   * - readies low from
+     - edge 0 (``cube_ready``)
+     - edge 0 (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``)
+   * - valids low from
+     - edge 2 (``amp_valid``)
+     - edge 1 (``s_axi_bvalid``, ``s_axi_rvalid``)
    * - from the first high sample until the ports accept transfers
      - at most 8 ``clk`` cycles
      - at most 4 ``axi_clk`` cycles
 
+No port takes a transfer after edge 0 of its own domain's reset.
 Both are timed as inputs on their own clock, with the budgets below.
-What each reset clears, and what an AXI4-Lite transfer in flight sees, is in the interface document (section Resets).
+What each reset clears, when the AXI4-Lite port closes under ``rst_n`` alone, and what a transfer in flight sees, is in the interface document (section Resets).
 
 Modes
 -----

@@ -134,6 +134,7 @@ Cube stream
 A gate is 512 beats in channel-major order: beat ``b`` carries channel ``b / 32`` and chirps ``4(b mod 32)`` to ``4(b mod 32) + 3``.
 The last beat carries ``cube_last``.
 The data must stay stable while ``cube_valid`` is high and ``cube_ready`` is low.
+``cube_valid`` may fall before its beat is taken.
 
 - ``cube_ready`` is high at a gate boundary only while ``ENABLE`` is set and a residual slot is free.
   Once the first beat of a gate is accepted, ``ENABLE`` no longer matters to that gate, and the block takes the whole gate.
@@ -147,7 +148,8 @@ The data must stay stable while ``cube_valid`` is high and ``cube_ready`` is low
 Every ``cube_`` input goes straight into a register, and ``cube_ready`` comes from one, so the block frames a beat only in the cycle after it has taken it.
 ``cube_ready`` stays high into the next cycle only if the following gate may start, because the beat of this cycle could end the gate.
 Where the following gate may not start, ``cube_ready`` is therefore low in every second cycle.
-This happens only at beat 511 while the other slot is full, and on every beat of a gate that continues after ``ENABLE`` was cleared, which then loads at half rate.
+This happens only at beat 511 while the other slot is full, on every beat of a gate that continues after ``ENABLE`` was cleared, and on every beat discarded after a missing ``cube_last`` while ``ENABLE`` is clear.
+In the last two cases the stream runs at half rate.
 Otherwise the block takes one beat a cycle.
 
 Amplitude stream
@@ -172,14 +174,17 @@ The slave handles one transfer at a time.
   ``s_axi_awready`` and ``s_axi_wready`` then rise together for one cycle.
   The block never takes an address without its data, or data without its address.
 - A read and a write offered in the same cycle: the write is taken first.
+  A read offered before a write may be taken first.
 - ``s_axi_bvalid`` and ``s_axi_rvalid`` hold until taken.
   No new transfer is accepted until the response has been taken.
 - ``s_axi_bresp`` and ``s_axi_rresp`` are ``OKAY`` (0) or ``SLVERR`` (2). ``DECERR`` is never returned.
-- A write with ``s_axi_wstrb`` other than ``4'b1111`` is refused with ``SLVERR`` and has no effect.
+- A write with ``s_axi_wstrb`` other than ``4'b1111`` is refused with ``SLVERR`` and has no effect, at every address, unmapped ones included.
 - A write to a configuration register while ``ENABLE`` or ``BUSY`` is set is refused with ``SLVERR`` and has no effect.
   Configuration registers are ``PASSES``, ``THRESHOLD0`` to ``THRESHOLD3`` and the lane windows.
   ``CONTROL`` and ``STATUS`` accept writes at any time.
-- A read of an unmapped address returns 0 with ``OKAY``. A write there has no effect and returns ``OKAY``.
+- A write to a read-only word returns ``OKAY`` and has no effect.
+  Lane window words follow the configuration rule above, read-only ones included.
+- A read of an unmapped address returns 0 with ``OKAY``. A write there with a full strobe has no effect and returns ``OKAY``.
 - The low two address bits are ignored.
 
 Register map
@@ -203,7 +208,7 @@ Register map
      - ``STATUS``
      - RO, W1C
      - 0
-     - bit 0 ``BUSY`` (RO), bit 1 ``FRAME_ERROR`` (sticky, write 1 to clear)
+     - bit 0 ``BUSY`` (RO), bit 1 ``FRAME_ERROR`` (sticky, write 1 to clear; a clear and a new framing error in the same cycle leave it set)
    * - ``0x008``
      - ``PASSES``
      - RW
@@ -227,6 +232,7 @@ Register map
 
 ``BUSY`` is set from the acceptance of a gate's first beat until that gate has left: its last run has been detected and every amplitude beat of it has been taken.
 It covers both residual slots, a gate still being loaded included.
+It also stays set while the block discards beats after a missing ``cube_last``, up to that ``cube_last``.
 
 Lane window (words of ``cdm_lane``):
 
@@ -292,6 +298,7 @@ Cancellation window (words of ``cdm_cancel``):
 
 ``LOOP_MAX`` counts from a run's last spectrum write in the lane to the first sample of the next run at the lane's ``smp_`` input, when that run is a cancellation pass.
 ``GATE_MAX`` counts between consecutive samples with ``smp_gate`` set at the lane's input.
+A write clears the largest value only, so the first interval after a clear counts from the last gate-start sample before it, idle time included.
 
 Clock ports
 -----------
@@ -304,6 +311,8 @@ Resets
 ------
 
 Both resets are synchronous and active low, sampled on the rising edge of their own clock.
+Edges are counted on the reset's own clock, edge 0 being the first edge that samples the reset low.
+A signal low from edge ``n`` is low in the cycle that edge ``n`` starts, so an edge samples it low from edge ``n + 1`` on.
 
 .. list-table::
    :header-rows: 1
@@ -315,28 +324,35 @@ Both resets are synchronous and active low, sampled on the rising edge of their 
    * - minimum length
      - 16 ``clk`` cycles
      - 8 ``axi_clk`` cycles
-   * - from the first low sample until every port of the domain is quiet
-     - at most 4 ``clk`` cycles
-     - at most 2 ``axi_clk`` cycles
+   * - readies low from
+     - edge 0 (``cube_ready``)
+     - edge 0 (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``)
+   * - valids low from
+     - edge 2 (``amp_valid``)
+     - edge 1 (``s_axi_bvalid``, ``s_axi_rvalid``)
    * - from the first high sample until the ports accept transfers
      - at most 8 ``clk`` cycles
      - at most 4 ``axi_clk`` cycles
 
-Quiet means that ``cube_ready`` and ``amp_valid`` are low for ``rst_n``, and that every AXI ready and valid output is low for ``axi_rst_n``.
+Edge 0 is therefore the last edge at which a port of the reset's own domain takes a transfer.
 A transfer offered in the first cycle after a reset ends waits until the port accepts it, and then completes normally.
 
 ``rst_n`` alone:
 
 - Every register of the ``clk`` domain returns to its reset value, the configuration included.
-  Both residual slots, the amplitude store and the sorted list are dropped. A gate in flight is lost, without ``FRAME_ERROR``.
+  Both residual slots, the amplitude store and the sorted list are dropped. A gate in flight is lost, without ``FRAME_ERROR``, a beat taken at edge 0 included.
 - The cube stream resumes with beat 0 of a new gate: the first beat accepted after the reset starts a gate.
-- An AXI transfer already accepted by the front end is answered with ``SLVERR`` (read data 0). A write so answered has no effect.
-  New transfers wait, with every ready low, until the ``clk`` domain has left reset.
+- ``amp_valid`` falls at edge 2 whether or not its beat has been taken. Until then the beats offered are the next beats of the output, unchanged.
+- The AXI front end is not reset. Here ``A1`` and ``A2`` are the first and second ``axi_clk`` edges after edge 0, which are ``clk`` edges 2 and 4 when edge 0 is also an ``axi_clk`` edge, else ``clk`` edges 1 and 3.
+  The front end closes the port from its own copy of the ``clk`` domain's state, so its readies are low from ``A2``.
+  A transfer first offered after edge 0 waits, with every ready low, until the ``clk`` domain has left reset.
+- A transfer taken before the reset ends always gets a response. A response whose valid rises no later than ``A1`` may be ``OKAY``, and after such a write the reset returns the register to its reset value.
+  Every later response to such a transfer is ``SLVERR`` with read data 0, and a write so answered has no effect.
 
 ``axi_rst_n`` alone:
 
 - The front end returns to idle, drops any response not yet taken, and holds its readies and valids low.
-- A write whose handshake completed before the first low sample of ``axi_rst_n`` may or may not be applied. The order is free.
+- A write whose handshake falls on edge 0 or earlier may or may not be applied. The order is free.
   No write is ever applied that the master did not complete.
 - The ``clk`` domain carries on: gates, passes and output continue unchanged.
 
@@ -492,14 +508,17 @@ The top never issues ``spec_rd`` in a cycle in which the lane writes the same sp
 
 The target descriptor also carries the run and the gate, but those stay in the top for the output, because the cancellation does not use them.
 
-``tgt_start`` comes no later than the first ``amp_wr_valid`` of its targets.
+``tgt_count`` and ``tgt_bins`` are read in the cycle of ``tgt_start``.
+``tgt_start`` comes no later than the first ``amp_wr_valid`` of its targets, and no earlier than the third cycle after the cycle of the previous run's last ``smp_valid``.
+The top always leaves at least the FFT drain after a run's last sample.
 With ``tgt_count`` of ``K > 0`` the top writes entries ``16k + r`` for ``r`` = 0 to 15 and, inside each channel, ``k`` = 0 to ``K-1``, one per cycle without a gap.
 The cancellation streams channel ``r`` only once its ``K`` entries are written.
 It sends one sample every ``ceil(K / GENERATORS)`` cycles, and one every cycle in run 0.
-It writes every corrected word back to the residual slot.
+In a pass it writes every corrected word back to the residual slot. Run 0 only reads the slot.
 
 ``amp_rd_req`` may come in any cycle. The cancellation answers every request exactly once, in order, at least three cycles later.
-The top keeps at most four requests outstanding.
+The top keeps at most four requests outstanding, and each is then answered at most 11 cycles after its request, for every ``GENERATORS`` from 4 to 8.
+The longest wait is behind the generator reads of one channel, which hold the read port for up to eight cycles in a row.
 
 Shared resources
 ----------------
@@ -519,7 +538,7 @@ Shared resources
    * - amplitude store, write port
      - Only the gather writes. It starts only when the store is free: the output has taken every beat of the previous run and no pass reads the previous targets.
    * - amplitude store, read port
-     - The generators have priority. An output read waits for a free cycle and is answered later with ``amp_rd_valid``.
+     - The generators have priority. An output read waits for a free cycle and is answered later with ``amp_rd_valid``. A read requested no later than the cycle in which the gather writes the same entry returns the old or the new data, and a read requested later returns the new data. The top reads the store only after the gather has ended.
    * - configuration window
      - Writes come only while the block is idle. A read and a write never meet, because the bus carries one transfer at a time.
    * - AXI against ``rst_n``

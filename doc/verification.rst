@@ -45,7 +45,7 @@ Checks in every run
    * - residual slots
      - ``cube_ready`` is low at a gate boundary while the two whole gates loaded last both hold a slot, that is until the earlier of them can have ended (see Slot release). A gate dropped by the framing rules holds no slot. The check runs wherever a case of two or more gates is played with its output checked, so not in the random traffic of ``resets``.
    * - resets
-     - ``cube_ready`` and ``amp_valid`` are low from the fourth cycle after the first low sample of ``rst_n``, and the AXI readies too. Every AXI ready and valid is low from the second ``axi_clk`` cycle after the first low sample of ``axi_rst_n``.
+     - Edges are counted as in the interface (section Resets), edge 0 being the first low sample. ``cube_ready`` and ``amp_valid`` are low from edge 4 of ``rst_n``, and the AXI readies from the second ``axi_clk`` edge after its edge 0. Every AXI ready and valid is low from edge 2 of ``axi_rst_n``.
    * - AXI write
      - ``s_axi_awready`` equals ``s_axi_wready`` in every cycle and is high only while both valids are high. No transfer is taken before the previous response has been taken. A read is never taken ahead of a write offered in the same cycle.
    * - AXI responses
@@ -124,13 +124,18 @@ The transfers of the trials go to lane 3 ``CODE3``, whose copy is cancellation w
 For a transfer with ``rst_n`` the bench requires:
 
 - a response, always;
-- ``SLVERR`` when the transfer was taken while ``rst_n`` was low, or taken before it and answered from the fifth low sample on;
+- ``SLVERR`` when the transfer was taken while ``rst_n`` was low, or taken before it with its response first sampled at ``clk`` edge 5 or later;
 - ``OKAY`` when it was taken after the reset, and for a read, the reset value then, or the old value when it was taken and answered before;
 - afterwards the reset value in the register and its copy, unless the write was taken after the reset and answered ``OKAY``.
 
 The 24 trials with the transfer driven after the first low sample of ``rst_n`` add that such a new transfer is never taken before the first high sample. It must then complete with ``OKAY``, a read returns the reset value, and a write is in place. These trials share one smoke case after the last of them.
 
 For a transfer with ``axi_rst_n`` the master gives up the transfer at the first low sample, as AXI requires. A write completed before the reset must be in place. A write taken before it may be in place or not. A write never taken must not be. The first access after the reset, driven in the first cycle, must be taken within 4 ``axi_clk`` cycles and return the right value.
+
+The entry trials come last and hold the readies from edge 0:
+
+- Two trials of ``rst_n`` at its minimum length in the middle of a gate streamed at full rate, with edge 0 on an ``axi_clk`` edge and between two. ``cube_ready`` must be high at edge 0 and low from then until the first high sample, so that the beat on offer is never taken. One smoke case follows both.
+- Sixteen trials of ``axi_rst_n`` at its minimum length against a held write or read of the probe, with edge 0 from one ``axi_clk`` edge before the request is first sampled to its handshake edge, and the reset driven on an ``axi_clk`` edge and one ``clk`` cycle later. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` must be low from edge 0 until the first high sample. The master keeps its valids up through the reset, against the AXI reset rule, so that any ready high after edge 0 is a handshake.
 
 Slot release
 ~~~~~~~~~~~~
@@ -277,6 +282,9 @@ Three rows were seen to fail on mutants of the sign-off's mutants check, repeate
    * - the AXI port closed by the last stage of the ``clk`` reset pipeline instead of its first
      - ``resets``
      - quiet check and new transfer taken before the release
+   * - ``cube_ready`` from the loader's ready register alone and the AXI readies from theirs (``c906803``), so ``cube_ready`` closes two edges late and the AXI readies one
+     - ``resets``
+     - entry trials, on that RTL built with the current bench in a scratch area, 8 errors: ``cube_ready`` 1 at edges 1 and 2 of both ``rst_n`` trials, each with a beat taken, and the readies 1 at ``axi_clk`` edge 1 in the four ``axi_rst_n`` trials one edge into a transfer
    * - a write to lane 1 ``CODE0`` also written into the copy of lane 1 ``CODE2``
      - ``config``
      - copy of a code written in descending order
@@ -305,11 +313,10 @@ Three rows were seen to fail on mutants of the sign-off's mutants check, repeate
 Settled readings of the specification
 --------------------------------------
 
-- The assertion latency of ``rst_n`` (4 cycles) also applies to the AXI readies, and a response that first appears from the fifth low sample on, for a transfer taken before the reset, counts as in flight and must be ``SLVERR``.
+- The reset latencies are counted in edges, as in the interface (section Resets). Under ``rst_n`` alone the AXI readies close at the second ``axi_clk`` edge after the first low sample, which is at most 4 ``clk`` cycles after it, and a response to a transfer taken before the reset that is first sampled at ``clk`` edge 5 or later must be ``SLVERR``.
 - A port must take transfers from the cycle that starts 8 ``clk`` cycles (4 ``axi_clk`` cycles) after the first high sample. The AXI handshake then falls on the ``axi_clk`` edge that ends that cycle. The same 8 cycles apply to the AXI port after ``rst_n`` alone.
 - A write that clears ``ENABLE`` is in effect once its response has been taken.
 - Bits outside the listed fields of ``CONTROL``, ``STATUS`` and ``PASSES`` read 0.
-- The response to a bus write into the cancellation window is not stated, so the bench takes ``OKAY`` or ``SLVERR`` and checks only that nothing changes.
 - "Rise together for one cycle" is read as ``awready`` equal to ``wready`` in every cycle, and high only while both valids are high.
 - The drain after a run's last sample is taken as 127 to 143 cycles for the port comparisons, and a gate whose final run finds nothing is allowed the specification's final 165 cycles.
 - A transfer whose request is first sampled after the first low sample of ``rst_n`` is a new transfer, which must wait with every ready low until the release. A request already present at the first low sample may still be taken within the 4 cycles above and is then answered ``SLVERR``.
@@ -324,6 +331,8 @@ Not checked
 - Other values of ``GENERATORS``, because the bench may not override parameters.
 - How the amplitude store orders generator and output reads (S2), which shows only through exact output data.
 - That the readies stay low until the deepest reset stage is done. Only the release deadline and the exactness of the first access are seen at the ports.
+- The fall of ``amp_valid`` after ``rst_n`` and of the AXI valids after ``axi_rst_n`` is held only to the quiet check of every run, from edge 4 and from ``axi_clk`` edge 2, where the interface gives edge 2 and edge 1. A valid that falls up to two ``clk`` cycles or one ``axi_clk`` cycle late passes.
+- The response to a bus write into the cancellation window. The bench takes ``OKAY`` or ``SLVERR`` there and checks only that nothing changes.
 - The exact cycle at which a residual slot is released. The slot check holds ``cube_ready`` only to a lower bound on the end of a gate, so a slot released less than ``slot_margin_cycles`` early passes, which can include one released at the final detection instead of after the final gather's channel-0 reads. A slot released late shows only in ``gate_cycles``, and ``slot_cycles`` is printed but not held to a bound.
 - In RTL simulation the start state is Verilator's initial values. Random and all-ones starts are left to the gate-level runs of the sign-off, which use this bench.
 - The port figures rest on our cases, so they bound the counters only for those cases.
