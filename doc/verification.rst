@@ -100,9 +100,9 @@ Review findings R1 to R14 and second-review cases S1 to S6 are those of the desi
      - R1, R5, S3, S5
      - 66,367
    * - ``resets``
-     - Both resets at power-up, ``rst_n`` at beat 300 of a gate, ``rst_n`` while an amplitude beat waits, and ``axi_rst_n`` during a read while a gate runs on. A random start state (random AXI traffic, random framing, random ``amp_ready``) before both resets, ``rst_n`` alone and ``axi_rst_n`` alone. An access in the first cycle after each reset ends (after a reset trial, once the trial's own transfer has finished), and one offered in the middle of ``rst_n``. Then ``rst_n`` with its first low sample on each ``clk`` edge of a write and of a read transfer, then a write and a read driven 1 to 6 edges after the first low sample of ``rst_n``, with that sample on an ``axi_clk`` edge and between two, and ``axi_rst_n`` on each ``axi_clk`` edge of a write and of a read while a gate runs through them. The smoke case must be exact after every reset.
+     - Both resets at power-up, ``rst_n`` at beat 300 of a gate, ``rst_n`` while an amplitude beat waits, and ``axi_rst_n`` during a read while a gate runs on. A random start state (random AXI traffic, random framing, random ``amp_ready``) before both resets, ``rst_n`` alone and ``axi_rst_n`` alone. An access in the first cycle after each reset ends (after a reset trial, once the trial's own transfer has finished), and one offered in the middle of ``rst_n``. Then ``rst_n`` with its first low sample on each ``clk`` edge of a write and of a read transfer, then a write and a read driven 1 to 6 edges after the first low sample of ``rst_n``, with that sample on an ``axi_clk`` edge and between two, and ``axi_rst_n`` on each ``axi_clk`` edge of a write and of a read while a gate runs through them. The smoke case must be exact after every one of these resets. Last come the entry trials, in which the readies of the port in reset must be low from the edge after the first low sample until the first high sample (see Reset trials): ``rst_n`` twice in the middle of a gate streamed at full rate, followed by one smoke case, and ``axi_rst_n`` 16 times against a held write or read, each followed by a read of the probe, which must hold its value.
      - R3, R4, R10, S5
-     - 247,775
+     - 254,453
 
 End of the workload run
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,9 +210,9 @@ The 16-cycle tolerance covers that delay and the output's own latency. The port 
 Cycle budget
 ------------
 
-All runs together take about 534,000 ``clk`` cycles.
+All runs together take about 541,000 ``clk`` cycles.
 Verilator simulates the block at about 20,000 to 30,000 cycles a second on our shared machine. The nine runs took 20 seconds in a row at a load average of 9, and 16 seconds in the sign-off's own build, against the 40 seconds allowed. With the slot check they took 19 seconds in the sign-off's build at a load average of 15. With the ``boundary`` gate at the end of ``workload`` they took 21 seconds in the sign-off's build at a load average of 19.
-The ``resets`` run is nearly half of it, because it plays 42 smoke gates of about 5,600 cycles, one after each of its first 37 ``rst_n`` events and one after the 24 trials with a transfer driven during ``rst_n``. The ``axi_rst_n`` trials share one smoke gate, since the ``clk`` domain must carry on through them.
+The ``resets`` run is nearly half of it, because it plays 43 smoke gates of about 5,600 cycles, one after each of its first 37 ``rst_n`` events, one after the 24 trials with a transfer driven during ``rst_n`` and one after the two entry trials of ``rst_n``. The ``axi_rst_n`` trials in each cycle of a transfer share one smoke gate, since the ``clk`` domain must carry on through them, and the entry trials of ``axi_rst_n`` at the end of the run are followed by none.
 
 Checks seen to fail
 -------------------

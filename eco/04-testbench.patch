@@ -13,7 +13,7 @@ index bcee14f..154dd37 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/doc/verification.rst b/doc/verification.rst
-index ad78e4f..6491f9d 100644
+index fc3ddf4..2207316 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -4,6 +4,7 @@ Verification plan
@@ -70,11 +70,11 @@ index ad78e4f..6491f9d 100644
 -     - 66,367
 +     - 67,415
     * - ``resets``
--     - Both resets at power-up, ``rst_n`` at beat 300 of a gate, ``rst_n`` while an amplitude beat waits, and ``axi_rst_n`` during a read while a gate runs on. A random start state (random AXI traffic, random framing, random ``amp_ready``) before both resets, ``rst_n`` alone and ``axi_rst_n`` alone. An access in the first cycle after each reset ends (after a reset trial, once the trial's own transfer has finished), and one offered in the middle of ``rst_n``. Then ``rst_n`` with its first low sample on each ``clk`` edge of a write and of a read transfer, then a write and a read driven 1 to 6 edges after the first low sample of ``rst_n``, with that sample on an ``axi_clk`` edge and between two, and ``axi_rst_n`` on each ``axi_clk`` edge of a write and of a read while a gate runs through them. The smoke case must be exact after every reset.
-+     - Both resets at power-up, ``rst_n`` at beat 300 of a gate, ``rst_n`` while an amplitude beat waits, and ``axi_rst_n`` during a read while a gate runs on. A random start state (random AXI traffic, random framing, random ``amp_ready``) before both resets, ``rst_n`` alone and ``axi_rst_n`` alone. An access in the first cycle after each reset ends (after a reset trial, once the trial's own transfer has finished), and one offered in the middle of ``rst_n``. Then ``rst_n`` with its first low sample on each ``clk`` edge of a write and of a read transfer, then a write and a read driven 1 to 6 edges after the first low sample of ``rst_n``, with that sample on an ``axi_clk`` edge and between two, and ``axi_rst_n`` on each ``axi_clk`` edge of a write and of a read while a gate runs through them. The smoke case must be exact after every reset. Before the smoke case that follows ``axi_rst_n`` from a random state, every gain is written back to ``0x80``, because random writes may have reached the gain table and that reset leaves it as it is.
+-     - Both resets at power-up, ``rst_n`` at beat 300 of a gate, ``rst_n`` while an amplitude beat waits, and ``axi_rst_n`` during a read while a gate runs on. A random start state (random AXI traffic, random framing, random ``amp_ready``) before both resets, ``rst_n`` alone and ``axi_rst_n`` alone. An access in the first cycle after each reset ends (after a reset trial, once the trial's own transfer has finished), and one offered in the middle of ``rst_n``. Then ``rst_n`` with its first low sample on each ``clk`` edge of a write and of a read transfer, then a write and a read driven 1 to 6 edges after the first low sample of ``rst_n``, with that sample on an ``axi_clk`` edge and between two, and ``axi_rst_n`` on each ``axi_clk`` edge of a write and of a read while a gate runs through them. The smoke case must be exact after every one of these resets. Last come the entry trials, in which the readies of the port in reset must be low from the edge after the first low sample until the first high sample (see Reset trials): ``rst_n`` twice in the middle of a gate streamed at full rate, followed by one smoke case, and ``axi_rst_n`` 16 times against a held write or read, each followed by a read of the probe, which must hold its value.
++     - Both resets at power-up, ``rst_n`` at beat 300 of a gate, ``rst_n`` while an amplitude beat waits, and ``axi_rst_n`` during a read while a gate runs on. A random start state (random AXI traffic, random framing, random ``amp_ready``) before both resets, ``rst_n`` alone and ``axi_rst_n`` alone. An access in the first cycle after each reset ends (after a reset trial, once the trial's own transfer has finished), and one offered in the middle of ``rst_n``. Then ``rst_n`` with its first low sample on each ``clk`` edge of a write and of a read transfer, then a write and a read driven 1 to 6 edges after the first low sample of ``rst_n``, with that sample on an ``axi_clk`` edge and between two, and ``axi_rst_n`` on each ``axi_clk`` edge of a write and of a read while a gate runs through them. The smoke case must be exact after every one of these resets. Before the smoke case that follows ``axi_rst_n`` from a random state, every gain is written back to ``0x80``, because random writes may have reached the gain table and that reset leaves it as it is. Last come the entry trials, in which the readies of the port in reset must be low from the edge after the first low sample until the first high sample (see Reset trials): ``rst_n`` twice in the middle of a gate streamed at full rate, followed by one smoke case, and ``axi_rst_n`` 16 times against a held write or read, each followed by a read of the probe, which must hold its value.
       - R3, R4, R10, S5
--     - 247,775
-+     - 249,229
+-     - 254,453
++     - 255,911
 +   * - ``gain``
 +     - Every ``GAIN`` word of every lane reads ``0x80`` after reset. Sixty-four different values are written in ascending order with random bits 31:8, and their complements in descending order with bits 31:8 set, and after each pass every word reads back its value with bits 31:8 at 0, so that a write that also lands on another entry shows in either order. Writes to words 0 to 15 leave the table alone, ``axi_rst_n`` keeps it and ``rst_n`` restores ``0x80``. The ``gain`` case is then written, read back and played. One write to a ``GAIN`` word of each lane is refused with ``SLVERR`` and leaves the word unchanged, with ``ENABLE`` set while the gate loads, with ``BUSY`` alone, during the passes and with ``ENABLE`` set on an idle block. Outputs match. Ten gates of ``targets_k`` and ``saturation`` follow under gains that the bench chooses (see Threshold edges).
 +     - R1, R5
@@ -107,7 +107,7 @@ index ad78e4f..6491f9d 100644
  Reset trials
  ~~~~~~~~~~~~
  
-@@ -160,43 +183,43 @@ Figures
+@@ -165,43 +188,43 @@ Figures
       - limit
     * - ``gate_cycles``
       - largest ``GATE_MAX`` over the lanes in ``workload``
@@ -163,18 +163,18 @@ index ad78e4f..6491f9d 100644
       - 2,048
  
  Only runs both followed by a pass enter the loop comparison, because the generators have priority on the amplitude store and delay a run's first output read while the next pass streams. A final run sees no such delay.
-@@ -205,8 +228,9 @@ The 16-cycle tolerance covers that delay and the output's own latency. The port
+@@ -210,8 +233,9 @@ The 16-cycle tolerance covers that delay and the output's own latency. The port
  Cycle budget
  ------------
  
--All runs together take about 534,000 ``clk`` cycles.
-+All runs together take about 616,000 ``clk`` cycles, 66,000 of them in ``gain``.
+-All runs together take about 541,000 ``clk`` cycles.
++All runs together take about 622,000 ``clk`` cycles, 66,000 of them in ``gain``.
  Verilator simulates the block at about 20,000 to 30,000 cycles a second on our shared machine. The nine runs took 20 seconds in a row at a load average of 9, and 16 seconds in the sign-off's own build, against the 40 seconds allowed. With the slot check they took 19 seconds in the sign-off's build at a load average of 15. With the ``boundary`` gate at the end of ``workload`` they took 21 seconds in the sign-off's build at a load average of 19.
 +The ten runs of the gain change, with the ``gain`` case at the end of ``workload``, took 10 seconds in the sign-off's build at a load average of about 16.
- The ``resets`` run is nearly half of it, because it plays 42 smoke gates of about 5,600 cycles, one after each of its first 37 ``rst_n`` events and one after the 24 trials with a transfer driven during ``rst_n``. The ``axi_rst_n`` trials share one smoke gate, since the ``clk`` domain must carry on through them.
+ The ``resets`` run is nearly half of it, because it plays 43 smoke gates of about 5,600 cycles, one after each of its first 37 ``rst_n`` events, one after the 24 trials with a transfer driven during ``rst_n`` and one after the two entry trials of ``rst_n``. The ``axi_rst_n`` trials in each cycle of a transfer share one smoke gate, since the ``clk`` domain must carry on through them, and the entry trials of ``axi_rst_n`` at the end of the run are followed by none.
  
  Checks seen to fail
-@@ -215,6 +239,7 @@ Checks seen to fail
+@@ -220,6 +244,7 @@ Checks seen to fail
  Each check was seen to fail once, on a copy of the design in a scratch area with a wrapper between the bench and ``cdm_top`` that spoils one behaviour at a time. The wrapper is not kept.
  The three slot faults were edits of a copy of the RTL in a scratch area instead, since a wrapper cannot free a slot.
  Three rows were seen to fail on mutants of the sign-off's mutants check, repeated with the current bench. The last six rows, for the ``boundary`` gate of ``workload``, were edits of a scratch copy of the RTL that repeat surviving mutants of the partitions, each switched on by a plusarg of that copy.
@@ -182,7 +182,7 @@ index ad78e4f..6491f9d 100644
  
  .. list-table::
     :header-rows: 1
-@@ -301,6 +326,39 @@ Three rows were seen to fail on mutants of the sign-off's mutants check, repeate
+@@ -309,6 +334,39 @@ Three rows were seen to fail on mutants of the sign-off's mutants check, repeate
     * - a sample never ending when a pass has four targets or fewer
       - ``workload``
       - watchdog at 120,000 cycles, the pass of run 0 never ends
@@ -222,9 +222,9 @@ index ad78e4f..6491f9d 100644
  
  Settled readings of the specification
  --------------------------------------
-@@ -311,7 +369,8 @@ Settled readings of the specification
+@@ -318,7 +376,8 @@ Settled readings of the specification
+ - A write that clears ``ENABLE`` is in effect once its response has been taken.
  - Bits outside the listed fields of ``CONTROL``, ``STATUS`` and ``PASSES`` read 0.
- - The response to a bus write into the cancellation window is not stated, so the bench takes ``OKAY`` or ``SLVERR`` and checks only that nothing changes.
  - "Rise together for one cycle" is read as ``awready`` equal to ``wready`` in every cycle, and high only while both valids are high.
 -- The drain after a run's last sample is taken as 127 to 143 cycles for the port comparisons, and a gate whose final run finds nothing is allowed the specification's final 165 cycles.
 +- The drain after a run's last sample is taken as 127 to 143 cycles for the port comparisons, and a gate whose final run finds nothing is allowed the specification's final 167 cycles.
@@ -232,7 +232,7 @@ index ad78e4f..6491f9d 100644
  - A transfer whose request is first sampled after the first low sample of ``rst_n`` is a new transfer, which must wait with every ready low until the release. A request already present at the first low sample may still be taken within the 4 cycles above and is then answered ``SLVERR``.
  - The lanes are one partition placed four times and take the same samples in the same cycle, so their ``LOOP_MAX`` and ``GATE_MAX`` must be equal, although the specification gives only the largest as a figure.
  - A residual slot is free once the gate in it has ended, as the schedule defines the end of a gate, and a gate dropped by the framing rules frees its slot at once. A run's detection is taken to follow its last sample by at least the 127 drain steps.
-@@ -364,6 +423,7 @@ All nine runs pass on commit ``215e1d1``, the first build of the committed top l
+@@ -373,6 +432,7 @@ All nine runs pass on commit ``215e1d1``, the first build of the committed top l
  The runs with random stalls and traffic (``ties``, ``saturation``, ``backpressure``, ``stalls_framing``, ``config``, ``resets``) also passed with seeds 2 to 5.
  With the checks of commit ``30bf849`` (lanes' counters equal, codes rewritten in descending order, transfers driven during ``rst_n``) the sign-off's bench check passes all nine runs in 16 seconds, and ``workload``, ``targets_k``, ``config`` and ``resets`` also pass with seeds 2 to 5.
  With the slot check the sign-off's bench check passes at every level, all nine runs at the top and ``workload`` in each partition's configuration. ``ties``, ``saturation``, ``backpressure``, ``stalls_framing`` and ``config`` also pass with seeds 2 to 5, with the same ``slot_margin_cycles``.
@@ -240,7 +240,7 @@ index ad78e4f..6491f9d 100644
  
  Mutants
  ~~~~~~~
-@@ -418,6 +478,41 @@ The ``boundary`` gate catches the six partition survivors that reach the ports:
+@@ -427,6 +487,41 @@ The ``boundary`` gate catches the six partition survivors that reach the ports:
  Every mutant of the top's draw that survives, and the lane's configuration read, is listed with its reason under Not checked.
  The earlier bench, on commit ``30bf849``, caught 24 and 17 at the top before the checks of that commit, and 26 and 18 after.
  
@@ -282,7 +282,7 @@ index ad78e4f..6491f9d 100644
  Coverage
  ~~~~~~~~
  
-@@ -465,6 +560,27 @@ On commit ``5f442f3`` (RTL of ``27479e0``) every level passes, with no exclusion
+@@ -474,6 +569,27 @@ On commit ``5f442f3`` (RTL of ``27479e0``) every level passes, with no exclusion
  The split of the nine runs by level takes each partition's totals from its own configuration, which counts the same RTL, and the misses from the top's list. ``rtl/common`` has no line or branch to count, because its wrappers only instantiate macros and the clock-gate cell and the twiddle package holds constant functions.
  The whole target took 2 minutes 34 seconds with ``make -j3`` at a load average of 11, and 3 minutes 22 seconds at 15.
  
@@ -825,7 +825,7 @@ index 0000000..87450d3
 +  check_gains("after the threshold edges");
 +endtask
 diff --git a/tb/cdm_tb_resets.svh b/tb/cdm_tb_resets.svh
-index 7427309..dd27954 100644
+index 88bd65d..0b001b9 100644
 --- a/tb/cdm_tb_resets.svh
 +++ b/tb/cdm_tb_resets.svh
 @@ -139,6 +139,9 @@ task automatic random_then_reset(input int kind);
