@@ -28,9 +28,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # MODE
-# scan_mode is held low in both sign-off modes. It only gates the stream and
-# AXI4-Lite outputs, so left free it adds no shift path, only one from a clk
-# input to the axi_clk outputs that their budget cannot hold. The flow, which
+# scan_mode is held low in the functional mode, and cdm_top.shift.sdc holds it
+# high. It only gates the stream and AXI4-Lite outputs, so left free it adds
+# no shift path, only one from a clk input to the axi_clk outputs that their
+# budget cannot hold. The flow, which
 # reads this file alone, does not hold it: repair leaves a net under case
 # analysis unbuffered, and sign-off judges that net's slew all the same
 # (530 ps at SS in top-07). The flow cuts its paths instead (false path
@@ -54,7 +55,7 @@ if {[info exists ::sdc_mode] && $::sdc_mode eq "func"} {
 # SRAMs' clock pins and 25 ps between the clocks.
 if {![info exists ::sdc_mode]} {
   set_false_path -setup -from [get_ports scan_en]
-  # scan_mode is a constant in every sign-off mode (above); the flow only
+  # scan_mode is a constant in both sign-off modes; the flow only
   # buffers its net.
   set_false_path -from [get_ports scan_mode]
   set memory_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "name =~ *clk"]

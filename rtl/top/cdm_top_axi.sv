@@ -164,7 +164,9 @@ module cdm_top_axi (
   end
 
   // RESPONSE
-  // A transfer in flight when the clk domain enters reset is answered with SLVERR.
+  // A transfer in flight when the clk domain enters reset is answered with
+  // SLVERR once core_alive_q is low; a response that was already on its way
+  // may still be OKAY.
   always_ff @(posedge axi_clk) begin
     if (!axi_alive) begin
       bvalid_q <= 1'b0;
