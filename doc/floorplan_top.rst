@@ -264,7 +264,7 @@ That does not reach a path whose missing part lies inside a lane: the lanes' inp
 Each lane's leg therefore takes four more stages (``CLOCK_TRUNK_LANE_STAGES``), which clocks the lanes' pins about 55 ps later at the tree (two stages gave 27 ps, ``top-30``); flat timing then still missed by 11.3 ps on three paths into the lanes (``top-31``), which the flow had read at +35.5 ps or more.
 From the tree on, the flow therefore adds 50 ps of setup uncertainty at the lanes' clock pins after every read of the SDC, in the tree's session and in the power recovery's (``flow/cdm_top/view_margin.tcl``, ``VIEW_SETUP_MARGIN``), so that repair and the power recovery see paths into the lanes as flat timing does; sign-off reads the SDC alone.
 With 30 ps (``top-32``) the worst of them, from the cancellation into lane 3, read +22.2 ps in the flow and -6.5 ps flat, 58.7 ps apart.
-For hold the views' missing derate works the other way: ``top-29`` read -5.2 ps at FF in flat timing from the cancellation into the top's registers, and sign-off -3.5 ps between two of the top's own registers, where the flow had read 10 ps, so the top repairs hold to 20 ps (``HOLD_SLACK_MARGIN``).
+For hold the views' missing derate works the other way: ``top-29`` read -5.2 ps at FF in flat timing from the cancellation into the top's registers, and sign-off -3.5 ps between two of the top's own registers, where the flow had read 10 ps, so the top repairs hold to 30 ps (``HOLD_SLACK_MARGIN``). At 20 ps, ``top-34`` left a scan link from the west register root to the main one at -1.7 ps at FF, because the routed clock wires put the two roots further apart than the estimate after global routing.
 
 The residual SRAMs hang on the register tree two levels above their leaves, as the partitions' memories do, and registers with setup to spare become RVT before repair (floorplan document, sections Clock tree and Hold repair).
 The top's own chains 0 to 2 are cut by location after global placement and ordered again by clock leaf after the tree, as the partitions' chains are (floorplan document, section Scan), and chains 3 to 12 pass to the partitions.

@@ -150,11 +150,14 @@ export REGISTER_SWAP_SLACK = 30
 # (cts_post.tcl).
 export FAR_SINK_DISTANCE = 40
 
-# Hold is repaired to 20 ps, 10 more than in the partitions: the top reads
+# Hold is repaired to 30 ps, 20 more than in the partitions. The top reads
 # the partitions' views, whose arcs carry no derate, and in top-29 flat
 # timing read -5.2 ps at FF from the cancellation into the top's registers,
-# and sign-off -3.5 ps inside the top, where the flow had read 10 ps.
-export HOLD_SLACK_MARGIN = 20
+# where the flow had read 10 ps. In top-34, sign-off read -1.7 ps at FF on a
+# scan link from the west register root to the main one, which repair after
+# global routing had left at 20 ps: the routed clock wires put the two roots
+# further apart than the estimate did.
+export HOLD_SLACK_MARGIN = 30
 
 # The partitions' timing views carry no derate on their own arcs, so a path
 # into a lane reads about 5% of the lane's part better at the top than in
