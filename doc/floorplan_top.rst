@@ -249,7 +249,7 @@ The tree builder then builds only below the register roots and below the clock g
 No clock passes a chain of buffers at its root.
 
 The register tree must meet the partitions' registers, which see the insertion delay of their views (about 235 ps in the lane at the slow corner) after their pins.
-The register legs leave the trunk at the west node beside lanes 0 and 1, so each register root sees the lanes' trunk and a leg of its own, with one stage added to the main leg (``CLOCK_TRUNK_REGISTER_STAGES``) and five to the west one (``CLOCK_TRUNK_WEST_STAGES``).
+The register legs leave the trunk at the west node beside lanes 0 and 1, so each register root sees the lanes' trunk and a leg of its own, with one stage added to the main leg (``CLOCK_TRUNK_REGISTER_STAGES``) and nine to the west one (``CLOCK_TRUNK_WEST_STAGES``). With five, the west registers of ``top-34`` came 61.6 ps before the main ones at SS after routing (426.1 against 487.7 ps), and 22 cube input registers missed the port skew; a stage adds about 13 ps at SS.
 With one register tree for the whole top (``top-25``), the registers at the die's south-west corner, 180 um west of the tree's centroid, came at 560 ps against a mean of 506 ps after routing, and 91 of the 317 registers at the top's ports missed sign-off's port skew of 47 ps; hold repair then put up to 14 buffers on each of the cube's input bits.
 The west tree is smaller and shallower, so its leg takes more stages; at the tree the cube input registers came at 479 ps against a mean of 495 ps (the same measure, placement parasitics), and the registers at the ports spread from 462 to 531 ps.
 After the tree, ``clock_balance.tcl`` takes out the repair buffers that the tree builder put anywhere below the register roots, leaves included, and moves registers that lie more than 40 um from their leaf to a nearer one: in ``top-25`` one register hung 200 um from its leaf behind two such buffers and read 80 ps of clock slew at TT, over sign-off's 60 ps.
@@ -264,7 +264,7 @@ That does not reach a path whose missing part lies inside a lane: the lanes' inp
 Each lane's leg therefore takes four more stages (``CLOCK_TRUNK_LANE_STAGES``), which clocks the lanes' pins about 55 ps later at the tree (two stages gave 27 ps, ``top-30``); flat timing then still missed by 11.3 ps on three paths into the lanes (``top-31``), which the flow had read at +35.5 ps or more.
 From the tree on, the flow therefore adds 50 ps of setup uncertainty at the lanes' clock pins after every read of the SDC, in the tree's session and in the power recovery's (``flow/cdm_top/view_margin.tcl``, ``VIEW_SETUP_MARGIN``), so that repair and the power recovery see paths into the lanes as flat timing does; sign-off reads the SDC alone.
 With 30 ps (``top-32``) the worst of them, from the cancellation into lane 3, read +22.2 ps in the flow and -6.5 ps flat, 58.7 ps apart.
-For hold the views' missing derate works the other way: ``top-29`` read -5.2 ps at FF in flat timing from the cancellation into the top's registers, and sign-off -3.5 ps between two of the top's own registers, where the flow had read 10 ps, so the top repairs hold to 30 ps (``HOLD_SLACK_MARGIN``). At 20 ps, ``top-34`` left a scan link from the west register root to the main one at -1.7 ps at FF, because the routed clock wires put the two roots further apart than the estimate after global routing.
+For hold the views' missing derate works the other way: ``top-29`` read -5.2 ps at FF in flat timing from the cancellation into the top's registers, and sign-off -3.5 ps between two of the top's own registers, where the flow had read 10 ps, so the top repairs hold to 20 ps (``HOLD_SLACK_MARGIN``).
 
 The residual SRAMs hang on the register tree two levels above their leaves, as the partitions' memories do, and registers with setup to spare become RVT before repair (floorplan document, sections Clock tree and Hold repair).
 The top's own chains 0 to 2 are cut by location after global placement and ordered again by clock leaf after the tree, as the partitions' chains are (floorplan document, section Scan), and chains 3 to 12 pass to the partitions.

@@ -133,9 +133,13 @@ export CLOCK_TRUNK_AXI_STAGES = 5
 export CLOCK_TRUNK_LANE_STAGES = 4
 
 # Registers west of this, in um, hang on a register root of their own, whose
-# leg takes CLOCK_TRUNK_WEST_STAGES more stages (clock_trunk.tcl).
+# leg takes CLOCK_TRUNK_WEST_STAGES more stages (clock_trunk.tcl). With five,
+# top-34's west registers came at a mean of 426.1 ps at SS after routing and
+# the main ones at 487.7 ps, so 22 cube input registers missed sign-off's
+# port skew and a scan link from the west root to the main one missed hold
+# by 1.7 ps at FF. A stage adds about 13 ps at SS.
 export CLOCK_TRUNK_WEST_X = 100
-export CLOCK_TRUNK_WEST_STAGES = 5
+export CLOCK_TRUNK_WEST_STAGES = 9
 
 # Each SRAM's clock pins get a leaf buffer of their own (cts_post.tcl), as in
 # the partitions.
@@ -150,14 +154,11 @@ export REGISTER_SWAP_SLACK = 30
 # (cts_post.tcl).
 export FAR_SINK_DISTANCE = 40
 
-# Hold is repaired to 30 ps, 20 more than in the partitions. The top reads
+# Hold is repaired to 20 ps, 10 more than in the partitions: the top reads
 # the partitions' views, whose arcs carry no derate, and in top-29 flat
 # timing read -5.2 ps at FF from the cancellation into the top's registers,
-# where the flow had read 10 ps. In top-34, sign-off read -1.7 ps at FF on a
-# scan link from the west register root to the main one, which repair after
-# global routing had left at 20 ps: the routed clock wires put the two roots
-# further apart than the estimate did.
-export HOLD_SLACK_MARGIN = 30
+# and sign-off -3.5 ps inside the top, where the flow had read 10 ps.
+export HOLD_SLACK_MARGIN = 20
 
 # The partitions' timing views carry no derate on their own arcs, so a path
 # into a lane reads about 5% of the lane's part better at the top than in
