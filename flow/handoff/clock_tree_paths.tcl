@@ -2,7 +2,10 @@
 # partitions' own trees included, but writes only the top's wire and buffer
 # delay to them. When the two sinks differ (a lane pin late in the partition,
 # a register early in the top), the written max can fall below the min. Each
-# clock pin gets the whole latency instead, partitions included.
+# clock pin gets the whole latency instead, partitions included. The
+# latencies are read without the SDC's derates, which write_timing_model also
+# sets aside while it times, so a partition keeps the values that
+# write_timing_model gives it.
 proc clock_latencies { clock } {
   sta::redirect_string_begin
   report_clock_latency -include_internal_latency -clock [get_clocks $clock] -digits 5
@@ -25,6 +28,8 @@ proc clock_latencies { clock } {
 }
 
 proc write_clock_tree_paths { view } {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
   set file [open $view]
   set text [read $file]
   close $file
