@@ -26,16 +26,19 @@ Release 1.1 gives each of these vias, at every level, a pad of 240 x 90 nm that 
 The change is a metal-only stage after routing (`flow/common/memory_pads.tcl`), and `make pads-diff` shows at every level that cells, macros, pins and signal wires are those of the routed database.
 Every figure equals release 1.0's, except the tops' DRC count, which fell from 6,110 to 0, and the RTL simulation's wall time.
 
-Release 1.2 takes back the repair that release 1.1 reached sign-off with, and this branch carries that work (`runs/clock-recovery.rst`), with the RTL, the sign-off constraints, the outlines, the pins and the macro placement unchanged.
+Release 1.2 takes back the repair that release 1.1 reached sign-off with (`runs/clock-recovery.rst`), with the outlines, the pins and the macro placement unchanged.
 Scan chains are ordered again by clock leaf once the tree is built, the lane's registers are RVT and other registers with setup to spare become RVT, the memories are clocked two levels above their leaves, every tree is built from BUFx12f, and the top's clocks reach the partitions and the register tree over trunks designed from the floorplan, with no buffer chain at either clock's root.
 After routing, a power recovery stage moves logic cells with setup to spare to a slower flavour of the same footprint.
-Release 1.2's release run has not been made yet, so the figures below are release 1.1's unless they name a later run.
-Dev builds outside the release run (`runs/clock-recovery.rst`) give these figures so far:
+It also takes three mends (`runs/reset-entry-rebuild.rst`): `cube_ready` and the AXI readies fall in the cycle after the first low sample of their domain's reset, the flow keeps the clock's setup uncertainty at the memories' clock pins, and each clock pin of the hand-off views carries its whole latency, the partitions' trees included.
 
-- The partitions (`lane-27`, `cancel-25` at `ffbca52`) pass every sign-off check (`record` not compared there). Hold buffers fell from 6,078 to 1,589 in the lane and from 8,402 to 3,032 in the cancellation, power from 46.107 to 44.112 mW and from 35.627 to 33.904 mW, and setup slack to +8.0 ps and +6.8 ps. The power recovery moved 11,907 and 4,962 cells to a slower flavour.
-- The ECO lane on `lane-27` (`85c7643`) passes every check but `rebuilt`, which its committed views now settle.
-- The top on these partitions (`top-29` at `10dc3fe`) drew 242.5 mW at sign-off, against the goal of 248 mW, with 2,918 hold buffers before the tree's last changes. `top-31` (`4eecceb`) passes every sign-off check that ran (all but `ir`, `drc`, `mutants`, `gatesim`, `rtl` and `goals`, which were stopped), with 2,551 hold buffers (6,515 in release 1.1); in an OpenSTA session on its sign-off extraction, its registers come at a mean of 474.6 ps at SS and `axi_clk`'s at 485.7 ps, and no register at its ports lies more than 47 ps from the mean. Flat timing still misses setup by 11.3 ps on three paths into the lanes, which the lanes' views read about 50 ps better than flat timing does; the top's flow now adds that margin at the lanes' clock pins.
-- Routed again on the release run's 8 threads (`cancel-26`), the cancellation's final DEF and netlist equal `cancel-25`'s byte for byte. The top with the final view margin (`top-33` at `a2680b8`) meets flat timing in the functional mode (setup +6.8 ps at SS, hold +9.1 ps at FF) with 2,551 hold buffers; it and the ECO top on it have not been signed off yet.
+Release 1.2's release run has not been made yet, so the figures in the table below are release 1.1's unless they name a later run.
+The dev builds of the new layout (`runs/reset-entry-rebuild.rst`, `lock` N/A and `record` not compared there) give these figures so far:
+
+- `lane-28` and `cancel-27` (built at `c906803`) pass every sign-off check: setup +4.6 and +5.2 ps, hold +16.6 and +9.7 ps, power 44.066 and 33.807 mW.
+- `top-35` (`4ec738d`) passes every check but `levels`, which failed only because the partitions' reports it read were made at an earlier commit: setup +22.4 ps, hold +11.7 ps, power 242.537 mW against the goal of 248 mW, IR drop 2.165%, port skew 28.3 ps, DRC 0. Flat timing with `lane-28` and `cancel-27` is met in both modes at every corner (setup +5.2 ps, hold +1.9 ps).
+- The ECO lane `lane-eco-09` failed setup by 5.0 ps on a path of the gain scaling, and every other check passed; the ECO now swaps cells of such paths to SLVT after routing, and `lane-eco-10` is its build with that stage.
+
+Under `rst_n` alone the AXI front end, which `rst_n` does not reset, can still take a transfer up to the second `axi_clk` edge after the first low sample, and answers it as the interface's Resets section states. Read strictly, that misses the requirement that no port accepts a transfer while the logic behind it is in reset; gating the readies with the `clk` domain's state would put a `clk` register within half an `axi_clk` period of the AXI outputs, which their 940 ps output budget cannot hold.
 
 The late change is taken as an ECO on the frozen routed lane (`runs/eco.rst`): 2,926 new cells on 40% of the keep-out strip beside the integration macro, every frozen cell in place, 46,269 of 46,464 frozen nets with their wires unchanged, setup +14.3 ps and hold +9.3 ps.
 The ECO top is the frozen top with the ECO lane's views and GDS, and sign-off's frozen check finds nothing changed in it.
@@ -139,4 +142,6 @@ From a clean checkout, with `NUM_CORES=6 NUM_CORES_cdm_cancel=8 NUM_CORES_cdm_to
 ## Test command
 
 `make check` runs the reference-model tests, `signoff run --only lock,design,bench` on the three levels and on the two ECO levels (on the patched tree), `signoff run --only mutants` at the top, `signoff run --only coverage` on each level, the flow of `cdm_lane` through global placement, `signoff run --early` on every level, the floorplan and scan check of the placed lane, the four-state reset simulation, and the outline comparison on a hand-made DEF that it must find changed (`check-outline`).
+`check-uncertainty` reads each level's SDC as the flow reads it, on the netlists that `check-early` synthesizes, and fails on any pin, cell or port whose own clock uncertainty lacks the clocks' setup or hold figure; a hand-made pair must fail and pass.
+`make check-views` holds the committed Liberty views and a hand-made case to a `max_clock_tree_path` at or above the `min_clock_tree_path` of every clock pin; it is not in `make check` while `views/cdm_top_eco` holds the set of `06aae3a`, on which it fails.
 `.ci/run` passed from a clean clone with an empty `HOME` in 675 s at `06aae3a`, 775 s at `d744a5e` and 740 s at `43d6e29` (beside flow runs), 717 s at `260bc11` and 682 s at `ead6486` (beside flow runs), 643 s at `ff3ccba` (beside one sign-off run of the release run), 757 s at `d2f6c88` and 667 s at `79aab44`, 824 s at `997a2fb`, 814 s at `47efa24` (893 s at `78a1aa3`, on a machine busy with other runs; 648 s at `a5bfefa` before the ECO configurations joined it).
