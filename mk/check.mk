@@ -9,7 +9,7 @@ FUNCTION_CHECKS ?= lock,design,bench
 .PHONY: check check-model check-xcheck check-function check-eco-function check-mutants check-coverage check-early check-floorplan check-views check-uncertainty \
   check-outline
 
-check: check-model check-xcheck check-function check-eco-function check-mutants check-coverage check-early check-floorplan check-uncertainty \
+check: check-model check-xcheck check-function check-eco-function check-mutants check-coverage check-early check-floorplan check-uncertainty check-views \
   check-outline
 	@echo "check: every stage passed"
 
