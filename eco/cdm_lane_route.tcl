@@ -111,53 +111,6 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 852 "$new_modules module instances for the new logic."
 
-# SETUP ON THE ROUTED WIRES
-# Repair times the change on placement parasitics, which read the gain
-# scaling's paths better than sign-off does (lane-eco-09: +31.6 ps after
-# repair, -5.0 ps at sign-off, from a gain table register behind its clock
-# gate). The level is timed here as the power recovery times it, in
-# sign-off's functional mode on a SPEF of the routed wires, which only now
-# finds the new cells through their module instances. Every new cell on the
-# worst path to an endpoint below 10 ps, clock cells aside, then takes the
-# SLVT flavour of its own footprint, which keeps every wire as routed. The timer is not asked
-# again after the swaps, since it can keep stale slacks after them.
-set ::clock_tree_built 1
-set ::sdc_mode func
-read_sdc $::env(LEVEL_SDC)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/eco_2_route.spef
-write_spef $spef
-read_spef $spef
-read_sdc $::env(LEVEL_SDC)
-set floor 10
-set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set swaps {}
-foreach end [find_timing_paths -path_delay max -slack_max $floor -group_path_count 100000 -endpoint_path_count 1] {
-  foreach pin [[$end path] pins] {
-    if { [sta::is_clock $pin] } {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if { $inst == "NULL" || [dict exists $frozen_status [$inst getName]] } {
-      continue
-    }
-    if { ![regexp {^(.*)_ASAP7_75t_[LR]$} [[$inst getMaster] getName] -> base] } {
-      continue
-    }
-    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-    if { $master != "NULL" } {
-      dict set swaps [$inst getName] [list $inst $master]
-    }
-  }
-}
-dict for {name swap} $swaps {
-  lassign $swap inst master
-  $inst swapMaster $master
-}
-utl::info FLW 853 [format "Worst setup slack %.1f ps on the routed wires: %d new cells on paths below %d ps took SLVT." \
-  $worst [dict size $swaps] $floor]
-
 # RESULTS
 # Verilog keeps cells and nets in one name space.
 foreach inst $new_insts {

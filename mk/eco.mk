@@ -79,7 +79,8 @@ $(ECO_RESULTS)/eco_0_frozen.odb: $(ECO_FROZEN)/6_final.odb
 # Routing restarts in a new session after DRT-1231, which leaves
 # eco_route_restart behind (cdm_lane_route.tcl).
 ECO_ROUTE_SESSIONS := 1 2 3 4 5 6
-eco_lane_inputs := $(ECO_RESULTS)/eco_0_frozen.odb $(ECO_LOGIC)/1_synth.odb $(sort $(wildcard $(CURDIR)/eco/*.tcl))
+eco_lane_inputs := $(ECO_RESULTS)/eco_0_frozen.odb $(ECO_LOGIC)/1_synth.odb \
+  $(filter-out %/cdm_lane_setup.tcl,$(sort $(wildcard $(CURDIR)/eco/*.tcl)))
 $(ECO_STAMPS)/cdm_lane: FORCE | $(ECO_RESULTS)/eco_0_frozen.odb $(ECO_LOGIC)/1_synth.odb
 	$(call eco_stamp_recipe,$(eco_lane_inputs))
 
@@ -94,11 +95,24 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/cdm_lane
 	done; \
 	echo "eco-cdm_lane: routing restarted $(words $(ECO_ROUTE_SESSIONS)) times without an end"; exit 1
 
+# SETUP ON THE ROUTED WIRES
+# The routed, filled lane is kept as eco_3_fill.odb, and the setup stage
+# (cdm_lane_setup.tcl) writes 6_1_fill.odb from it with its swaps.
+$(ECO_RESULTS)/eco_3_fill.odb: $(ECO_STAMPS)/cdm_lane | $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.odb $@
+
+$(ECO_STAMPS)/setup-cdm_lane: FORCE | $(ECO_RESULTS)/eco_3_fill.odb
+	$(call eco_stamp_recipe,$(ECO_RESULTS)/eco_3_fill.odb $(CURDIR)/eco/cdm_lane_setup.tcl)
+
+$(ECO_RESULTS)/eco_setup_swaps.txt: $(ECO_STAMPS)/setup-cdm_lane
+	$(eco_orfs) ECO_SETUP_MODE=choose RUN_SCRIPT=$(CURDIR)/eco/cdm_lane_setup.tcl RUN_LOG_NAME_STEM=eco_cdm_lane_setup_choose run
+	$(eco_orfs) ECO_SETUP_MODE=apply RUN_SCRIPT=$(CURDIR)/eco/cdm_lane_setup.tcl RUN_LOG_NAME_STEM=eco_cdm_lane_setup_apply run
+
 # FINAL STAGE
 # The flow's own final report and GDS, from 6_1_fill.odb of the ECO variant.
 # The resynthesized lane comes along, as the ECO's sign-off reads it.
 eco-cdm_lane: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH)/1_2_yosys.v
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/eco_setup_swaps.txt
 	$(eco_orfs) do-6_report do-gds
 
 # TOP ECO
