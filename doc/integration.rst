@@ -34,7 +34,7 @@ In ``shift`` both clocks run at 10 ns, again with rising edges aligned.
 
 Inside the block, the ``axi_clk`` tree is balanced to the mean insertion of the ``clk`` tree, and the port budgets below count from the mean arrival at the top's own registers.
 The insertion from each pin on the ECO database, the one handed off, is as follows, rising edge, in ps.
-The mean is that of the top's own registers in the flat timing of the clean ``make signoff`` at ``ac0e14f`` (functional mode, the count that the port budgets start from), and the range is that of the top's Liberty views in ``views/cdm_top_eco`` (``min_clock_tree_path`` to ``max_clock_tree_path``), the registers inside the partitions included.
+The mean is that of the top's own registers in the ECO database's flat timing of the dev build ``dev16b`` at ``1875df1`` (functional mode, the count that the port budgets start from), and the range is that of the top's Liberty views in ``views/cdm_top_eco`` (``min_clock_tree_path`` to ``max_clock_tree_path``), the registers inside the partitions included.
 ``make insertion-table`` writes the table again from a build's flat timing.
 
 .. include:: clock_insertion.rst
@@ -239,6 +239,8 @@ Any of them can be given on the command line, for example ``make views-eco HANDO
 
 ``flow/handoff/views.tcl`` writes one corner's SPEF, Liberty and, at the slow corner, LEF in a session of its own, because with several corners loaded ``write_timing_model`` gives the fast view the slow clock-to-output.
 The Liberty views carry no port drivers, since ``write_timing_model`` would fold a driver into every arc from its port, and no source latency.
+Each clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` is the earliest and the latest latency from the pin to a sink, the partitions' own trees included and without derates, as ``report_clock_latency -include_internal_latency`` gives them (``flow/handoff/clock_tree_paths.tcl``); ``write_timing_model`` alone gives only the top's part of the delay to those sinks.
+The views' build fails on a maximum below its minimum (``scripts/check_clock_tree_paths.py``).
 The partitions' views are made from ``constraints/<level>.sdc`` with ``sdc_views`` set and the scan enable free, as ``flow/cdm_top/views.tcl`` makes the views in ``build/views/`` that the top is built on.
 On the frozen database both give the same Liberty and LEF files, byte for byte.
 The top's view models its functional mode, with ``scan_en`` and ``scan_mode`` held low.
@@ -263,7 +265,7 @@ In a corner session extraction takes about 15 s and the Liberty and LEF 20 s mor
 A second run gives the same Liberty, LEF and SDC files byte for byte, and the SPEF files differ only in their date line.
 
 ``make views-eco`` writes the same set for the ECO database: the ECO lane, the frozen cancellation again, and the ECO top, which reads the ECO lane's views.
-The LEF and Liberty views of the ECO levels from the clean run at ``ac0e14f`` are committed in ``views/``, and the ECO levels' sign-off compares them with the views built from the database that it judges (``[[rebuilt]]``).
+The LEF and Liberty views of the ECO levels from the dev build ``dev16b`` at ``1875df1`` are committed in ``views/``, and the ECO levels' sign-off compares them with the views built from the database that it judges (``[[rebuilt]]``).
 The ECO lane's LEF equals the frozen lane's, since the outline, pins and obstructions stay.
 GDS, netlists and SPEF are never committed.
 

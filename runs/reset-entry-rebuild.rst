@@ -20,7 +20,8 @@ Thread counts are those of ``make signoff`` (6 for the lane, 8 for the cancellat
 
 - ``dev16`` at ``c906803`` to ``fe60841``: ``lane-28``, ``cancel-27``, ``lane-eco-09`` and ``top-34``.
 - ``dev16b`` at ``4ec738d`` to ``0e0a61e``: ``top-35`` on the same partitions, its ECO top and every hand-off view.
-- ``dev16c`` at ``1875df1``: ``lane-eco-10``, the ECO lane again with the setup stage below.
+- ``dev16c`` at ``1875df1``: ``lane-eco-10``, the ECO lane again with the setup swaps inside its routing session.
+- ``dev16b`` again at ``7232e24``: ``lane-eco-11``, ``lane-eco-09``'s routed database with the setup swaps as a stage of their own, the ECO top on it (``top-eco-07``) and the ECO views.
 
 What sign-off found
 -------------------
@@ -42,9 +43,22 @@ In ``top-35`` the tree's mean arrival at SS is 474.4 ps (463.3 ps in ``top-34``)
     fail setup/func/SS: -0.004983 ns (at least 0), u_config/u_gain_table/gain[14]$_SDFFE_PN0P_/QN to u_power/u_gain_scale/product_sum[35]$_DFF_P_/D; 2 of 10025 endpoints miss
 
 Repair had read that path at +31.6 ps on placement parasitics.
-The ECO's routing session now times the routed wires in sign-off's mode, after the new cells have joined their module instances, and every new cell on the worst path to an endpoint below 10 ps, clock cells aside, takes the SLVT flavour of its own footprint (``1875df1``).
-Timed before the new cells joined their module instances, the same database read +6.7 ps, because the SPEF then does not reach them; timed on ``lane-eco-09``'s final database it read -5.0 ps, as sign-off does.
-On that database the stage swapped 99 cells, and a fresh session read setup +6.69 ps and hold +9.16 ps.
+A stage after routing now times the routed, filled lane in sign-off's mode and gives every new cell on the worst path to an endpoint below 10 ps, clock cells aside, the SLVT flavour of its own footprint, which keeps every wire as routed.
+Timed before the new cells joined their module instances (inside the routing session), the same database read +6.7 ps, because the SPEF then does not reach them; timed on the final database it reads -5.0 ps, as sign-off does.
+
+``lane-eco-10`` made the swaps inside the routing session (``1875df1``), which then wrote the database after its own extraction.
+The extraction had rewritten the routes, and sign-off's layout check failed::
+
+    fail gds/wires: 3 wires, vias or pins of the database are missing from the GDS: on M2 at 33.054 46.359 um, on M2 at 56.994 73.323 um, on M2 at 13.116 82.809 um
+
+The DEF of ``lane-eco-10`` has lost the M2 patch rectangles (``RECT ( -23 -9 0 9 )``) that ``lane-eco-09``'s carries on the same nets, next to frozen FFT cells.
+The swaps are therefore a stage of their own (``eco/cdm_lane_setup.tcl``, ``7232e24``): one session times ``eco_3_fill.odb`` and writes the list, another makes the swaps and writes ``6_1_fill.odb``, and no session that extracts writes a database.
+``lane-eco-11`` is that stage on ``lane-eco-09``'s routed database, whose routing stamp it shares::
+
+    [INFO FLW-0853] Worst setup slack -5.0 ps on the routed wires: 99 new cells on paths below 10 ps take SLVT.
+    [INFO FLW-0855] 99 new cells took SLVT.
+
+Its hand-off views, and those of the ECO top on it, equal byte for byte the ones committed at ``70b697c``, which ``lane-eco-10`` had given: the swapped cells lie inside the lane, off every path to its ports.
 
 Figures
 -------
@@ -75,6 +89,13 @@ Sign-off figures, setup at SS and hold at FF, functional mode.
      - +9.7 ps
      - 33.807 mW
      - 44,764
+   * - ``cdm_top``
+     - ``top-35``
+     - every check passed; ``levels`` only in a second run
+     - +22.4 ps
+     - +11.7 ps
+     - 242.537 mW
+     - 18,462
    * - ``cdm_lane_eco``
      - ``lane-eco-09``
      - SIGNOFF FAIL (slack only)
@@ -82,6 +103,12 @@ Sign-off figures, setup at SS and hold at FF, functional mode.
      -
      -
      -
+
+``top-35``'s full run (at ``0d282e8``) failed only ``levels``, because the partitions' reports it read had been made at ``fe60841``; with the partitions signed off again at ``1875df1`` (both SIGNOFF PASS), ``signoff run --only levels`` passed.
+No single run of ``top-35`` gave SIGNOFF PASS.
+Its IR drop is 2.165%, port skew 28.3 ps and DRC count 0, against 2.28%, 36.6 ps and 0 in release 1.1.
+
+Hold buffers by the census (``make census`` on ``dev16b``): lane 1,675, cancellation 2,435, top 2,585, against 6,078, 8,402 and 6,515 in release 1.1.
 
 Flat timing of ``top-35`` with ``lane-28`` and ``cancel-27`` (``make flat-timing`` in ``dev16b``) is met in every mode and corner: setup +5.2 ps at SS, the cancellation's own path, and hold +1.9 ps at FF, from the cancellation's amplitude read data into the top's output entries.
 
@@ -103,9 +130,19 @@ The hand-off views of ``top-35``'s databases, clock tree paths at SS, rising edg
      - 381.94 to 572.13 ps
      - 439.17 to 467.02 ps
 
+Mutants
+-------
+
+The top's mutant draw in ``top-35``'s run passed its rate and left seven survivors.
+Each was put into a copy of the RTL by hand and the bench's nine runs played with it, with a probe hashing every output of ``cdm_top`` at every ``clk`` edge.
+
+- 16, 23, 92, 106 and 108 change no output under the bench's inputs, and by reading the RTL under no legal input: 16 holds a term that is already true where it is used, 23 a slot with no reset value that is written before it is read, 92 data that AXI keeps stable until the handshake, 106 state that the next pass clears, and 108 a register that ``ENABLE`` clears before the loader leaves reset (a 1-cycle ``rst_n`` pulse, below the 16-cycle minimum, shows it). This is reasoning and simulation, not a proof.
+- 19 (the gather starts one cycle later) and 30 (the AXI port opens one ``axi_clk`` cycle sooner after ``rst_n``) change the outputs' timing within the specification, which gives only upper bounds there. No test was added for them.
+
 Not run or open
 ---------------
 
 - No release run was made; every figure here is from a dev build.
+- ``lane-eco-11`` and ``top-eco-07`` were being signed off when this record was written; the README gives their verdicts.
 - The AXI front end is not reset by ``rst_n``. Under ``rst_n`` alone it takes a transfer up to the second ``axi_clk`` edge after the first low sample and answers it as the interface's Resets section states. Gating its readies with the ``clk`` domain's state would put a path from a ``clk`` register to the AXI outputs within half an ``axi_clk`` period, which their 940 ps output budget cannot hold.
 - The bench's general reset monitors still allow 4 ``clk`` and 2 ``axi_clk`` cycles for the valids; only the new trials hold the readies to the first edge.

@@ -101,3 +101,9 @@ lane-eco-08,85c7643,cdm_lane_eco,signoff,5.5,0.0,14.1,0,0,6325,54.9,44717
 top-32,4eecceb+edits,cdm_top,flat,-6.5,-6.5,9.1,,,,,
 cancel-26,a2680b8,cdm_cancel,signoff,6.8,0.0,10.8,0,0,6648,57.4,45372
 top-33,a2680b8,cdm_top,flat,6.8,0.0,9.1,,,,,
+lane-28,c906803,cdm_lane,signoff,4.6,0.0,16.6,0,0,5930,52.7,41813
+cancel-27,c906803,cdm_cancel,signoff,5.2,0.0,9.7,0,0,6602,57.0,44764
+lane-eco-09,5197e55,cdm_lane_eco,signoff,-5.0,-9.9,,,0,,,
+top-34,fe60841,cdm_top,signoff,20.8,0.0,-1.7,0,0,2479,81.7,17964
+top-35,4ec738d,cdm_top,signoff,22.4,0.0,11.7,0,0,2516,81.7,18462
+top-35,4ec738d,cdm_top,flat,5.2,0.0,1.9,,,,,
