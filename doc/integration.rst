@@ -34,7 +34,7 @@ In ``shift`` both clocks run at 10 ns, again with rising edges aligned.
 
 Inside the block, the ``axi_clk`` tree is balanced to the mean insertion of the ``clk`` tree, and the port budgets below count from the mean arrival at the top's own registers.
 The insertion from each pin on the ECO database, the one handed off, is as follows, rising edge, in ps.
-The mean is that of the top's own registers in the ECO database's flat timing of the dev build ``dev16b`` at ``1875df1`` (functional mode, the count that the port budgets start from), and the range is that of the top's Liberty views in ``views/cdm_top_eco`` (``min_clock_tree_path`` to ``max_clock_tree_path``), the registers inside the partitions included.
+The mean is that of the top's own registers in the ECO database's flat timing of the dev build ``dev16b`` at ``7232e24`` (functional mode, the count that the port budgets start from), and the range is that of the top's Liberty views in ``views/cdm_top_eco`` (``min_clock_tree_path`` to ``max_clock_tree_path``), the registers inside the partitions included.
 ``make insertion-table`` writes the table again from a build's flat timing.
 
 .. include:: clock_insertion.rst
