@@ -103,6 +103,13 @@ Sign-off figures, setup at SS and hold at FF, functional mode.
      -
      -
      -
+   * - ``cdm_lane_eco``
+     - ``lane-eco-11``
+     - SIGNOFF PASS
+     - +6.7 ps
+     - +11.9 ps
+     - 44.584 mW
+     -
 
 ``top-35``'s full run (at ``0d282e8``) failed only ``levels``, because the partitions' reports it read had been made at ``fe60841``; with the partitions signed off again at ``1875df1`` (both SIGNOFF PASS), ``signoff run --only levels`` passed.
 No single run of ``top-35`` gave SIGNOFF PASS.
@@ -143,6 +150,6 @@ Not run or open
 ---------------
 
 - No release run was made; every figure here is from a dev build.
-- ``lane-eco-11`` and ``top-eco-07`` were being signed off when this record was written; the README gives their verdicts.
+- ``top-eco-07`` (the ECO top on ``top-35`` and ``lane-eco-11``) had passed 26 checks, ``rebuilt``, ``frozen``, ``slack`` and ``lvs`` among them, when this record was written; ``drc``, ``mutants``, ``goals`` and ``levels`` were still running. Its flat timing (``make eco-flat-timing`` in ``dev16b``) is met: setup +5.2 ps at SS, hold +1.9 ps at FF.
 - The AXI front end is not reset by ``rst_n``. Under ``rst_n`` alone it takes a transfer up to the second ``axi_clk`` edge after the first low sample and answers it as the interface's Resets section states. Gating its readies with the ``clk`` domain's state would put a path from a ``clk`` register to the AXI outputs within half an ``axi_clk`` period, which their 940 ps output budget cannot hold.
 - The bench's general reset monitors still allow 4 ``clk`` and 2 ``axi_clk`` cycles for the valids; only the new trials hold the readies to the first edge.

@@ -36,7 +36,7 @@ The dev builds of the new layout (`runs/reset-entry-rebuild.rst`, `lock` N/A and
 
 - `lane-28` and `cancel-27` (built at `c906803`) pass every sign-off check: setup +4.6 and +5.2 ps, hold +16.6 and +9.7 ps, power 44.066 and 33.807 mW.
 - `top-35` (`4ec738d`) passed every check, `levels` only in a second run once the partitions had been signed off again at the same commit, so no single run gave SIGNOFF PASS: setup +22.4 ps, hold +11.7 ps, power 242.537 mW against the goal of 248 mW, IR drop 2.165%, port skew 28.3 ps, DRC 0, 2,585 hold buffers (6,515 in release 1.1). Flat timing with `lane-28` and `cancel-27` is met in both modes at every corner (setup +5.2 ps, hold +1.9 ps).
-- The ECO lane `lane-eco-09` failed setup by 5.0 ps on a path of the gain scaling, and every other check passed. A stage after routing now swaps the new cells of such paths to SLVT (`eco/cdm_lane_setup.tcl`); `lane-eco-11` is `lane-eco-09` with that stage, and its sign-off and the ECO top's were running at the time of writing.
+- The ECO lane `lane-eco-09` failed setup by 5.0 ps on a path of the gain scaling, and every other check passed. A stage after routing now swaps the new cells of such paths to SLVT (`eco/cdm_lane_setup.tcl`). `lane-eco-11` (`7232e24`), `lane-eco-09` with that stage, passes every sign-off check: setup +6.7 ps, hold +11.9 ps, power 44.584 mW, and `rebuilt` against the committed views. The ECO top on `top-35` and `lane-eco-11` had passed 26 checks, `rebuilt`, `frozen`, `slack` and `lvs` among them, with `drc`, `mutants`, `goals` and `levels` still running when this was written; its flat timing is met in both modes at every corner (setup +5.2 ps, hold +1.9 ps).
 
 Under `rst_n` alone the AXI front end, which `rst_n` does not reset, can still take a transfer up to the second `axi_clk` edge after the first low sample, and answers it as the interface's Resets section states. Read strictly, that misses the requirement that no port accepts a transfer while the logic behind it is in reset; gating the readies with the `clk` domain's state would put a `clk` register within half an `axi_clk` period of the AXI outputs, which their 940 ps output budget cannot hold.
 
@@ -144,4 +144,4 @@ From a clean checkout, with `NUM_CORES=6 NUM_CORES_cdm_cancel=8 NUM_CORES_cdm_to
 `make check` runs the reference-model tests, `signoff run --only lock,design,bench` on the three levels and on the two ECO levels (on the patched tree), `signoff run --only mutants` at the top, `signoff run --only coverage` on each level, the flow of `cdm_lane` through global placement, `signoff run --early` on every level, the floorplan and scan check of the placed lane, the four-state reset simulation, and the outline comparison on a hand-made DEF that it must find changed (`check-outline`).
 `check-uncertainty` reads each level's SDC as the flow reads it, on the netlists that `check-early` synthesizes, and fails on any pin, cell or port whose own clock uncertainty lacks the clocks' setup or hold figure; a hand-made pair must fail and pass.
 `check-views` holds the committed Liberty views and a hand-made case to a `max_clock_tree_path` at or above the `min_clock_tree_path` of every clock pin; it failed on the ECO top's views of `06aae3a`.
-`.ci/run` passed from a clean clone with an empty `HOME` in 675 s at `06aae3a`, 775 s at `d744a5e` and 740 s at `43d6e29` (beside flow runs), 717 s at `260bc11` and 682 s at `ead6486` (beside flow runs), 643 s at `ff3ccba` (beside one sign-off run of the release run), 757 s at `d2f6c88` and 667 s at `79aab44`, 824 s at `997a2fb`, 814 s at `47efa24` (893 s at `78a1aa3`, on a machine busy with other runs; 648 s at `a5bfefa` before the ECO configurations joined it).
+`.ci/run` passed from a clean clone with an empty `HOME` in 968 s at `e7ec665` and 1,000 s at `f69d49a` (both beside flow and sign-off runs), 675 s at `06aae3a`, 775 s at `d744a5e` and 740 s at `43d6e29` (beside flow runs), 717 s at `260bc11` and 682 s at `ead6486` (beside flow runs), 643 s at `ff3ccba` (beside one sign-off run of the release run), 757 s at `d2f6c88` and 667 s at `79aab44`, 824 s at `997a2fb`, 814 s at `47efa24` (893 s at `78a1aa3`, on a machine busy with other runs; 648 s at `a5bfefa` before the ECO configurations joined it).
