@@ -110,3 +110,4 @@ top-35,4ec738d,cdm_top,flat,5.2,0.0,1.9,,,,,
 lane-eco-10,1875df1,cdm_lane_eco,signoff,,,,,,,,
 lane-eco-11,7232e24,cdm_lane_eco,signoff,6.7,0.0,11.9,0,0,6327,,
 top-eco-07,7232e24,cdm_top_eco,flat,5.2,0.0,1.9,,,,,
+top-eco-07,7232e24,cdm_top_eco,signoff,22.4,0.0,11.7,0,0,2516,81.7,18462

@@ -36,7 +36,7 @@ The dev builds of the new layout (`runs/reset-entry-rebuild.rst`, `lock` N/A and
 
 - `lane-28` and `cancel-27` (built at `c906803`) pass every sign-off check: setup +4.6 and +5.2 ps, hold +16.6 and +9.7 ps, power 44.066 and 33.807 mW.
 - `top-35` (`4ec738d`) passed every check, `levels` only in a second run once the partitions had been signed off again at the same commit, so no single run gave SIGNOFF PASS: setup +22.4 ps, hold +11.7 ps, power 242.537 mW against the goal of 248 mW, IR drop 2.165%, port skew 28.3 ps, DRC 0, 2,585 hold buffers (6,515 in release 1.1). Flat timing with `lane-28` and `cancel-27` is met in both modes at every corner (setup +5.2 ps, hold +1.9 ps).
-- The ECO lane `lane-eco-09` failed setup by 5.0 ps on a path of the gain scaling, and every other check passed. A stage after routing now swaps the new cells of such paths to SLVT (`eco/cdm_lane_setup.tcl`). `lane-eco-11` (`7232e24`), `lane-eco-09` with that stage, passes every sign-off check: setup +6.7 ps, hold +11.9 ps, power 44.584 mW, and `rebuilt` against the committed views. The ECO top on `top-35` and `lane-eco-11` had passed 26 checks, `rebuilt`, `frozen`, `slack` and `lvs` among them, with `drc`, `mutants`, `goals` and `levels` still running when this was written; its flat timing is met in both modes at every corner (setup +5.2 ps, hold +1.9 ps).
+- The ECO lane `lane-eco-09` failed setup by 5.0 ps on a path of the gain scaling, and every other check passed. A stage after routing now swaps the new cells of such paths to SLVT (`eco/cdm_lane_setup.tcl`). `lane-eco-11` (`7232e24`), `lane-eco-09` with that stage, passes every sign-off check: setup +6.7 ps, hold +11.9 ps, power 44.584 mW, and `rebuilt` against the committed views. The ECO top on `top-35` and `lane-eco-11` (`top-eco-07`) passed every check, `levels` only in a second run (the first began before the ECO lane's own run had ended), so no single run gave SIGNOFF PASS: setup +22.4 ps, hold +11.7 ps, IR drop 2.12%, DRC 0, `rebuilt` and `frozen` included. Its flat timing is met in both modes at every corner (setup +5.2 ps, hold +1.9 ps).
 
 Under `rst_n` alone the AXI front end, which `rst_n` does not reset, can still take a transfer up to the second `axi_clk` edge after the first low sample, and answers it as the interface's Resets section states. Read strictly, that misses the requirement that no port accepts a transfer while the logic behind it is in reset; gating the readies with the `clk` domain's state would put a `clk` register within half an `axi_clk` period of the AXI outputs, which their 940 ps output budget cannot hold.
 
