@@ -34,7 +34,7 @@ In ``shift`` both clocks run at 10 ns, again with rising edges aligned.
 
 Inside the block, the ``axi_clk`` tree is balanced to the mean insertion of the ``clk`` tree, and the port budgets below count from the mean arrival at the top's own registers.
 The insertion from each pin on the ECO database, the one handed off, is as follows, rising edge, in ps.
-The mean is that of the top's own registers in the ECO database's flat timing of the dev build ``dev16b`` at ``7232e24`` (functional mode, the count that the port budgets start from), and the range is that of the top's Liberty views in ``views/cdm_top_eco`` (``min_clock_tree_path`` to ``max_clock_tree_path``), the registers inside the partitions included.
+The mean is that of the top's own registers in the ECO database's flat timing of the release 1.2 run at ``e877103`` (``top-eco-08``; functional mode, the count that the port budgets start from), and the range is that of the top's Liberty views in ``views/cdm_top_eco`` (``min_clock_tree_path`` to ``max_clock_tree_path``), the registers inside the partitions included.
 ``make insertion-table`` writes the table again from a build's flat timing.
 
 .. include:: clock_insertion.rst
@@ -265,7 +265,7 @@ In a corner session extraction takes about 15 s and the Liberty and LEF 20 s mor
 A second run gives the same Liberty, LEF and SDC files byte for byte, and the SPEF files differ only in their date line.
 
 ``make views-eco`` writes the same set for the ECO database: the ECO lane, the frozen cancellation again, and the ECO top, which reads the ECO lane's views.
-The LEF and Liberty views of the ECO levels from the dev build ``dev16b`` at ``1875df1`` are committed in ``views/``, and the ECO levels' sign-off compares them with the views built from the database that it judges (``[[rebuilt]]``).
+The LEF and Liberty views of the ECO levels are committed in ``views/``, and the ECO levels' sign-off compares them with the views built from the database that it judges (``[[rebuilt]]``); in the release 1.2 run at ``e877103`` (``lane-eco-12``, ``top-eco-08``) the built views equal them byte for byte.
 The ECO lane's LEF equals the frozen lane's, since the outline, pins and obstructions stay.
 GDS, netlists and SPEF are never committed.
 

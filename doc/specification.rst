@@ -29,21 +29,21 @@ Levels
      - ``clk``, ``axi_clk``
      - 4
      - 9,000
-     - 12,544 at synthesis, 22,433 finished
+     - 12,355 at synthesis, 18,462 finished
    * - lane partition
      - ``cdm_lane``
      - ``u_lane0`` to ``u_lane3``
      - ``clk``
      - 5
      - 25,000
-     - 40,341 at synthesis, 44,332 finished
+     - 40,341 at synthesis, 41,813 finished
    * - cancellation partition
      - ``cdm_cancel``
      - ``u_cancel``
      - ``clk``
      - 2
      - 21,000 at four generators
-     - 41,407 at synthesis, 48,651 finished, at four generators
+     - 41,407 at synthesis, 44,764 finished, at four generators
 
 ``GENERATORS`` is the only parameter, a parameter of ``cdm_cancel`` from 4 to 8.
 A run with ``K`` targets takes ``ceil(K / GENERATORS)`` cycles a sample, so every added generator shortens runs of fewer than eight targets.
@@ -51,11 +51,11 @@ A run with ``K`` targets takes ``ceil(K / GENERATORS)`` cycles a sample, so ever
 Size
 ~~~~
 
-The estimates are those of the requirements, and the planned size is what the current RTL gives: lane-11 at d3bb21c, cancel-09 at 19651ea and top-10 at 0c8eece.
+The estimates are those of the requirements, and the planned size is what the current RTL gives in the release 1.2 run at ``e877103``: ``lane-29``, ``cancel-28`` and ``top-36``.
 Synthesis gives 1.6, 2.0 and 1.4 times the estimates for the lane, the cancellation partition and the top.
 ``GENERATORS`` is already at its lowest value, so it cannot bring the cancellation partition nearer its estimate.
 Sign-off's size check counts synthesized cells without buffers and ties, and allows 1.5 times the planned cells of the sign-off limits (50,000 for the lane, 42,000 for the cancellation partition and 18,000 for the top).
-By that count the three levels have 37,680, 38,479 and 11,694 cells (sign-off of lane-11, cancel-09 and top-10).
+By that count the three levels have 37,680, 38,479 and 11,597 cells (sign-off of ``lane-29``, ``cancel-28`` and ``top-36``).
 
 In the partitions most cells go to the multipliers.
 The five FFT rotators take 25,663 of the lane's cells and the four generators 25,481 of the cancellation partition's, each more than the whole estimate of its level.
@@ -154,8 +154,8 @@ The top is synthesized flat, so its rows come from a hierarchical yosys synthesi
 That run gives 12,654 cells, 110 more than top-10's flat 12,544, because no logic is shared across unit boundaries.
 Its registers per unit equal those of top-10's flat netlist counted by name prefix (2,889 in all).
 
-The finished levels hold more cells than synthesis, mostly hold buffers.
-The table gives the cells that the flow removes and adds on the way, counted by the instance names that it gives them in the finished layouts.
+The finished levels hold more cells than synthesis.
+The table gives the cells that the flow removes and adds on the way, by origin, as ``make census`` (``scripts/census.py``) counts them in the finished layouts of the release 1.2 run at ``e877103`` (``lane-29``, ``cancel-28``, ``top-36``).
 
 .. list-table::
    :header-rows: 1
@@ -169,35 +169,37 @@ The table gives the cells that the flow removes and adds on the way, counted by 
      - clock tree
      - tie cells
      - finished
-   * - lane (lane-11)
+   * - lane (``lane-29``)
      - 40,341
-     - -2,720
-     - 4,311
-     - 1,030
-     - 206
-     - 468
-     - 696
-     - 44,332
-   * - cancellation (cancel-09)
+     - -2,732
+     - 1,675
+     - 1,137
+     - 208
+     - 476
+     - 708
+     - 41,813
+   * - cancellation (``cancel-28``)
      - 41,407
-     - -2,920
-     - 6,447
-     - 1,558
-     - 719
-     - 1,159
-     - 281
-     - 48,651
-   * - top (top-10)
-     - 12,544
-     - -849
-     - 6,930
-     - 2,926
-     - 406
-     - 475
-     - 1
-     - 22,433
+     - -2,928
+     - 2,435
+     - 1,700
+     - 689
+     - 1,172
+     - 289
+     - 44,764
+   * - top (``top-36``)
+     - 12,355
+     - -758
+     - 2,585
+     - 3,326
+     - 405
+     - 547
+     - 2
+     - 18,462
 
 The removed cells are mostly synthesis buffers, which the flow takes out before placement.
+In release 1.1 (``lane-19``, ``cancel-16``, ``top-18``) the three levels held 6,078, 8,402 and 6,515 hold buffers and finished at 46,129, 50,664 and 22,313 cells; the floorplan documents' sections Hold repair and Clock tree say what changed.
+The ECO lane (``lane-eco-12``) keeps 37,609 cells of the frozen synthesis and adds 2,804 of the ECO logic, 106 boundary buffers, 1,693 hold buffers, 1,151 repair buffers, 208 port buffers, 495 clock tree cells and 708 tie cells: 44,774 in all.
 
 Data flow
 ---------

@@ -149,7 +149,7 @@ Each was put into a copy of the RTL by hand and the bench's nine runs played wit
 Not run or open
 ---------------
 
-- No release run was made; every figure here is from a dev build.
-- ``top-eco-07`` (the ECO top on ``top-35`` and ``lane-eco-11``, at ``7232e24``) passed every check but ``levels`` in its full run, which began before ``lane-eco-11``'s own run had ended; ``signoff run --only levels`` then passed. Setup +22.4 ps, hold +11.7 ps, IR drop 2.12%, DRC 0. Its sign-off power figure (66.261 mW) was not examined. Its flat timing (``make eco-flat-timing`` in ``dev16b``) is met: setup +5.2 ps at SS, hold +1.9 ps at FF.
+- Every figure here is from a dev build. The release 1.2 run at ``e877103`` (``runs/ninth-clean-signoff.rst``) repeated ``lane-28``, ``cancel-27``, ``top-35`` and ``lane-eco-11`` figure for figure but the RTL simulation's wall time, and gave SIGNOFF PASS at all five levels in one run.
+- ``top-eco-07`` (the ECO top on ``top-35`` and ``lane-eco-11``, at ``7232e24``) passed every check but ``levels`` in its full run, which began before ``lane-eco-11``'s own run had ended; ``signoff run --only levels`` then passed. Setup +22.4 ps, hold +11.7 ps, IR drop 2.12%, DRC 0. Its sign-off power figure (66.261 mW) counts no lane, since the full run failed ``levels``; the release run's ECO top, with ``levels`` passed in the same run, gives 244.596 mW. Its flat timing (``make eco-flat-timing`` in ``dev16b``) is met: setup +5.2 ps at SS, hold +1.9 ps at FF.
 - The AXI front end is not reset by ``rst_n``. Under ``rst_n`` alone it takes a transfer up to the second ``axi_clk`` edge after the first low sample and answers it as the interface's Resets section states. Gating its readies with the ``clk`` domain's state would put a path from a ``clk`` register to the AXI outputs within half an ``axi_clk`` period, which their 940 ps output budget cannot hold.
 - The bench's general reset monitors still allow 4 ``clk`` and 2 ``axi_clk`` cycles for the valids; only the new trials hold the readies to the first edge.

@@ -111,3 +111,10 @@ lane-eco-10,1875df1,cdm_lane_eco,signoff,,,,,,,,
 lane-eco-11,7232e24,cdm_lane_eco,signoff,6.7,0.0,11.9,0,0,6327,,
 top-eco-07,7232e24,cdm_top_eco,flat,5.2,0.0,1.9,,,,,
 top-eco-07,7232e24,cdm_top_eco,signoff,22.4,0.0,11.7,0,0,2516,81.7,18462
+lane-29,e877103,cdm_lane,signoff,4.6,0.0,16.6,0,0,5930,52.7,41813
+cancel-28,e877103,cdm_cancel,signoff,5.2,0.0,9.7,0,0,6602,57.0,44764
+lane-eco-12,e877103,cdm_lane_eco,signoff,6.7,0.0,11.9,0,0,6327,54.9,44774
+top-36,e877103,cdm_top,signoff,22.4,0.0,11.7,0,0,2516,81.7,18462
+top-36,e877103,cdm_top,flat,5.2,0.0,1.9,,,,,
+top-eco-08,e877103,cdm_top_eco,signoff,22.4,0.0,11.7,0,0,2516,81.7,18462
+top-eco-08,e877103,cdm_top_eco,flat,5.2,0.0,1.9,,,,,
