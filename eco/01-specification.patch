@@ -97,10 +97,10 @@ index 494e30c..d48fa61 100644
  
 +The counts above are those of the frozen design.
 +The gain table and scaling of the late change add 2,850 cells at synthesis: 1,941 in the scaling (``u_power.u_gain_scale``, 196 registers) and 909 in the table (``u_config.u_gain_table`` with its clock gate, 128 registers), 351 um2 of cell area in all.
-+The flow's synthesis of the lane with them gives 43,351 cells.
++The flow's synthesis of the lane with them gives 43,346 cells (``lane-eco-12``, release 1.2 run).
 +
- The finished levels hold more cells than synthesis, mostly hold buffers.
- The table gives the cells that the flow removes and adds on the way, counted by the instance names that it gives them in the finished layouts.
+ The finished levels hold more cells than synthesis.
+ The table gives the cells that the flow removes and adds on the way, by origin, as ``make census`` (``scripts/census.py``) counts them in the finished layouts of the release 1.2 run at ``e877103`` (``lane-29``, ``cancel-28``, ``top-36``).
  
 @@ -207,7 +211,7 @@ A gate goes through runs 0 to ``P``, where ``P`` is ``PASSES``.
  A run that finds no target ends the gate.
