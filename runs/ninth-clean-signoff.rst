@@ -7,7 +7,7 @@ Ninth clean make signoff: the release 1.2 run
       SIGNOFF_CORES_cdm_top_eco=5 SIGNOFF_JOBS=3 ECO_CORES=4 SIGNOFF_RELEASE=1
 
 The settings are the release 1.1 run's (``runs/eighth-clean-signoff.rst``) and those of the dev builds ``lane-28``, ``cancel-27``, ``top-35``, ``lane-eco-11`` and ``top-eco-07`` (``runs/reset-entry-rebuild.rst``).
-Beside it ran only a memory watch (below) and, once each level was final, its layout picture; the census (``make census``) ran after it on the same build.
+Beside it ran only a memory watch (below) and, once the frozen levels and the ECO lane were final, their layout pictures; the ECO top's picture and the census (``make census``) ran after it on the same build.
 
 Memory and time
 ---------------

@@ -143,4 +143,4 @@ From a clean checkout, with `NUM_CORES=6 NUM_CORES_cdm_cancel=8 NUM_CORES_cdm_to
 `make check` runs the reference-model tests, `signoff run --only lock,design,bench` on the three levels and on the two ECO levels (on the patched tree), `signoff run --only mutants` at the top, `signoff run --only coverage` on each level, the flow of `cdm_lane` through global placement, `signoff run --early` on every level, the floorplan and scan check of the placed lane, the four-state reset simulation, and the outline comparison on a hand-made DEF that it must find changed (`check-outline`).
 `check-uncertainty` reads each level's SDC as the flow reads it, on the netlists that `check-early` synthesizes, and fails on any pin, cell or port whose own clock uncertainty lacks the clocks' setup or hold figure; a hand-made pair must fail and pass.
 `check-views` holds the committed Liberty views and a hand-made case to a `max_clock_tree_path` at or above the `min_clock_tree_path` of every clock pin; it failed on the ECO top's views of `06aae3a`.
-`.ci/run` passed from a clean clone with an empty `HOME` in 870 s at `b34f977` (alone on the machine; at `a74a1b0` it stopped on a failed hunk of the ECO specification patch, mended in `b34f977`), 968 s at `e7ec665` and 1,000 s at `f69d49a` (both beside flow and sign-off runs), 675 s at `06aae3a`, 775 s at `d744a5e` and 740 s at `43d6e29` (beside flow runs), 717 s at `260bc11` and 682 s at `ead6486` (beside flow runs), 643 s at `ff3ccba` (beside one sign-off run of the release run), 757 s at `d2f6c88` and 667 s at `79aab44`, 824 s at `997a2fb`, 814 s at `47efa24` (893 s at `78a1aa3`, on a machine busy with other runs; 648 s at `a5bfefa` before the ECO configurations joined it).
+`.ci/run` passed from a clean clone with an empty `HOME` in 870 s at `b34f977` (alone on the machine), 968 s at `e7ec665` and 1,000 s at `f69d49a` (both beside flow and sign-off runs), 675 s at `06aae3a`, 775 s at `d744a5e` and 740 s at `43d6e29` (beside flow runs), 717 s at `260bc11` and 682 s at `ead6486` (beside flow runs), 643 s at `ff3ccba` (beside one sign-off run of the release run), 757 s at `d2f6c88` and 667 s at `79aab44`, 824 s at `997a2fb`, 814 s at `47efa24` (893 s at `78a1aa3`, on a machine busy with other runs; 648 s at `a5bfefa` before the ECO configurations joined it).
